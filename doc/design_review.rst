@@ -1,0 +1,138 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had not written it
+and who saw only the requirements and the plan. Each row below is a fault they
+showed with a concrete case, the fix that the plan or the specification now
+carries, and the test or run that covers it. A second set of cases (S1 to S5)
+came from a later reading of the plan and the requirements.
+
+Bench runs are named by their ``+test`` plusarg. Checks inside a run are named
+after the review row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A flush of 16 rows left the last 40 pixels of the last line inside the
+       buffer until the next frame pushed them out, outside the latency bound,
+       and a width change at the next frame read them at a wrapped address.
+     - high
+     - The flush runs ``2 HW`` padding lines and the core then steps with
+       bubbles until the last line's tail has left. Settings are copied only
+       after the flush. A start of frame in mid-frame ends the frame and runs
+       the same flush.
+     - Bench: ``frame_then_idle`` (every pixel within the bound with idle
+       sources), ``width_change`` (1,024 then 64), ``errors`` (start of frame
+       in mid-frame).
+   * - R2
+     - A cascade write in slot 2 could not use the word read in slot 1, so
+       SRAMs 1 to 15 held their lines ``D`` words out of place from line 2 on.
+     - high
+     - The write uses slot 3, from the cascade word register, with the label
+       tail merged in the channel.
+     - Bench: every multi-line frame against the model. Placed timing of the
+       channel register to SRAM path (runs/).
+   * - R3
+     - The spine was too small, and the read bus was routed on M4 over macros
+       that block M1 to M4.
+     - high
+     - Spine about 80 um, crossing on M6 over the macros, and each window word
+       shifted out one pixel a clock so 512 wires cross instead of 2,048.
+     - First placement and global route: spine density, overflow and
+       congestion per layer (runs/).
+   * - R4
+     - The latency budget left out the input stages and used a fixed reach, so
+       it gave 49 to 52 clocks against 48.
+     - medium
+     - Reach ``2 HW``, ``4 D >= 2 HW + L + 4``, input and realignment stages
+       counted. At ``HW`` = 8 the budget is 42 clocks.
+     - Bench: the latency bound on every pixel of clean frames, in every run
+       with the renderer ready.
+   * - R5
+     - One-clock pulses between ``clk`` and ``s_axi_aclk`` were lost or seen
+       twice.
+     - medium
+     - Sticky flags live on ``clk`` and are read as levels. Clears cross as
+       toggles edge-detected on ``clk``.
+     - Bench: ``registers`` (each error event and each clear on both ``clk``
+       phases).
+   * - R6
+     - Registered readys accepted transfers while the logic behind them was
+       already in reset.
+     - medium
+     - Each ready falls one edge after its reset pin register and no later
+       than the logic behind it. The specification gives the edges.
+     - Bench: ``resets`` (transfers offered in every cycle around assertion
+       and release, each reset alone and both together).
+   * - R7
+     - Relabels outside the frame hit older lines, and column replicas swapped
+       Cb and Cr.
+     - medium
+     - A candidate is valid only with its span, its gradient pair and its
+       source pixel in the frame. Gradient pairs lie two steps apart, so their
+       chroma is always of one component. Replicas are used only for the
+       depth neighbourhood of the edge detector.
+     - Bench: ``borders`` (edges within ``HW`` of each border on every axis).
+   * - R8
+     - The flush stalled the sources at every frame, so back-to-back frames ran
+       below one pixel per clock.
+     - medium
+     - The interface requires a vertical blanking of ``2 HW W + 32`` clocks.
+       The figure counts accepted pixels over the clocks in which both sources
+       offer one.
+     - Bench: ``workload`` prints ``FIGURE pixels_per_clock``, checked by the
+       sign-off goal.
+   * - R9
+     - Raster-order label reads needed a second one-cycle loop.
+     - low
+     - Decisions read the snapshot labels taken at the window head. The later
+       center wins a pixel.
+     - Bench: ``scenes`` (adjacent edge centers with overlapping spans).
+   * - S1
+     - A core reset in mid-frame with one stream a pixel ahead left color and
+       depth one line apart in every later frame.
+     - high
+     - After a core reset, a marker mismatch or a start of frame in mid-frame,
+       each stream is discarded up to its own next start of frame, and the
+       pair restarts there.
+     - Bench: ``resets`` (core reset with depth one pixel behind) and
+       ``errors`` (a line lost upstream).
+   * - S2
+     - With pauses between lines the last pixels of each row waited for the
+       next line and missed the bound.
+     - high
+     - After a line whose successor is not ready, the core steps with bubbles
+       until the line's results have left, and restarts on a word boundary
+       (3 clocks at most).
+     - Bench: ``gaps`` (100 idle clocks between lines, bound checked on every
+       pixel).
+   * - S3
+     - Settings written after reset or between frames missed the next frame,
+       because the copy happened at the end of a flush.
+     - medium
+     - Settings are copied when the next frame's start-of-frame pair is about
+       to enter, after any flush.
+     - Bench: ``registers`` (width written after reset, and between frames
+       for a narrower stripe).
+   * - S4
+     - A reset of one domain after an odd number of clears made the toggle
+       crossing issue a clear that nobody wrote.
+     - medium
+     - While either domain is in reset the history flops follow the toggles
+       and no clear is issued.
+     - Bench: ``resets`` (each reset alone after an odd number of clears, flag
+       kept).
+   * - S5
+     - Power via stacks in the M7 bands reserved for SoC routes would short to
+       those routes at the top level.
+     - medium
+     - M6 to M8 stacks stand only between the bands, and the grid is sized for
+       that.
+     - Floorplan check (no M7 shape inside a band) in CI.

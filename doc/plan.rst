@@ -1,0 +1,254 @@
+Plan of the depth edge alignment unit
+=====================================
+
+The depth edge alignment unit (``dea``) sits between the depth engine and the
+bokeh renderer of the camera SoC's depth processor. Upstream logic has already
+registered depth to the color frame. The unit finds each depth boundary, looks
+along the boundary's normal for the strongest nearby color edge, and moves the
+foreground and background labels onto that edge. Frames are processed in
+vertical stripes up to 1,024 pixels wide at one pixel per clock.
+
+It is one flat level in ASAP7, closed at 1.125 GHz at the slow corner (SS,
+0.63 V, 100 C) with 5% on-chip variation, and held for hold also at the fast
+corner. Two revisions are laid out from one frozen netlist: the base outline
+and a narrower one that gives up a full-height strip on the east edge.
+
+The behaviour at the ports is in the interface specification and the unit
+split in the microarchitecture page. This page gives the sizes, the clocking,
+the modes, the floorplan and the power grid, and derives their main numbers.
+
+Size
+----
+
+``HALF_WIDTH`` (``HW``) is the search half-width along the normal. It sets the
+window (``2 HW + 1`` rows and candidates), the row SRAMs (``2 HW``) and the
+latency bound (``2 HW`` lines plus 48 clocks). It was planned at 8 with 7 to 10
+accepted, to come nearest 50,000 cells. The count at the first synthesis and
+the choice are recorded in runs/.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Storage at ``HW`` = 8
+   * - Row buffer
+     - 16 SRAMs of 256 words x 128 bits, one buffered line each, four 32-bit
+       pixels a word.
+   * - Window
+     - 17 rows of pixel shift registers, up to 20 positions each, holding only
+       the fields that each position needs.
+   * - Label registers
+     - 17 rows x 36 positions x 2 bits, from the window head to the merge
+       point.
+   * - Channel registers
+     - 16 window words and 16 cascade words of 128 bits, in the pin channels.
+   * - Cost pipeline
+     - 6 stages over 17 candidates, clock gated by the edge flag.
+
+Latency and merge distance
+--------------------------
+
+A label is final when the last center that can reach it has written it. For
+the oldest window row that center is ``HW`` columns ahead, and its write comes
+``L`` steps after the center is presented. ``L`` is the edge detector (3), the
+window select (1), the cost (6) and the snap (1), so ``L`` = 11. The merge
+point must trail the head by at least ``2 HW + L`` pixels plus up to 4 for word
+alignment, so ``D = ceil((2 HW + L + 4) / 4)`` words, 8 at ``HW`` = 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage group
+     - Clocks
+   * - Input pin register and input buffer
+     - 2
+   * - Merge distance ``4 D``
+     - 32
+   * - SRAM read, channel register, crossing, output buffer, output register
+     - 5
+   * - Word realignment after a pause between lines
+     - 3
+   * - Total beyond ``2 HW`` lines
+     - 42, against 48
+
+A larger ``HW`` adds 2 clocks per step of ``HW`` to ``2 HW + L``, so the budget
+holds up to ``HW`` = 10 (``D`` = 9, 47 clocks) with the same ``L``.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Drives
+   * - ``clk``
+     - 0.88889 ns
+     - Everything except the register slave.
+   * - ``s_axi_aclk``
+     - 1.77778 ns
+     - The AXI4-Lite slave and its registers.
+
+``s_axi_aclk`` is the SoC's divide-by-two of ``clk`` and rises with every
+other rising edge of ``clk``. The two are timed together as synchronous clocks
+with single-cycle paths and no synchronizer. Nothing crosses between them as a
+pulse: the ``ERROR`` and ``STATUS`` fields live on ``clk`` and are read as
+levels, settings live on ``s_axi_aclk`` and are copied by the core at a frame
+start, and each write-one-to-clear crosses as a toggle that ``clk`` logic
+edge-detects.
+
+The setup budget of a ``clk`` path is 888.9 ps less 27 ps of uncertainty and
+5% derate on both clock and data, about 820 ps of logic, or about 25 gate
+levels of ASAP7 LVT.
+
+Every input is driven by ``BUFx2_ASAP7_75t_L`` and every output loads 5 fF.
+Port budgets count from the mean clock arrival at the registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Budget
+   * - ``color_*`` inputs, ``out_tready``, ``rst_n``
+     - west, south, north
+     - 400 ps
+   * - ``depth_*`` inputs
+     - east
+     - 445 ps
+   * - ``color_tready``, ``depth_tready``, ``out_*`` outputs
+     - west, east, south
+     - 355 ps
+   * - ``s_axi_*``, ``s_axi_aresetn``
+     - north
+     - 890 ps against ``s_axi_aclk``
+   * - ``scan_*``
+     - north
+     - 4 ns in ``shift``
+
+The SRAMs have only a typical timing view, so their arcs carry a 10% derate in
+place of the 5%. Their 218 ps read is registered in the pin channel, and their
+50 ps input hold is met by letting their clock pins lead their input registers.
+
+Resets
+------
+
+``rst_n`` and ``s_axi_aresetn`` are synchronous and active low, each
+registered at its pin in its own domain and fanned out from there. The scan
+flop of the kit has no asynchronous reset, so no register of the design has
+one. The readys of each domain fall one edge after its reset pin register and
+no later than the logic behind them, and rise two to four edges after release.
+A reset of one domain alone leaves the other running.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Constraints
+     - Clocks
+     - Case analysis
+   * - ``func``
+     - constraints/func.sdc
+     - ``clk`` 0.88889 ns, ``s_axi_aclk`` 1.77778 ns
+     - ``scan_en`` 0
+   * - ``shift``
+     - constraints/shift.sdc
+     - both at 10 ns
+     - ``scan_en`` 1
+
+Every flop is an ``SDFH`` scan flop, swapped in after the floorplan. There are
+32 chains, stitched by location after the first global placement, each within
+one clock domain. ``SDFH`` has only an inverted output, so each stage of a
+chain inverts, and the scan shift simulation accounts for it. Clock gates are
+``ICGx1_ASAP7_75t_L`` behind ``dea_clock_gate`` with ``scan_en`` on the test
+enable.
+
+The edge flag of a pixel is known three steps before the cost unit. It gates
+the clock of the window select register and of each cost stage, so the cost
+datapath holds still on pixels that are off a depth edge (data-dependent clock
+gating with guarded evaluation, as in "Power Optimization using Dynamic Power
+Management", sections 3.3 and 3.4).
+
+Floorplan
+---------
+
+The core is sized from the synthesized cell area, with 1.2 times that area
+allowed for scan, the clock tree and repair, at 44% utilization (cells, taps
+and macros over the core) and a width 1.8 times the height. With ``A`` the
+allowed cell area and the SRAMs' 16 x 16.72 x 84 = 22,472 um2, the core area is
+``(A + 22,472) / 0.44``, its height the square root of that over 1.8, and its
+width 1.8 times the height. The flow derives these from the netlist and prints
+them; the figures of the latest run are in runs/.
+
+::
+
+   north: AXI4-Lite, clocks, resets, scan
+   +------+-------------+----------+-------------+---------+
+   | port | west bank   |  spine   | east bank   |  port   |
+   | regs | SRAMs 0-7   |  window  | SRAMs 8-15  |  regs   |
+   |color | 2 rows x 4  |  edge    | 2 rows x 4  |  depth  |
+   |  ->  | pins face   |  cost    | pins face   |   <-    |
+   |      | the channels|  snap    | the channels|         |
+   +------+-------------+----------+-------------+---------+
+   south: output stream, below the spine
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Width (base)
+     - Content
+   * - West port region
+     - about 48 um
+     - Color pin registers and buffers, registers of the input unit.
+   * - West bank
+     - 4 x 16.72 + 2 x 12 = 90.9 um
+     - SRAMs 0 to 7 in two macro rows flush with the north and south core
+       edges, as two facing pairs (MY and R0) around 12 um pin channels.
+   * - Spine
+     - about 80 um
+     - Window, label registers, edge detector, cost, snap and output.
+   * - East bank
+     - 90.9 um
+     - SRAMs 8 to 15, mirrored.
+   * - East port region
+     - about 48 um
+     - Depth pin registers and buffers.
+
+Cascade neighbours are adjacent, so the cascade path from SRAM ``i`` to
+``i + 1`` stays inside a bank except between SRAMs 7 and 8, which face the
+spine. The channel registers sit in the pin channels. The macros block M1 to
+M4, so the window words cross to the spine on M6 over the macros, and on M2 and
+M4 through the channel between the macro rows. Halos and soft blockages keep
+the channels' mouths free for the channel registers and their buffers.
+
+The narrow revision keeps the height, the pins of the north, south and west
+edges, and the order of the east pins, and moves the east edge west until
+utilization reaches 48%. Its core width is 44/48 of the base width, about 30 um
+less, taken from the east port region.
+
+Pins: color on the west edge (M4), depth on the east edge (M4), the output
+stream on the south edge (M5), and AXI4-Lite, clocks, resets and scan on the
+north edge (M5). Port registers sit within a few microns of their pins.
+
+Routing layers
+--------------
+
+Signals route on M1 to M7. One third of the M7 tracks is reserved by the top
+level for SoC routes that cross the block: evenly spaced vertical bands of
+routing blockage over the whole height, left open in the LEF abstract. Nothing
+of the block, supplies included, is drawn on M7 inside a band.
+
+Power grid
+----------
+
+M1 and M2 carry the follow-pin rails. M5 straps run vertically, also over the
+SRAMs to reach their M4 supply pins, and M6 straps run horizontally. M8 and M9
+form a mesh with the block's supply pins on M9. M7 carries no straps, only the
+via stacks from M6 to M8, placed between the reserved bands. Static IR drop
+must stay within 2% of the supply on each rail with every SRAM at 3 mW, the
+block's share of the drop budget when the SoC's own drop is added on top.
