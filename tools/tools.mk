@@ -1,0 +1,51 @@
+# tool commands
+SYNTH = gatesyn
+ROUTER = laypnr -no_init -no_splash -threads $(THREADS) -exit
+VIEWER = openroad -no_init -no_splash -exit
+EQUIV = eqcheck
+
+SYNTHESIZE = $(SYNTH) tools/synth.tcl
+
+# libraries of the equivalence check: the slow corner and the row memory
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+EQUIV_LIBS = $(foreach vt,LVT RVT SLVT,$(wildcard $(foreach kind,AO INVBUF OA SIMPLE,$(LIB_DIR)/asap7sc7p5t_$(kind)_$(vt)_SS_nldm_*.lib.gz)) \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) $(LIB_DIR)/fakeram_256x128.lib
+
+# the checker refuses links and inputs in its own folder, so it runs in the
+# real build folder with its inputs one level down; scan_out is compared
+# nowhere, since the rtl ties it low
+EQUIV_NETLIST ?= $(RESULTS)/4_detail_place.v
+EQUIV_DIR = $(realpath $(BUILD))/$(VARIANT)/equivalence
+comma = ,
+
+.PHONY: equivalence eqcheck
+equivalence: eqcheck
+
+eqcheck: $(EQUIV_NETLIST) $(SYNTH_DIR)/dea.v
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	$(SYNTH) ref --top dea -G HALF_WIDTH=$(HALF_WIDTH) $(addprefix --lib ,$(EQUIV_LIBS)) \
+		--remove-port scan_out --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/reference.v \
+		$(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1
+	tclsh tools/drop_port.tcl $(EQUIV_NETLIST) $(EQUIV_DIR)/in/netlist.v scan_out
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	printf '%s\n' \
+		"input_paths:" \
+		"  - ['in/reference.v', 'in/reference.v.boxes']" \
+		"  - ['in/netlist.v', 'in/reference.v.boxes']" \
+		"verilog_design1_top: 'dea'" \
+		"verilog_design2_top: 'dea'" \
+		"liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]" \
+		"mode: replace" \
+		"golden_x: free" \
+		"coarse_cells: true" \
+		"clock: ['clk', 's_axi_aclk']" \
+		"control_rule: off" \
+		"constants: {scan_en: 0}" \
+		"hints: ['in/stages']" \
+		"threads: $(THREADS)" \
+		"budget_wall_s: 1800" \
+		"report_json: 'report.json'" \
+		> $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml > check.log 2>&1 || { tail -20 check.log; exit 1; }
+	grep Verdict $(EQUIV_DIR)/check.log
