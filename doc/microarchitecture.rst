@@ -92,7 +92,9 @@ Label registers
 
 Each window row has a label register: a shift register of 2-bit labels with the
 same position numbering as the window, from the head (position 0, which takes
-the snapshot label) to the merge point (positions ``4 D`` to ``4 D + 3``). The
+the snapshot label) to the merge point (positions ``4 D - 3`` to ``4 D``).
+Row ``2 HW`` takes no snap write, so it needs no label register: its merge
+takes the labels of SRAM 15's cascade word as they are. The
 snap writes labels only here. A write for candidate ``p(j)`` of the center
 presented at step ``t`` is applied during step ``t + L + 1``: the label that
 moves from position ``HW - j dx + L`` to the next position is replaced. Every
@@ -105,7 +107,9 @@ Row buffer
 SRAM ``i`` always holds the line that entered ``i + 1`` lines ago, that is,
 window row ``i + 1``. A word holds four pixels of one line (word ``a`` holds
 columns ``4a`` to ``4a + 3``, pixel ``q`` in bits ``32q + 31`` to ``32q``).
-Each word period of four steps gives every SRAM four slots:
+Each word period of four steps gives every SRAM four slots. The slot is the
+head column plus 2, modulo 4, so that a read captured with or before the next
+step needs only one 32-bit hold register per channel:
 
 .. list-table::
    :header-rows: 1
@@ -125,11 +129,16 @@ Each word period of four steps gives every SRAM four slots:
        tail. SRAM 0 takes the input line's word, delayed ``D`` words, with the
        labels of window row 0.
 
-The cascade read of SRAM 15 goes, merged with the labels of window row 16, to
-the output. Each merge word carries a tag through the word pipeline: its
+The cascade read of SRAM 15 goes to the output. Each merge word carries a tag through the word pipeline: its
 address, whether it is a real word (bubbles are not written), and for the
 output its line's markers. The window word register shifts one pixel per step
-toward the spine, so each row sends 32 bits across the macros.
+toward the spine, so each row sends 32 bits across the macros. The SRAM pins
+are driven straight from registers, so an access that waits for its step is
+repeated every clock with the same address and data until the step comes.
+
+A line is marked as the last of its frame when a padding line follows it. After
+a long line or a start of frame at column 0 the frame's end is known only once
+its last line has entered, so ``head_frame_end`` cannot mark it in time.
 
 Units and ports
 ---------------

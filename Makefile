@@ -1,0 +1,120 @@
+VARIANT ?= base
+HALF_WIDTH ?= 8
+THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+ifeq ($(filter base narrow,$(VARIANT)),)
+$(error VARIANT must be base or narrow)
+endif
+
+BUILD = build
+SYNTH_DIR = $(BUILD)/synth
+RESULTS = $(BUILD)/$(VARIANT)
+STAMPS = $(BUILD)/stamps
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan global-place place early check-floorplan check-floorplan-test picture ci \
+	clock-tree route final FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# content stamps: a stamp changes only when its file's content does, so a
+# stage runs again only when one of its inputs really changed
+stamp = $(patsubst %,$(STAMPS)/%.md5,$(1))
+
+$(STAMPS)/%.md5: % FORCE
+	@mkdir -p $(@D)
+	@md5sum $< | cmp -s - $@ || md5sum $< > $@
+
+# settings that are not in a file
+$(SYNTH_DIR)/settings: FORCE
+	@mkdir -p $(@D)
+	@echo "HALF_WIDTH=$(HALF_WIDTH)" | cmp -s - $@ || echo "HALF_WIDTH=$(HALF_WIDTH)" > $@
+
+$(RESULTS)/settings: FORCE
+	@mkdir -p $(@D)
+	@echo "VARIANT=$(VARIANT)" | cmp -s - $@ || echo "VARIANT=$(VARIANT)" > $@
+
+# synthesis
+synth: $(SYNTH_DIR)/dea.v
+
+$(SYNTH_DIR)/rtl.f: $(call stamp,design.json)
+	@mkdir -p $(@D)
+	printf '%s\n' $(RTL_FILES) > $@
+
+$(SYNTH_DIR)/dea.v: $(call stamp,$(RTL_FILES) $(SYNTH_DIR)/rtl.f tools/synth.tcl constraints/func.sdc) \
+		$(SYNTH_DIR)/settings
+	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_DIR=$(SYNTH_DIR) HALF_WIDTH=$(HALF_WIDTH) THREADS=$(THREADS) \
+		RTL_LIST=$(SYNTH_DIR)/rtl.f $(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 \
+		|| { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
+
+# layout stages, each from the database of the one before
+FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS=$(RESULTS) VARIANT=$(VARIANT) THREADS=$(THREADS) \
+	NETLIST=$(SYNTH_DIR)/dea.v
+FLOW_COMMON = flow/common.tcl flow/config.tcl constraints/func.sdc
+
+define run_stage
+	@mkdir -p $(RESULTS)/logs
+	$(FLOW_ENV) $(ROUTER) flow/$(1).tcl > $(RESULTS)/logs/$(1).log 2>&1 \
+		|| { tail -40 $(RESULTS)/logs/$(1).log; exit 1; }
+endef
+
+floorplan: $(RESULTS)/1_floorplan.odb
+global-place: $(RESULTS)/2_global_place.odb
+place: $(RESULTS)/4_detail_place.odb
+
+$(RESULTS)/1_floorplan.odb: $(call stamp,flow/1_floorplan.tcl $(FLOW_COMMON) $(SYNTH_DIR)/dea.v) \
+		$(RESULTS)/settings
+	$(call run_stage,1_floorplan)
+	grep -h "^outline\|^banks\|^bands\|^scan\|^utilization" $(RESULTS)/logs/1_floorplan.log
+
+$(RESULTS)/2_global_place.odb: $(call stamp,flow/2_global_place.tcl $(FLOW_COMMON) $(RESULTS)/1_floorplan.odb)
+	$(call run_stage,2_global_place)
+
+$(RESULTS)/3_scan_chains.odb: $(call stamp,flow/3_scan_chains.tcl $(FLOW_COMMON) $(RESULTS)/2_global_place.odb)
+	$(call run_stage,3_scan_chains)
+	grep -h "^scan" $(RESULTS)/logs/3_scan_chains.log
+
+$(RESULTS)/4_detail_place.odb: $(call stamp,flow/4_detail_place.tcl $(FLOW_COMMON) $(RESULTS)/3_scan_chains.odb)
+	$(call run_stage,4_detail_place)
+	grep -h "^worst slack\|^tns" $(RESULTS)/logs/4_detail_place.log
+
+# clock tree, repair, routing, fill and the hand-off views follow
+clock-tree route final:
+	@echo "$@: not part of the flow yet" >&2
+	@exit 1
+
+# constraints and taps of the placed design, by the sign-off command
+early: $(RESULTS)/4_detail_place.odb
+	signoff run signoff/dea.toml -D variant=$(VARIANT) --early $(RESULTS)/4_detail_place.def
+
+# floorplan and scan targets
+CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) VARIANT=$(VARIANT) NETLIST=$(SYNTH_DIR)/dea.v \
+	BASE_LAYOUT=$(BUILD)/base/4_detail_place.def
+
+check-floorplan: $(RESULTS)/4_detail_place.odb
+	$(CHECK_ENV) LAYOUT=$(RESULTS)/4_detail_place.def $(VIEWER) scripts/check_floorplan.tcl
+
+# the check must fail on a layout with one memory turned
+check-floorplan-test: $(RESULTS)/4_detail_place.odb
+	tclsh tests/turn_macro.tcl $(RESULTS)/4_detail_place.def $(RESULTS)/turned.def
+	if $(CHECK_ENV) LAYOUT=$(RESULTS)/turned.def $(VIEWER) scripts/check_floorplan.tcl \
+		> $(RESULTS)/logs/check_turned.log 2>&1; then \
+		echo "check-floorplan passed a turned memory" >&2; exit 1; \
+	else grep -h "^FAIL" $(RESULTS)/logs/check_turned.log; fi
+
+# picture of the placed design
+picture: $(RESULTS)/placed.png
+
+$(RESULTS)/placed.png: $(RESULTS)/4_detail_place.odb flow/picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT=$(RESULTS)/4_detail_place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+		$(VIEWER) flow/picture.tcl > $(RESULTS)/logs/picture.log 2>&1
+
+ci:
+	bash scripts/ci.sh

@@ -1,0 +1,92 @@
+set platform $::env(PLATFORM_DIR)
+set results $::env(RESULTS)
+set_thread_count $::env(THREADS)
+
+# slow corner, with the row memories' typical view
+foreach vt {LVT RVT SLVT} {
+    foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_${vt}_SS_nldm_*.lib.gz] {
+        read_liberty $lib
+    }
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+
+# cells that repair and placement may not use: the smallest drives, which
+# crowd the pins, and flops, scan cells and clock gates, which only
+# synthesis and the scan swap place
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDF* ICG* DHL* DLL*}
+
+# the row memories, in cascade order; the only place that knows their names
+proc row_memories {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+        if {![regexp {\[(\d+)\\?\]} [$inst getName] -> row]} {
+            error "no row index in the name of [$inst getName]"
+        }
+        lappend found [list $row $inst]
+    }
+    return [lmap pair [lsort -integer -index 0 $found] { lindex $pair 1 }]
+}
+
+# constraints, refused when a query in them matches nothing
+proc note_empty_query {command code result operation} {
+    if {$code == 0 && [llength $result] == 0} {
+        lappend ::empty_queries $command
+    }
+}
+
+proc read_constraints {} {
+    set ::empty_queries {}
+    set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+    foreach query $queries {
+        trace add execution $query leave note_empty_query
+    }
+    read_sdc constraints/func.sdc
+    foreach query $queries {
+        trace remove execution $query leave note_empty_query
+    }
+    if {[llength $::empty_queries]} {
+        error "constraints that match nothing: [join $::empty_queries {; }]"
+    }
+}
+
+# scan inputs stay open until the chains are stitched, so they are the only
+# unconstrained endpoints allowed before that
+proc check_constraints {} {
+    set open 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set input [$inst findITerm SI]
+        if {$input ne "NULL" && [$input getNet] eq "NULL"} {
+            incr open
+        }
+    }
+    with_output_to_variable report { check_setup }
+    set faults {}
+    foreach line [split $report \n] {
+        if {[regexp {There are (\d+) unconstrained endpoints} $line -> count]} {
+            if {$count > $open} {
+                lappend faults "[expr {$count - $open}] unconstrained endpoints"
+            }
+        } elseif {[string trim $line] ne ""} {
+            lappend faults [string trim $line]
+        }
+    }
+    if {[llength $faults]} {
+        check_setup -verbose
+        error "check_setup: [join $faults {; }]"
+    }
+}
+
+proc load_stage {name} {
+    read_db $::results/$name.odb
+    read_constraints
+    source $::platform/setRC.tcl
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+proc save_stage {name} {
+    write_db $::results/$name.odb
+    write_def $::results/$name.def
+    write_verilog -remove_cells {TAPCELL_ASAP7_75t_L} $::results/$name.v
+}
