@@ -149,7 +149,9 @@ module dea_registers #(
     reg write_error;
 
     always @(posedge s_axi_aclk) begin
-        if (write_execute)
+        if (slave_reset)
+            write_error <= 1'b0;
+        else if (write_execute)
             write_error <= ~write_mapped;
     end
 
@@ -234,7 +236,9 @@ module dea_registers #(
     reg read_error;
 
     always @(posedge s_axi_aclk) begin
-        if (read_held)
+        if (slave_reset)
+            read_error <= 1'b0;
+        else if (read_held)
             read_error <= ~read_mapped;
     end
 
