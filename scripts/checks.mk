@@ -1,0 +1,112 @@
+include tools/simulate.mk
+
+# keep the default goal of the makefile that includes this one
+checks_default_goal := $(.DEFAULT_GOAL)
+
+VARIANT ?= base
+HALF_WIDTH ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# netlist of the scan shift and Vt checks, to become final.v once the flow
+# writes it
+CHECK_NETLIST ?= build/$(VARIANT)/4_detail_place.v
+CHECK_BUILD = build/checks
+CHECK_RESULTS = $(CHECK_BUILD)/$(VARIANT)
+
+# the specification's Vt mix
+SLVT_LIMIT = 25
+
+.PHONY: scan-shift scan-shift-broken four-state four-state-broken check-vt check-vt-broken
+
+# cell models from the slow-corner Liberty of each Vt. Liberty gives the
+# clock gate no function, so it and the row memory take the testbench models.
+CELL_LIBS = $(foreach vt,LVT RVT SLVT, \
+	$(wildcard $(foreach kind,AO INVBUF OA SIMPLE,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(kind)_$(vt)_SS_nldm_*.lib.gz)) \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+CELL_MODELS = $(CHECK_BUILD)/cells/cells.v
+TESTBENCH_MODELS = tb/ICGx1_ASAP7_75t_L.v tb/fakeram_256x128.v
+
+$(CELL_MODELS):
+	mkdir -p $(@D)
+	@ls $(CELL_LIBS) > /dev/null
+	@echo "cell models from $(words $(CELL_LIBS)) Liberty files"
+	@$(call cell_models,$(CELL_LIBS),$@.tmp) > $(@D)/cells.log 2>&1 || { tail -20 $(@D)/cells.log; exit 1; }
+	mv $@.tmp $@
+
+# scan shift: $(call scan_build,NETLIST,FOLDER) traces the chains of NETLIST
+# and compiles it with the bench, and $(call scan_run,FOLDER) shifts a pattern
+# through every chain
+define scan_build
+	mkdir -p $(2)
+	tclsh scripts/trace_scan_chains.tcl $(1) $(2)/chains.txt > $(2)/chains.log 2>&1 \
+		|| { cat $(2)/chains.log; exit 1; }
+	$(GATE_COMPILE) -o $(2)/scan_shift.vvp tests/scan_shift/scan_shift_tb.v $(CELL_MODELS) $(TESTBENCH_MODELS) $(1) \
+		> $(2)/compile.log 2>&1 || { tail -20 $(2)/compile.log; exit 1; }
+endef
+
+scan_run = $(GATE_RUN) $(1)/scan_shift.vvp +chains=$(1)/chains.txt > $(1)/shift.log 2>&1
+
+SCAN_RESULTS = $(CHECK_RESULTS)/scan_shift
+SCAN_BROKEN = $(CHECK_RESULTS)/scan_shift_broken
+
+scan-shift: $(CHECK_NETLIST) $(CELL_MODELS)
+	$(call scan_build,$(CHECK_NETLIST),$(SCAN_RESULTS))
+	$(call scan_run,$(SCAN_RESULTS)) || { grep -h "^FAIL\|scan shift:" $(SCAN_RESULTS)/shift.log; exit 1; }
+	tail -1 $(SCAN_RESULTS)/chains.log
+	grep -h "^scan shift" $(SCAN_RESULTS)/shift.log
+
+# the check must fail on chains 0 and 1 with their scan inputs swapped
+scan-shift-broken: $(CHECK_NETLIST) $(CELL_MODELS)
+	mkdir -p $(SCAN_BROKEN)
+	sed -e 's/(scan_in\[0\])/(scan_in_swapped)/g' -e 's/(scan_in\[1\])/(scan_in[0])/g' \
+		-e 's/(scan_in_swapped)/(scan_in[1])/g' $(CHECK_NETLIST) > $(SCAN_BROKEN)/swapped.v
+	if cmp -s $(CHECK_NETLIST) $(SCAN_BROKEN)/swapped.v; then \
+		echo "scan-shift-broken: no connection of scan_in[0] or scan_in[1] found" >&2; exit 1; fi
+	$(call scan_build,$(SCAN_BROKEN)/swapped.v,$(SCAN_BROKEN))
+	if $(call scan_run,$(SCAN_BROKEN)); then \
+		echo "scan-shift passed a netlist with swapped scan inputs" >&2; exit 1; fi
+	grep -q "^FAIL chain 0:" $(SCAN_BROKEN)/shift.log
+	grep -q "^FAIL chain 1:" $(SCAN_BROKEN)/shift.log
+	grep -h "^FAIL\|scan shift:" $(SCAN_BROKEN)/shift.log
+
+# four-state rtl run from an unknown start
+FOUR_STATE_RESULTS = $(CHECK_BUILD)/four_state
+FOUR_STATE_BROKEN = $(CHECK_BUILD)/four_state_broken
+
+four-state: $(RTL_FILES) $(TESTBENCH_MODELS) tests/four_state/four_state_tb.sv
+	mkdir -p $(FOUR_STATE_RESULTS)
+	printf '%s\n' tests/four_state/four_state_tb.sv $(TESTBENCH_MODELS) $(RTL_FILES) > $(FOUR_STATE_RESULTS)/files.f
+	$(call simulate,four_state_tb,$(FOUR_STATE_RESULTS),HALF_WIDTH=$(HALF_WIDTH)) \
+		> $(FOUR_STATE_RESULTS)/run.log 2>&1 || { grep -h "four-state:" $(FOUR_STATE_RESULTS)/run.log; exit 1; }
+	grep -h "^four-state" $(FOUR_STATE_RESULTS)/run.log
+
+# the check must name color_tready in a copy of the rtl without its reset
+four-state-broken: $(RTL_FILES) $(TESTBENCH_MODELS) tests/four_state/four_state_tb.sv
+	rm -rf $(FOUR_STATE_BROKEN)
+	mkdir -p $(FOUR_STATE_BROKEN)/rtl
+	cp $(RTL_FILES) $(FOUR_STATE_BROKEN)/rtl/
+	sed -i '/^ *color_tready <= 1.b0;$$/d' $(FOUR_STATE_BROKEN)/rtl/dea_input.v
+	if cmp -s rtl/dea_input.v $(FOUR_STATE_BROKEN)/rtl/dea_input.v; then \
+		echo "four-state-broken: no reset of color_tready found" >&2; exit 1; fi
+	printf '%s\n' tests/four_state/four_state_tb.sv $(TESTBENCH_MODELS) \
+		$(addprefix $(FOUR_STATE_BROKEN)/rtl/,$(notdir $(RTL_FILES))) > $(FOUR_STATE_BROKEN)/files.f
+	if $(call simulate,four_state_tb,$(FOUR_STATE_BROKEN),HALF_WIDTH=$(HALF_WIDTH)) \
+		> $(FOUR_STATE_BROKEN)/run.log 2>&1; then \
+		echo "four-state passed an rtl without the reset of color_tready" >&2; exit 1; fi
+	grep -h "four-state: color_tready is unknown" $(FOUR_STATE_BROKEN)/run.log
+
+# share of SLVT cells
+check-vt: $(CHECK_NETLIST)
+	tclsh scripts/check_vt.tcl $(CHECK_NETLIST) $(SLVT_LIMIT)
+
+# the check must fail on a netlist with every RVT cell turned into SLVT
+check-vt-broken: $(CHECK_NETLIST)
+	mkdir -p $(CHECK_RESULTS)
+	sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(CHECK_NETLIST) > $(CHECK_RESULTS)/slvt.v
+	if tclsh scripts/check_vt.tcl $(CHECK_RESULTS)/slvt.v $(SLVT_LIMIT) > $(CHECK_RESULTS)/check_vt_broken.log; then \
+		cat $(CHECK_RESULTS)/check_vt_broken.log; echo "check-vt passed a netlist of mostly SLVT cells" >&2; exit 1; fi
+	cat $(CHECK_RESULTS)/check_vt_broken.log
+
+.DEFAULT_GOAL := $(checks_default_goal)
