@@ -361,10 +361,10 @@ module dea_window #(
 
     generate
         for (entry = 0; entry < 9; entry = entry + 1) begin : neighbour
-            localparam integer DOWN = entry / 3 - 1;
-            localparam integer RIGHT = entry % 3 - 1;
-            localparam integer ROW = HALF_WIDTH - DOWN;
-            localparam integer POSITION = HALF_WIDTH - RIGHT;
+            localparam integer LINE = entry / 3;
+            localparam integer COLUMN = entry % 3;
+            localparam integer ROW = HALF_WIDTH + 1 - LINE;
+            localparam integer POSITION = HALF_WIDTH + 1 - COLUMN;
 
             wire row_in_frame = center_rows[ROW];
             wire column_in_frame;
@@ -373,9 +373,11 @@ module dea_window #(
             wire [9:0] column_replica = window_data[pixel_offset(ROW, HALF_WIDTH)+20 +: 10];
             wire [9:0] center = window_data[pixel_offset(HALF_WIDTH, HALF_WIDTH)+20 +: 10];
 
-            if (RIGHT > 0) begin : right
+            // the border tests use the unsigned column index, because one
+            // front end read a negative offset here as a positive one
+            if (COLUMN == 2) begin : right
                 assign column_in_frame = right_in_frame;
-            end else if (RIGHT < 0) begin : left
+            end else if (COLUMN == 0) begin : left
                 assign column_in_frame = left_in_frame;
             end else begin : middle
                 assign column_in_frame = 1'b1;
