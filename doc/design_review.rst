@@ -28,17 +28,19 @@ after the review row.
        bubbles until the last line's tail has left. Settings are copied only
        after the flush. A start of frame in mid-frame ends the frame and runs
        the same flush.
-     - Bench: ``frame_then_idle`` (every pixel within the bound with idle
-       sources), ``width_change`` (1,024 then 64), ``errors`` (start of frame
-       in mid-frame).
+     - Bench ``random`` and ``workload``: check "R1 one frame then idle
+       sources" and "R1 width 1024 then 64 in back-to-back frames". Bench
+       ``errors``: "R1 start of frame in mid-frame ends the frame and starts
+       the next".
    * - R2
      - A cascade write in slot 2 could not use the word read in slot 1, so
        SRAMs 1 to 15 held their lines ``D`` words out of place from line 2 on.
      - high
      - The write uses slot 3, from the cascade word register, with the label
        tail merged in the channel.
-     - Bench: every multi-line frame against the model. Placed timing of the
-       channel register to SRAM path (runs/).
+     - Bench: every frame of every run against the model ("R2 multi-line
+       frames against the model" in ``workload``). Routed timing of the
+       channel register to SRAM paths in the sign-off run (runs/).
    * - R3
      - The spine was too small, and the read bus was routed on M4 over macros
        that block M1 to M4.
@@ -53,24 +55,26 @@ after the review row.
      - medium
      - Reach ``2 HW``, ``4 D >= 2 HW + L + 4``, input and realignment stages
        counted. At ``HW`` = 8 the budget is 42 clocks.
-     - Bench: the latency bound on every pixel of clean frames, in every run
-       with the renderer ready.
+     - Bench: "R4 latency of lines inside the frame" and "R1 latency of lines
+       completed by the flush" on every pixel of clean frames with the
+       renderer ready (``workload``, ``random``, ``borders``).
    * - R5
      - One-clock pulses between ``clk`` and ``s_axi_aclk`` were lost or seen
        twice.
      - medium
      - Sticky flags live on ``clk`` and are read as levels. Clears cross as
        toggles edge-detected on ``clk``.
-     - Bench: ``registers`` (each error event and each clear on both ``clk``
-       phases).
+     - Bench ``errors``: "R5 error flag N raised on both clk phases" and "R5
+       event and clear in the same cycle keep the flag".
    * - R6
      - Registered readys accepted transfers while the logic behind them was
        already in reset.
      - medium
      - Each ready falls one edge after its reset pin register and no later
        than the logic behind it. The specification gives the edges.
-     - Bench: ``resets`` (transfers offered in every cycle around assertion
-       and release, each reset alone and both together).
+     - Bench ``resets``: the "R6" checks of readys and valids in and after
+       each reset, transfers at reset edge 1, and the first access after each
+       release, for each reset alone and both together.
    * - R7
      - Relabels outside the frame hit older lines, and column replicas swapped
        Cb and Cr.
@@ -79,7 +83,8 @@ after the review row.
        source pixel in the frame. Gradient pairs lie two steps apart, so their
        chroma is always of one component. Replicas are used only for the
        depth neighbourhood of the edge detector.
-     - Bench: ``borders`` (edges within ``HW`` of each border on every axis).
+     - Bench ``borders``: "R7 snaps within HALF_WIDTH of a border, axis N"
+       for every axis.
    * - R8
      - The flush stalled the sources at every frame, so back-to-back frames ran
        below one pixel per clock.
@@ -87,14 +92,15 @@ after the review row.
      - The interface requires a vertical blanking of ``2 HW W + 32`` clocks.
        The figure counts accepted pixels over the clocks in which both sources
        offer one.
-     - Bench: ``workload`` prints ``FIGURE pixels_per_clock``, checked by the
-       sign-off goal.
+     - Bench ``workload``: "R8 workload pixels per clock" and ``FIGURE
+       pixels_per_clock``, held to 1.0 by the sign-off goal.
    * - R9
      - Raster-order label reads needed a second one-cycle loop.
      - low
      - Decisions read the snapshot labels taken at the window head. The later
        center wins a pixel.
-     - Bench: ``scenes`` (adjacent edge centers with overlapping spans).
+     - Bench ``borders``: "R9 adjacent edge centers with overlapping
+       spans", against the model.
    * - S1
      - A core reset in mid-frame with one stream a pixel ahead left color and
        depth one line apart in every later frame.
@@ -102,8 +108,8 @@ after the review row.
      - After a core reset, a marker mismatch or a start of frame in mid-frame,
        each stream is discarded up to its own next start of frame, and the
        pair restarts there.
-     - Bench: ``resets`` (core reset with depth one pixel behind) and
-       ``errors`` (a line lost upstream).
+     - Bench ``resets``: "core reset with one stream a pixel ahead re-pairs
+       at start of frame". Bench ``errors``: a lost line and an extra line.
    * - S2
      - With pauses between lines the last pixels of each row waited for the
        next line and missed the bound.
@@ -111,28 +117,31 @@ after the review row.
      - After a line whose successor is not ready, the core steps with bubbles
        until the line's results have left, and restarts on a word boundary
        (3 clocks at most).
-     - Bench: ``gaps`` (100 idle clocks between lines, bound checked on every
-       pixel).
+     - Bench ``borders``: "pauses of 100 clocks between lines keep the
+       latency bound".
    * - S3
      - Settings written after reset or between frames missed the next frame,
        because the copy happened at the end of a flush.
      - medium
      - Settings are copied when the next frame's start-of-frame pair is about
        to enter, after any flush.
-     - Bench: ``registers`` (width written after reset, and between frames
-       for a narrower stripe).
+     - Bench ``registers``: "settings written right after reset apply" and
+       "STRIPE_WIDTH written after a flush applies to the next frame".
    * - S4
      - A reset of one domain after an odd number of clears made the toggle
        crossing issue a clear that nobody wrote.
      - medium
      - While either domain is in reset the history flops follow the toggles
        and no clear is issued.
-     - Bench: ``resets`` (each reset alone after an odd number of clears, flag
-       kept).
+     - Bench ``resets``: "R5 slave reset after an odd number of clears keeps
+       every flag" and "R5 core reset after an odd number of clears issues no
+       clear". The second cannot see a clear at the release, because the
+       flags are already 0 then.
    * - S5
      - Power via stacks in the M7 bands reserved for SoC routes would short to
        those routes at the top level.
      - medium
      - M6 to M8 stacks stand only between the bands, and the grid is sized for
        that.
-     - Floorplan check (no M7 shape inside a band) in CI.
+     - Floorplan check in CI: no M7 shape of the block, supplies included,
+       inside a band.
