@@ -16,6 +16,7 @@ STAMPS = $(BUILD)/stamps
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 include tools/tools.mk
+include scripts/checks.mk
 
 .PHONY: all synth floorplan global-place place early check-floorplan check-floorplan-test picture ci \
 	clock-tree route final FORCE
@@ -85,10 +86,30 @@ $(RESULTS)/4_detail_place.odb: $(call stamp,flow/4_detail_place.tcl $(FLOW_COMMO
 	$(call run_stage,4_detail_place)
 	grep -h "^worst slack\|^tns" $(RESULTS)/logs/4_detail_place.log
 
-# clock tree, repair, routing, fill and the hand-off views follow
-clock-tree route final:
-	@echo "$@: not part of the flow yet" >&2
-	@exit 1
+clock-tree: $(RESULTS)/5_clock_tree.odb
+route: $(RESULTS)/6_route.odb
+final: $(RESULTS)/final.gds $(RESULTS)/routed.png
+
+$(RESULTS)/5_clock_tree.odb: $(call stamp,flow/5_clock_tree.tcl $(FLOW_COMMON) $(RESULTS)/4_detail_place.odb)
+	$(call run_stage,5_clock_tree)
+	grep -h "^clock tree\|^worst slack\|^tns" $(RESULTS)/logs/5_clock_tree.log
+
+$(RESULTS)/6_route.odb: $(call stamp,flow/6_route.tcl $(FLOW_COMMON) $(RESULTS)/5_clock_tree.odb)
+	$(call run_stage,6_route)
+	grep -h "^global routes\|^extracted\|^worst slack\|^tns\|^Design area" $(RESULTS)/logs/6_route.log
+
+# hand-off views: netlist and DEF by the router, the GDS by KLayout from the
+# DEF with the cells' own layouts, and a picture
+$(RESULTS)/final.def: $(call stamp,flow/7_final.tcl $(FLOW_COMMON) $(RESULTS)/6_route.odb)
+	$(call run_stage,7_final)
+
+$(RESULTS)/final.gds: $(call stamp,flow/stream.py $(RESULTS)/final.def)
+	PLATFORM_DIR=$(PLATFORM_DIR) klayout -zz -r flow/stream.py -rd def_file=$(RESULTS)/final.def -rd gds_file=$@ \
+		> $(RESULTS)/logs/stream.log 2>&1 || { tail -20 $(RESULTS)/logs/stream.log; exit 1; }
+
+$(RESULTS)/routed.png: $(RESULTS)/final.def flow/picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT=$(RESULTS)/final.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+		$(VIEWER) flow/picture.tcl > $(RESULTS)/logs/routed_picture.log 2>&1
 
 # constraints and taps of the placed design, by the sign-off command
 early: $(RESULTS)/4_detail_place.odb

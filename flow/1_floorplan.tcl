@@ -1,6 +1,7 @@
 source flow/config.tcl
 source flow/common.tcl
 
+read_libraries slow
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef

@@ -71,6 +71,56 @@ if {[llength $domains] == 1} {
     set shares $chosen
 }
 
+# gate behind each register's clock pin, or none for a register on the
+# free tree
+proc clock_gate {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {![llength [$net getBTerms]]} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+            return [$driver getName]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+set gates {}
+foreach domain $domains {
+    foreach inst [dict get $flops $domain] {
+        set gate($inst) [clock_gate $inst]
+        lappend gates $gate($inst)
+    }
+}
+set gates [lsort -unique $gates]
+foreach inst [array names gate] {
+    set gate_rank($inst) [lsearch -sorted $gates $gate($inst)]
+}
+
+# a shift path from one gated branch of the tree to another needs hold
+# buffers, so within each band of rows the registers of one gate follow
+# each other; the order of the gates turns from band to band, so that a band
+# often ends with the gate that the next one begins with
+set band [expr {round($scan_band * [$block getDbUnitsPerMicron])}]
+proc band_order {items direction} {
+    global band gate_rank
+    set keyed {}
+    foreach item $items {
+        lassign $item x y inst
+        set row_band [expr {$y / $band}]
+        set rank [expr {$row_band % 2 ? -$gate_rank($inst) : $gate_rank($inst)}]
+        lappend keyed [list $row_band $rank $y $inst]
+    }
+    set keyed [lsort $direction -integer -index 2 $keyed]
+    set keyed [lsort -integer -index 1 $keyed]
+    lmap item [lsort $direction -integer -index 0 $keyed] { lindex $item 3 }
+}
+
 # each domain is cut into vertical strips of equal count, one chain each;
 # a chain runs down the west half of its strip and back up the east half,
 # so both ends lie near the north edge
@@ -87,10 +137,10 @@ foreach domain $domains share $shares {
         set last [expr {($strip + 1) * $total / $share - 1}]
         set column [lrange $members $first $last]
         set half [expr {[llength $column] / 2}]
-        set down [lsort -integer -decreasing -index 1 [lrange $column 0 [expr {$half - 1}]]]
-        set up [lsort -integer -index 1 [lrange $column $half end]]
+        set down [band_order [lrange $column 0 [expr {$half - 1}]] -decreasing]
+        set up [band_order [lrange $column $half end] -increasing]
         set middle [expr {[tcl::mathop::+ {*}[lmap item $column { lindex $item 0 }]] / [llength $column]}]
-        lappend chains [list $middle $domain [lmap item [concat $down $up] { lindex $item 2 }]]
+        lappend chains [list $middle $domain [concat $down $up]]
     }
 }
 

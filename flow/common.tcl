@@ -2,19 +2,33 @@ set platform $::env(PLATFORM_DIR)
 set results $::env(RESULTS)
 set_thread_count $::env(THREADS)
 
-# slow corner, with the row memories' typical view
-foreach vt {LVT RVT SLVT} {
-    foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_${vt}_SS_nldm_*.lib.gz] {
-        read_liberty $lib
+# liberty of each corner; the row memories have a typical view only, which
+# stands in at both
+proc read_libraries {corners} {
+    set option {}
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
     }
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-}
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+    foreach corner $corners {
+        if {[llength $corners] > 1} {
+            set option [list -corner $corner]
+        }
+        set process [dict get {slow SS fast FF} $corner]
+        foreach vt {LVT RVT SLVT} {
+            foreach {kind issue} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+                read_liberty {*}$option \
+                    $::platform/lib/NLDM/asap7sc7p5t_${kind}_${vt}_${process}_nldm_$issue.lib.gz
+            }
+            read_liberty {*}$option $::platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+        }
+        read_liberty {*}$option $::platform/lib/NLDM/fakeram_256x128.lib
+    }
 
-# cells that repair and placement may not use: the smallest drives, which
-# crowd the pins, and flops, scan cells and clock gates, which only
-# synthesis and the scan swap place
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDF* ICG* DHL* DLL*}
+    # cells that repair and placement may not use: the smallest drives, which
+    # crowd the pins, and flops, scan cells and clock gates, which only
+    # synthesis and the scan swap place
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDF* ICG* DHL* DLL*}
+}
 
 # the row memories, in cascade order; the only place that knows their names
 proc row_memories {} {
@@ -78,7 +92,8 @@ proc check_constraints {} {
     }
 }
 
-proc load_stage {name} {
+proc load_stage {name {corners slow}} {
+    read_libraries $corners
     read_db $::results/$name.odb
     read_constraints
     source $::platform/setRC.tcl

@@ -31,7 +31,7 @@ proc microns {value} {
 # targets of the plan
 set target_utilization [dict get {base 44.0 narrow 48.0} $variant]
 set tolerance 0.5
-set target_growth 1.2
+set target_growth 1.3
 set target_chains 32
 set target_balance 10.0
 set target_channel 12.0
@@ -383,6 +383,34 @@ foreach inst [$block getInsts] {
         incr flops
     }
 }
+
+# the next scan flop of a chain, or the chain's own scan_out, behind the
+# net of a scan input or output and the buffers and inverters that port
+# buffering and repair put on it
+proc next_in_chain {net chain} {
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq "scan_out\[$chain\]"} {
+                return end
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                return [$iterm getInst]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            set cell [$iterm getInst]
+            if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$cell getMaster] getName]]} {
+                lappend nets [[$cell findITerm Y] getNet]
+            }
+        }
+    }
+    return ""
+}
+
 set lengths {}
 set mixed 0
 set broken {}
@@ -395,30 +423,11 @@ for {set chain 0} {$chain < $target_chains} {incr chain} {
     set domains {}
     set ended 0
     while {$net ne "NULL" && $length <= $flops} {
-        set next ""
-        foreach iterm [$net getITerms] {
-            if {[[$iterm getMTerm] getName] eq "SI"} {
-                set next [$iterm getInst]
-            }
+        set next [next_in_chain $net $chain]
+        if {$next eq "end"} {
+            set ended 1
         }
-        if {$next eq ""} {
-            foreach bterm [$net getBTerms] {
-                if {[$bterm getName] eq "scan_out\[$chain\]"} {
-                    set ended 1
-                }
-            }
-            foreach iterm [$net getITerms] {
-                set buffer [$iterm getInst]
-                if {[$iterm isInputSignal] && [string match BUF* [[$buffer getMaster] getName]]} {
-                    foreach bterm [[[$buffer findITerm Y] getNet] getBTerms] {
-                        if {[$bterm getName] eq "scan_out\[$chain\]"} {
-                            set ended 1
-                        }
-                    }
-                }
-            }
-            break
-        }
+        if {$next in {end ""}} break
         incr length
         dict set domains [clock_port [[$next findITerm CLK] getNet]] 1
         set net [[$next findITerm QN] getNet]

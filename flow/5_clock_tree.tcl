@@ -1,0 +1,221 @@
+source flow/config.tcl
+source flow/common.tcl
+load_stage 4_detail_place {slow fast}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc microns {location} {
+    lmap value $location { expr {double($value) / $::dbu} }
+}
+
+proc driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# the platform prices clock wires at a lower layer's resistance, while the
+# trunks are routed on M5 and above
+set_wire_rc -clock -layer M5
+
+clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_skew
+
+# a gated net of a few registers can be left without a tree, which the
+# clock checks refuse, so such a net gets one buffer
+set leaf_buffer [lindex $clock_buffers 0]
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set net [[$gate findITerm GCLK] getNet]
+    set registers 0
+    foreach iterm [$net getITerms] {
+        if {[string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+            incr registers
+        }
+    }
+    if {$registers} {
+        insert_buffer -net [$net getName] -buffer_cell $leaf_buffer -buffer_name gate_leaf -net_name gate_leaf
+        puts "clock tree: buffer behind [$gate getName] for $registers registers"
+    }
+}
+
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# latency of a clock pin at the slow corner, late
+proc arrival {pin} {
+    get_property [get_pins $pin] arrival_max_rise
+}
+
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    expr {$sum / [llength $pins]}
+}
+
+# register slave clock
+# both clocks come from one source, so the short tree of s_axi_aclk is
+# delayed at its root until its registers are clocked with those of clk
+set core_arrival [mean_arrival [all_registers -clock clk -clock_pins]]
+set slave_pins [all_registers -clock s_axi_aclk -clock_pins]
+set slave_root [[$block findBTerm s_axi_aclk] getNet]
+set root_location [microns [[[lindex [$slave_root getITerms] 0] getInst] getLocation]]
+set delays 0
+while {$core_arrival - [mean_arrival $slave_pins] > 8} {
+    insert_buffer -net [$slave_root getName] -buffer_cell $leaf_buffer -location $root_location \
+        -buffer_name s_axi_aclk_delay -net_name s_axi_aclk_delay
+    estimate_parasitics -placement
+    incr delays
+}
+puts [format "clock tree: %d buffers ahead of s_axi_aclk, registers at %.1f ps against %.1f ps" \
+    $delays [mean_arrival $slave_pins] $core_arrival]
+
+# row memory clocks
+proc input_registers {memory} {
+    set found {}
+    foreach iterm [$memory getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set nets [list [$iterm getNet]]
+        while {[llength $nets]} {
+            set nets [lassign $nets net]
+            foreach driver [$net getITerms] {
+                if {![$driver isOutputSignal]} continue
+                set inst [$driver getInst]
+                set cell [[$inst getMaster] getName]
+                if {[string match SDF* $cell]} {
+                    lappend found $inst
+                } elseif {[regexp {^(BUF|INV)} $cell]} {
+                    lappend nets [[$inst findITerm A] getNet]
+                }
+            }
+        }
+    }
+    lsort -unique $found
+}
+
+proc clock_pins {registers} {
+    get_pins [lmap register $registers { string cat [$register getName] /CLK }]
+}
+
+# buffers of the tree ahead of every clock gate, where a memory may be hung
+proc free_tree {port} {
+    set found {}
+    set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+                lappend found $inst
+                lappend nets [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return $found
+}
+
+# the tree builder clocks the memories with their registers, so each memory
+# is taken off it and hung, with 10 ps to spare, on a buffer of the free tree
+# that is early enough for its input hold, through repeaters every few tens
+# of microns; the lead is thus made of cell delays, as on the register
+# branches, and keeps its share from corner to corner, which a long wire
+# would not, and delay buffers ahead of the repeaters trim it
+set stage_delay 32.0
+set memory_buffer BUFx6f_ASAP7_75t_L
+set repeater BUFx4f_ASAP7_75t_L
+foreach memory [row_memories] {
+    set pin [$memory findITerm clk]
+    set net [$pin getNet]
+    $pin disconnect
+    while {[set buffer [driver $net]] ne "" && [llength [$net getITerms]] == 1} {
+        set input [[$buffer findITerm A] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        set net $input
+    }
+}
+estimate_parasitics -placement
+set free_buffers [free_tree clk]
+
+set row 0
+foreach memory [row_memories] {
+    set name [$memory getName]
+    set pin [$memory findITerm clk]
+    set input_arrival [mean_arrival [clock_pins [input_registers $memory]]]
+    set target [expr {$input_arrival - $memory_lead - 10.0}]
+    lassign [$pin getAvgXY] found x y
+
+    set chosen ""
+    foreach buffer $free_buffers {
+        lassign [$buffer getLocation] buffer_x buffer_y
+        set distance [expr {(abs($buffer_x - $x) + abs($buffer_y - $y)) / double($dbu)}]
+        set stages [expr {max(1, int(ceil($distance / $repeater_span)))}]
+        set estimate [expr {[arrival [$buffer getName]/Y] + $stages * $stage_delay}]
+        if {$estimate <= $target && ($chosen eq "" || $estimate > $best)} {
+            set best $estimate
+            set chosen $buffer
+            set chain $stages
+        }
+    }
+    if {$chosen eq ""} {
+        error "no buffer of the free tree is early enough for $name"
+    }
+
+    $pin connect [[$chosen findITerm Y] getNet]
+    lassign [$chosen getLocation] tap_x tap_y
+    set load $name/clk
+    for {set stage 0} {$stage < $chain} {incr stage} {
+        set share [expr {($stage + 0.5) / $chain}]
+        set location [microns [list [expr {$x + ($tap_x - $x) * $share}] [expr {$y + ($tap_y - $y) * $share}]]]
+        set cell [expr {$stage ? $repeater : $memory_buffer}]
+        set inserted [insert_buffer -load_pins [list $load] -buffer_cell $cell -location $location \
+            -buffer_name memory${row}_clock -net_name memory${row}_clock]
+        set load [$inserted getName]/A
+    }
+    estimate_parasitics -placement
+
+    set delays 0
+    while {$input_arrival - [arrival $name/clk] > $memory_lead + 8} {
+        insert_buffer -load_pins [list $load] -buffer_cell $leaf_buffer -location $location \
+            -buffer_name memory${row}_delay -net_name memory${row}_delay
+        estimate_parasitics -placement
+        incr delays
+    }
+    puts [format "clock tree: %s clocked %.1f ps ahead of its input registers, %d repeaters, %d delay buffers" \
+        $name [expr {$input_arrival - [arrival $name/clk]}] $chain $delays]
+    incr row
+}
+detailed_placement
+estimate_parasitics -placement
+
+# setup and hold at both corners, hold with scan_en free so that the shift
+# paths get their repair too
+read_constraints
+estimate_parasitics -placement
+repair_timing -setup
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+read_constraints
+
+check_placement -verbose
+check_constraints
+estimate_parasitics -placement
+report_clock_latency -scenes slow
+report_clock_skew -scenes slow
+report_design_area
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+report_checks -path_delay max -fields {slew capacitance fanout} -digits 1
+
+save_stage 5_clock_tree
