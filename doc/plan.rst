@@ -176,13 +176,20 @@ Management", sections 3.3 and 3.4).
 Floorplan
 ---------
 
-The core is sized from the synthesized cell area, with 1.2 times that area
+The core is sized from the synthesized cell area, with 1.3 times that area
 allowed for scan, the clock tree and repair, at 44% utilization (cells, taps
 and macros over the core) and a width 1.8 times the height. With ``A`` the
 allowed cell area and the SRAMs' 16 x 16.72 x 84 = 22,472 um2, the core area is
 ``(A + 22,472) / 0.44``, its height the square root of that over 1.8, and its
 width 1.8 times the height. The flow derives these from the netlist and prints
 them; the figures of the latest run are in runs/.
+
+The factor is the growth of the cell area from synthesis to the routed
+design. The synthesized cells take 6,855 um2. The scan swap brings them to
+8,068 um2, repair in placement to 8,251 um2, the clock tree and its hold
+repair to 8,781 um2, and repair on the global routes to 8,920 um2 in the
+routed base design, which is 1.30 times the synthesized area. With that
+factor the routed base design is at 43.9% and the narrow one at 47.7%.
 
 ::
 
