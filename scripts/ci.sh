@@ -1,24 +1,56 @@
 #!/bin/bash
-set -euo pipefail
+set -uo pipefail
 cd "$(dirname "$0")/.."
+export TMPDIR=/tmp
 
-# sources, lock and testbench
-signoff run signoff/dea.toml --only lock,design,bench --out build/signoff-ci
+passed=0
+failed=0
+failures=()
+
+run() {
+    local name=$1
+    shift
+    echo "== $name"
+    if "$@"; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+    fi
+}
+
+# sources, lock, testbench and mutants
+run bench signoff run signoff/dea.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
 # synthesis and the flow through placement, which stops on an unconstrained
 # endpoint, a constraint that matches nothing, a misplaced macro or an
 # unconnected supply
-make synth
-make place
-make equivalence
+run synthesis make synth
+run placement make place
+run equivalence make equivalence
 
 # constraints and taps of the placed design
-make early
+run early make early
 
 # floorplan and scan targets, and the check's own refusal of a turned memory
-make check-floorplan
-make check-floorplan-test
+run floorplan make check-floorplan
+run floorplan-refusal make check-floorplan-test
+
+# the project's own checks on the placed netlist, each beside a case it
+# must refuse
+run vt-share make check-vt
+run vt-share-refusal make check-vt-broken
+run four-state make four-state
+run four-state-refusal make four-state-broken
+run scan-shift make scan-shift
+run scan-shift-refusal make scan-shift-broken
 
 # the narrow outline from the same netlist
-make place VARIANT=narrow
-make check-floorplan VARIANT=narrow
+run narrow-placement make place VARIANT=narrow
+run narrow-floorplan make check-floorplan VARIANT=narrow
+
+for name in "${failures[@]}"; do
+    echo "failed: $name"
+done
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
