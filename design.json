@@ -60,7 +60,9 @@
       "+test=errors +seed=5",
       "+test=resets +seed=6",
       "+test=registers +seed=7",
-      "+test=model"
+      "+test=model",
+      "+test=stalls +seed=8",
+      "+test=candidates +seed=9"
     ]
   },
   "spec": "doc/interface.rst",

@@ -264,6 +264,23 @@ package dea_scene_pkg;
         end
     endfunction
 
+    // noise-free lines, every column alike, so that only the vertical axis sees edges
+    function void build_rows(int row_depth[], int row_luma[], int row_label[]);
+      luma = new[width * height];
+      chroma = new[width * height];
+      depth = new[width * height];
+      label = new[width * height];
+      for (int y = 0; y < height; y++)
+        for (int x = 0; x < width; x++) begin
+          int i;
+          i = y * width + x;
+          depth[i] = row_depth[y];
+          luma[i] = row_luma[y];
+          chroma[i] = 512;
+          label[i] = row_label[y];
+        end
+    endfunction
+
     function void build(dea_random random, int shape_count, bit near_borders, int half_width);
       background_depth = random.range(560, 960);
       background_luma = random.range(60, 420);

@@ -341,8 +341,64 @@ module dea_tb;
           ready_run = out_tready ? ready_random.range(1, 200) : ready_random.range(1, 120);
         end
       end
+      4: ;
       default: out_tready <= 0;
     endcase
+  end
+
+  // mode 4 holds the last beat of every hold_every-th line for hold_length clocks. It decides at the
+  // falling edge, because a beat is held only once it is seen on the pins.
+  int hold_every;
+  int hold_length;
+  int hold_count;
+  int lines_out;
+  int hold_input_stopped;
+  int release_left;
+  longint holds_checked;
+
+  initial begin
+    hold_every = 4;
+    hold_length = 200;
+    hold_count = 0;
+    lines_out = 0;
+    hold_input_stopped = 0;
+    release_left = 0;
+    holds_checked = 0;
+  end
+
+  always @(negedge clk)
+    if (ready_mode == 4) begin
+      if (out_tvalid === 1'b1 && out_tlast === 1'b1 && out_tuser[1] !== 1'b1
+          && lines_out % hold_every == hold_every - 1 && hold_count < hold_length) begin
+        out_tready = 0;
+        hold_count++;
+      end else out_tready = 1;
+    end
+
+  // once a hold has stopped the input, the unit has beats buffered behind the held one
+  always @(posedge clk) begin : hold_monitor
+    if (ready_mode == 4) begin
+      if (hold_count > 0 && ((color_tvalid === 1'b1 && color_tready !== 1'b1)
+                             || (depth_tvalid === 1'b1 && depth_tready !== 1'b1)))
+        hold_input_stopped++;
+      if (release_left > 0) begin
+        check("buffered beats leave back to back after a hold", out_tvalid === 1'b1 && out_tready === 1'b1,
+              $sformatf("no beat %0d clocks after the held beat of line %0d was taken", 5 - release_left,
+                        lines_out - 1));
+        release_left--;
+      end
+      if (out_tvalid === 1'b1 && out_tready === 1'b1) begin
+        if (out_tlast === 1'b1) lines_out = out_tuser[1] === 1'b1 ? 0 : lines_out + 1;
+        if (hold_count > 0) begin
+          if (hold_input_stopped >= 16) begin
+            release_left = 4;
+            holds_checked++;
+          end
+          hold_count = 0;
+          hold_input_stopped = 0;
+        end
+      end
+    end
   end
 
   // scoreboard
@@ -397,11 +453,13 @@ module dea_tb;
       wanted = model.expected.pop_front();
       outputs_compared++;
       if (actual.data != wanted.data || actual.last != wanted.last || actual.user != wanted.user)
-        fail("output beats", $sformatf({"frame %0d pixel (%0d, %0d) at cycle %0d: expected depth %0d label %0d ",
-                                        "last %0d user %0d, seen depth %0d label %0d last %0d user %0d"},
-             wanted.frame.number, wanted.line, wanted.column, actual.cycle, wanted.data[9:0],
-             wanted.data[11:10], wanted.last, wanted.user, actual.data[9:0], actual.data[11:10],
-             actual.last, actual.user));
+        // the message is built in two parts, since one simulator reads a concatenated format as a value
+        fail("output beats", {$sformatf("frame %0d pixel (%0d, %0d) at cycle %0d: ", wanted.frame.number, wanted.line,
+                                        wanted.column, actual.cycle),
+                              $sformatf("expected depth %0d label %0d last %0d user %0d, ", wanted.data[9:0],
+                                        wanted.data[11:10], wanted.last, wanted.user),
+                              $sformatf("seen depth %0d label %0d last %0d user %0d", actual.data[9:0],
+                                        actual.data[11:10], actual.last, actual.user)});
       else pass("output beats");
       if (latency_mode && !wanted.frame.error_seen) begin
         longint reference;
@@ -1080,6 +1138,8 @@ module dea_tb;
       "resets": test_resets();
       "registers": test_registers();
       "model": test_model();
+      "stalls": test_stalls();
+      "candidates": test_candidates();
       default: fail("test name", {"no test called ", test_name});
     endcase
     finish_run();

@@ -17,11 +17,11 @@
       $display("coverage: %0d edge centers (horizontal %0d, vertical %0d, diagonal %0d, anti-diagonal %0d)",
                model.total_edges, model.total_axis[0], model.total_axis[1], model.total_axis[2],
                model.total_axis[3]);
-      $display({"coverage: %0d snaps, %0d within HALF_WIDTH of a border (%0d, %0d, %0d, %0d by axis), ",
-                "%0d ties, %0d overlapping writes"},
+      $display("coverage: %0d snaps, %0d within HALF_WIDTH of a border (%0d, %0d, %0d, %0d by axis), %s",
                model.total_snaps, model.total_border[0] + model.total_border[1] + model.total_border[2]
                + model.total_border[3], model.total_border[0], model.total_border[1], model.total_border[2],
-               model.total_border[3], model.total_ties, model.total_overlaps);
+               model.total_border[3], $sformatf("%0d ties, %0d overlapping writes", model.total_ties,
+                                                model.total_overlaps));
       $display("coverage: error events SHORT_LINE %0d, LONG_LINE %0d, MARKER_MISMATCH %0d, EARLY_SOF %0d, DISCARD %0d",
                model.event_count[0], model.event_count[1], model.event_count[2], model.event_count[3],
                model.event_count[4]);
@@ -396,6 +396,97 @@
     check("tie rule exercised", model.total_ties > 0, "no two candidates had the same cost");
   endtask
 
+  function automatic void fill_rows(ref int rows[], input int first, input int last, input int value);
+    for (int y = first; y <= last; y++) rows[y] = value;
+  endfunction
+
+  function automatic void queue_rows(settings_t settings, int height, ref int row_depth[], ref int row_luma[],
+                                     ref int row_label[], input int previous_width);
+    dea_scene scene;
+    scene = new(settings.width, height);
+    scene.build_rows(row_depth, row_luma, row_label);
+    queue_frame(scene, steady(minimum_blanking(previous_width)));
+  endfunction
+
+  // costs at the outer candidates worked out by hand, with labels that follow the depth bands
+  task automatic test_candidates();
+    settings_t settings;
+    int row_depth[];
+    int row_luma[];
+    int row_label[];
+    int failures_before;
+
+    watchdog_limit = 40000;
+    latency_mode = 1;
+    ready_mode = 0;
+    failures_before = failures;
+    settings = reset_settings();
+    settings.width = 64;
+    settings.edge_threshold = 256;
+    row_depth = new[40];
+    row_luma = new[40];
+    row_label = new[40];
+
+    // centers 8 and 30 see a luma step between offsets 6 and 7 on one side. With no depth weight, +6 and
+    // -6 win over +7 and -7 by the distance penalty of 4 alone, so a dark pixel at offset 7 that reads 4
+    // or more too bright moves the choice outwards.
+    settings.depth_tolerance = 16;
+    settings.distance_penalty = 4;
+    settings.depth_weight = 0;
+    fill_rows(row_depth, 0, 8, 100);
+    fill_rows(row_depth, 9, 29, 400);
+    fill_rows(row_depth, 30, 39, 100);
+    fill_rows(row_luma, 0, 14, 1000);
+    fill_rows(row_luma, 15, 23, 0);
+    fill_rows(row_luma, 24, 39, 1000);
+    foreach (row_label[y]) row_label[y] = row_depth[y] == 100 ? 1 : 0;
+    wait_sources_idle();
+    write_settings(settings);
+    queue_rows(settings, 40, row_depth, row_luma, row_label, 1024);
+
+    // centers 8 and 31 take +7 and -7 at cost 1260 (five far pixels of 40 each) against 1286 for k = 0.
+    // The near depth returns at offset 6, where a depth 16 away would be one more far pixel. Lines 8 and
+    // 31 carry label 0, because the neighbouring centers read them and would otherwise hide the snap.
+    settings.depth_tolerance = 8;
+    settings.distance_penalty = 2;
+    settings.depth_weight = 40;
+    fill_rows(row_depth, 0, 8, 100);
+    fill_rows(row_depth, 9, 13, 400);
+    fill_rows(row_depth, 14, 25, 100);
+    fill_rows(row_depth, 26, 30, 400);
+    fill_rows(row_depth, 31, 39, 100);
+    fill_rows(row_luma, 0, 7, 240);
+    fill_rows(row_luma, 8, 15, 1000);
+    fill_rows(row_luma, 16, 23, 0);
+    fill_rows(row_luma, 24, 31, 1000);
+    fill_rows(row_luma, 32, 39, 240);
+    fill_rows(row_label, 0, 7, 1);
+    fill_rows(row_label, 8, 31, 0);
+    fill_rows(row_label, 32, 39, 1);
+    wait_sources_idle();
+    write_settings(settings);
+    queue_rows(settings, 40, row_depth, row_luma, row_label, 64);
+
+    // exact ties of +7 with +8 and of -7 with -8, which the smaller offset wins
+    settings.depth_tolerance = 16;
+    settings.distance_penalty = 0;
+    settings.depth_weight = 0;
+    fill_rows(row_depth, 0, 8, 100);
+    fill_rows(row_depth, 9, 30, 400);
+    fill_rows(row_depth, 31, 39, 100);
+    fill_rows(row_luma, 0, 15, 1000);
+    fill_rows(row_luma, 16, 23, 0);
+    fill_rows(row_luma, 24, 39, 1000);
+    foreach (row_label[y]) row_label[y] = row_depth[y] == 100 ? 1 : 0;
+    wait_sources_idle();
+    write_settings(settings);
+    queue_rows(settings, 40, row_depth, row_luma, row_label, 64);
+
+    quiesce("outer candidates");
+    check("hand-worked costs at the outer candidates", failures == failures_before, "see the failures above");
+    check("tie rule exercised", model.total_ties > 0, "no two candidates had the same cost");
+  endtask
+
   // renderer back-pressure
   task automatic test_backpressure();
     settings_t settings;
@@ -434,6 +525,34 @@
       end
     end
     quiesce("back-pressure");
+  endtask
+
+  // line ends held long enough to stop the input, with the sources pausing between lines
+  task automatic test_stalls();
+    settings_t settings;
+    timing_t timing;
+    dea_scene scene;
+    int lengths[2];
+    int previous_width;
+
+    watchdog_limit = 40000;
+    latency_mode = 0;
+    ready_mode = 4;
+    lengths = '{200, 320};
+    previous_width = 1024;
+    for (int n = 0; n < 2; n++) begin
+      settings = random_settings(64);
+      wait_sources_idle();
+      write_settings(settings);
+      hold_length = lengths[n];
+      timing = steady(minimum_blanking(previous_width));
+      timing.line_gap = 60;
+      scene = new_scene(64, 32, 4, 0);
+      queue_frame(scene, timing);
+      previous_width = 64;
+    end
+    quiesce("held line ends");
+    check("holds that stopped the input", holds_checked >= 8, $sformatf("%0d holds stopped the input", holds_checked));
   endtask
 
   // error cases
