@@ -1,0 +1,101 @@
+Runs
+====
+
+Every run that decided something, in order. Timing is at the slow corner for
+setup and the worse of the slow and fast corners for hold, in ``func``.
+Records: synthesis_half_width, first_placement, first_route, signoff_base,
+signoff_narrow, mutant_survivors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - Synthesis at ``HALF_WIDTH`` 7 to 10
+     - synthesis
+     - 0 to +4 ps (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 5,800 to 14,100
+     - synthesis_half_width
+   * - Base, no repair
+     - detailed placement
+     - -54.0 ps
+     - -448.8 ps
+     - +1.4 ps
+     - 
+     - 
+     - 8,225
+     - first_placement
+   * - Base, placement repair
+     - detailed placement
+     - +34.0 ps
+     - 0
+     - +2.1 ps
+     - 
+     - 
+     - 8,251
+     - first_route
+   * - Base, first route, ideal clocks on the global routes
+     - sign-off slack
+     - +15.1 ps
+     - 0
+     - -4.0 ps
+     - 0
+     - 0 router
+     - 8,920
+     - first_route
+   * - Base, propagated clocks, port buffers
+     - sign-off slack
+     - +23.3 ps
+     - 0
+     - +5.8 ps
+     - 0
+     - 0 router
+     - 8,920
+     - first_route
+   * - Base, final flow, first whole sign-off
+     - SIGNOFF FAIL (structure, record)
+     - +11.0 ps
+     - 0
+     - +0.8 ps
+     - 0
+     - 0
+     - 8,920
+     - signoff_base
+   * - Base, final flow, whole sign-off with record
+     - SIGNOFF PASS
+     - +11.0 ps
+     - 0
+     - +0.8 ps
+     - 0
+     - 0
+     - 8,920
+     - signoff_base
+   * - Narrow, final flow
+     - sign-off slack
+     - +37.9 ps
+     - 0
+     - +7.2 ps
+     - 0
+     - 0 router
+     - 8,780
+     - first_route
+   * - Narrow, final flow, whole sign-off with record
+     - SIGNOFF FAIL (drc)
+     - +37.9 ps
+     - 0
+     - +7.2 ps
+     - 0
+     - 2 markers
+     - 8,780
+     - signoff_narrow
