@@ -19,7 +19,7 @@ include tools/tools.mk
 include scripts/checks.mk
 
 .PHONY: all synth floorplan global-place place early check-floorplan check-floorplan-test picture ci \
-	clock-tree route final FORCE
+	clock-tree route final views check-views-broken signoff FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -111,16 +111,80 @@ $(RESULTS)/routed.png: $(RESULTS)/final.def flow/picture.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT=$(RESULTS)/final.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 		$(VIEWER) flow/picture.tcl > $(RESULTS)/logs/routed_picture.log 2>&1
 
+# views for the soc, from the routed database
+VIEWS = $(RESULTS)/views
+VIEW_CORNERS = slow typical fast
+VIEW_MODES = func shift
+VIEW_FILES = $(addprefix $(VIEWS)/,dea.gds dea.lef dea.v dea_pin_order.txt \
+	$(foreach corner,$(VIEW_CORNERS),dea_$(corner).lib dea_$(corner).spef) \
+	$(foreach mode,$(VIEW_MODES),dea_$(mode).sdc))
+
+views: $(VIEW_FILES)
+	tclsh scripts/check_views.tcl $(VIEWS) $(RESULTS)/final.def $(RESULTS)/final.gds
+
+$(VIEWS)/dea.gds: $(RESULTS)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/dea.v: $(RESULTS)/final.def
+	@mkdir -p $(@D)
+	cp $(RESULTS)/final.v $@
+
+$(VIEWS)/dea_pin_order.txt: $(RESULTS)/final.def flow/pin_order.tcl
+	@mkdir -p $(@D)
+	tclsh flow/pin_order.tcl $< $@
+
+$(VIEWS)/dea.lef: $(call stamp,flow/abstract.tcl $(FLOW_COMMON) $(RESULTS)/6_route.odb)
+	$(call run_stage,abstract)
+	grep -h "^abstract" $(RESULTS)/logs/abstract.log
+
+# one session for each corner
+$(VIEWS)/dea_%.lib $(VIEWS)/dea_%.spef: $(call stamp,flow/timing_model.tcl $(FLOW_COMMON) $(RESULTS)/6_route.odb)
+	@mkdir -p $(RESULTS)/logs
+	CORNER=$* $(FLOW_ENV) $(ROUTER) flow/timing_model.tcl > $(RESULTS)/logs/timing_model_$*.log 2>&1 \
+		|| { tail -40 $(RESULTS)/logs/timing_model_$*.log; exit 1; }
+
+$(VIEWS)/dea_%.sdc: $(call stamp,flow/constraints.tcl $(FLOW_COMMON) constraints/shift.sdc $(RESULTS)/6_route.odb) \
+		$(VIEWS)/dea_slow.spef
+	@mkdir -p $(RESULTS)/logs
+	MODE=$* $(FLOW_ENV) $(ROUTER) flow/constraints.tcl > $(RESULTS)/logs/constraints_$*.log 2>&1 \
+		|| { tail -40 $(RESULTS)/logs/constraints_$*.log; exit 1; }
+
+# the check must fail on views with a wrong abstract size, a port missing
+# from the fast model and a pin listed twice in the pin order
+VIEWS_BROKEN = $(RESULTS)/views_broken
+
+check-views-broken: views
+	rm -rf $(VIEWS_BROKEN)
+	mkdir -p $(VIEWS_BROKEN)
+	cp -l $(filter-out %/dea.lef %/dea_fast.lib %/dea_pin_order.txt,$(VIEW_FILES)) $(VIEWS_BROKEN)/
+	sed 's/^\( *SIZE\) [0-9.]*/\1 1.0/' $(VIEWS)/dea.lef > $(VIEWS_BROKEN)/dea.lef
+	sed 's/pin("scan_in\[0\]")/pin("scan_in_dropped")/' $(VIEWS)/dea_fast.lib > $(VIEWS_BROKEN)/dea_fast.lib
+	sed '2p' $(VIEWS)/dea_pin_order.txt > $(VIEWS_BROKEN)/dea_pin_order.txt
+	if tclsh scripts/check_views.tcl $(VIEWS_BROKEN) $(RESULTS)/final.def $(RESULTS)/final.gds \
+		> $(RESULTS)/logs/check_views_broken.log; then \
+		echo "check-views passed broken views" >&2; exit 1; fi
+	grep -q "^FAIL  lef size" $(RESULTS)/logs/check_views_broken.log
+	grep -q "^FAIL  liberty fast" $(RESULTS)/logs/check_views_broken.log
+	grep -q "^FAIL  pin order lists" $(RESULTS)/logs/check_views_broken.log
+	grep -h "^FAIL" $(RESULTS)/logs/check_views_broken.log
+
+# every level of both revisions from a clean checkout, the sign-off command
+# on each, and the project's own checks on the final netlists and layouts
+signoff:
+	bash scripts/signoff.sh
+
 # constraints and taps of the placed design, by the sign-off command
 early: $(RESULTS)/4_detail_place.odb
 	signoff run signoff/dea.toml -D variant=$(VARIANT) --early $(RESULTS)/4_detail_place.def
 
-# floorplan and scan targets
+# floorplan and scan targets, of the placed layout unless CHECK_LAYOUT=final
+CHECK_LAYOUT ?= 4_detail_place
 CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) VARIANT=$(VARIANT) NETLIST=$(SYNTH_DIR)/dea.v \
-	BASE_LAYOUT=$(BUILD)/base/4_detail_place.def
+	BASE_LAYOUT=$(BUILD)/base/$(CHECK_LAYOUT).def
 
-check-floorplan: $(RESULTS)/4_detail_place.odb
-	$(CHECK_ENV) LAYOUT=$(RESULTS)/4_detail_place.def $(VIEWER) scripts/check_floorplan.tcl
+check-floorplan: $(if $(filter final,$(CHECK_LAYOUT)),$(RESULTS)/final.def,$(RESULTS)/$(CHECK_LAYOUT).odb)
+	$(CHECK_ENV) LAYOUT=$(RESULTS)/$(CHECK_LAYOUT).def $(VIEWER) scripts/check_floorplan.tcl
 
 # the check must fail on a layout with one memory turned
 check-floorplan-test: $(RESULTS)/4_detail_place.odb

@@ -74,8 +74,38 @@ chain inverts. Clock gates pass the clock while ``scan_en`` is high.
 Views
 -----
 
-Each revision is delivered with its GDS, LEF abstract, Liberty timing models
-for the slow, typical and fast corners, the scan-inserted netlist, parasitics
-(SPEF), the constraints of both modes and the pin order. The SRAMs of the kit
-have a typical timing view only, so figures that rest on it are estimates and
-carry a 10% derate.
+Each revision is delivered with the files below, which ``make views`` writes
+and checks for that revision. The SRAMs of the kit have a typical timing view
+only, so figures that rest on it are estimates and carry a 10% derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``dea.gds``
+     - The layout, with the cells' own layouts. The SRAMs have none and keep
+       their pins.
+   * - ``dea.lef``
+     - The abstract: the signal pins, the supply pins on M9, and obstructions
+       over the die on M1 to M8, except inside the reserved bands of M7.
+   * - ``dea_slow.lib``, ``dea_typical.lib``, ``dea_fast.lib``
+     - Timing models of the ``func`` mode, one corner each.
+   * - ``dea_slow.spef``, ``dea_typical.spef``, ``dea_fast.spef``
+     - Parasitics of the routed block for each corner.
+   * - ``dea.v``
+     - The scan-inserted netlist, without tap, fill and decap cells.
+   * - ``dea_func.sdc``, ``dea_shift.sdc``
+     - The constraints of both modes, with each port budget counted from a
+       register clock pin of the routed block.
+   * - ``dea_pin_order.txt``
+     - Every signal pin by edge, in order along it (west and east edges from
+       south to north, south and north edges from west to east), with its
+       layer and the position of its center in microns.
+
+Each timing model is written in a session of its own with only its corner
+loaded, because a session with several corners gives every model the slow
+corner's clock to output. The models are written without the input driving
+cells of the block's constraints, so the top counts its own drivers once.
+The kit has a single set of extraction rules, so the three SPEF files carry
+the same wires.
