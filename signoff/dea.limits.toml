@@ -83,3 +83,10 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_pixels_per_clock"
 min = 1.0
+
+# outline: the base outline that 44% utilization gives for the frozen netlist
+# (74,631 um2 at the first routed base layout), with room for the closure's
+# cell growth; the narrow outline lies inside it
+[[goal]]
+figure = "die_area_um2"
+max = 76000
