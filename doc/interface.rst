@@ -257,14 +257,29 @@ Candidates
 ~~~~~~~~~~
 
 The window presents the ``2 HW + 1`` pixels ``p(k) = (cy + k dy, cx + k dx)``
-for ``k = -HW ... HW``. For candidate ``k`` the color gradient is taken between
-``p(a)`` and ``p(b)`` with ``a = min(max(k - 1, -HW), HW - 2)`` and
-``b = a + 2``::
+for ``k = -HW ... HW``. For candidate ``k`` the color gradient is taken across
+``p(k)``. Inside the window (``|k| < HW``) it is the central difference::
 
-   G(k) = |Y(p(b)) - Y(p(a))| + |C(p(b)) - C(p(a))|
+   G(k) = |Y(p(k+1)) - Y(p(k-1))| + |C(p(k+1)) - C(p(k-1))|
 
-``p(a)`` and ``p(b)`` lie two steps apart, so their columns have the same
-parity and their chroma is the same component.
+At the two ends the window holds no pixel beyond ``p(k)``. There the luma
+difference is taken over the one step toward the center and doubled, so that
+it spans the range of a two-step difference, and the chroma difference stays
+over two steps, so that it compares one chroma component::
+
+   G(+HW) = min(2 |Y(p(HW)) - Y(p(HW-1))|, 1023) + |C(p(HW)) - C(p(HW-2))|
+   G(-HW) = min(2 |Y(p(-HW+1)) - Y(p(-HW))|, 1023) + |C(p(-HW+2)) - C(p(-HW))|
+
+Two pixels two steps apart have columns of the same parity, so their chroma is
+the same component. ``G(k)`` lies in 0 ... 2046 for every ``k``. With
+``a = min(max(k - 1, -HW), HW - 2)`` and ``b = a + 2``, ``p(a)`` and ``p(b)``
+are the two pixels of the chroma difference of every candidate.
+
+A luma step between ``p(HW-1)`` and ``p(HW)`` gives ``G(HW)`` twice the step
+and ``G(HW-1)`` the step once, so every candidate from ``-HW`` to ``+HW`` can
+be the one of least cost. (With a two-step difference at the ends as well,
+``G(+HW)`` would equal ``G(HW-1)`` and the outer candidates could never be
+chosen.)
 
 Depth consistency counts the pixels that a move to ``k`` would relabel and
 whose depth is far from the side whose label they would take::
@@ -280,7 +295,8 @@ The cost of candidate ``k`` is::
    cost(k) = DISTANCE_PENALTY * |k| + DEPTH_WEIGHT * D(k) + (2046 - G(k))
 
 Candidate ``k`` is valid when ``p(k)``, ``p(a)``, ``p(b)`` and, for ``k > 0``,
-``p(-1)`` or, for ``k < 0``, ``p(+1)`` are all in the frame. The chosen
+``p(-1)`` or, for ``k < 0``, ``p(+1)`` are all in the frame (the pixels
+between them are then in the frame too, since the frame is convex). The chosen
 candidate ``k*`` is the valid candidate of least cost. Ties go to the smaller
 ``|k|``, and between ``-k`` and ``+k`` to ``-k``. If no candidate is valid,
 ``k* = 0``.

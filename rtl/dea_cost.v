@@ -131,6 +131,32 @@ module dea_cost #(
         end
     endgenerate
 
+    // the two ends: luma over the one step toward the center, doubled and
+    // held at 1023, and chroma over two steps, which is one component
+    wire [21:0] end_gradient_next;
+
+    genvar side;
+    generate
+        for (side = 0; side < 2; side = side + 1) begin : end_pair
+            localparam integer OUTER = side == 0 ? 0 : 2 * HALF_WIDTH;
+            localparam integer INNER = side == 0 ? 1 : 2 * HALF_WIDTH - 1;
+            localparam integer SAME = side == 0 ? 2 : 2 * HALF_WIDTH - 2;
+
+            wire [9:0] luma_outer   = candidates[32*OUTER +: 10];
+            wire [9:0] luma_inner   = candidates[32*INNER +: 10];
+            wire [9:0] chroma_outer = candidates[32*OUTER+10 +: 10];
+            wire [9:0] chroma_same  = candidates[32*SAME+10 +: 10];
+
+            wire       luma_rises = luma_outer >= luma_inner;
+            wire [9:0] luma_step = luma_rises ? luma_outer - luma_inner : luma_inner - luma_outer;
+            wire [9:0] luma_term = luma_step[9] ? 10'd1023 : {luma_step[8:0], 1'b0};
+            wire       chroma_rises = chroma_outer >= chroma_same;
+            wire [9:0] chroma_term = chroma_rises ? chroma_outer - chroma_same : chroma_same - chroma_outer;
+
+            assign end_gradient_next[11*side +: 11] = {1'b0, luma_term} + {1'b0, chroma_term};
+        end
+    endgenerate
+
     genvar reach;
     generate
         for (reach = 0; reach < HALF_WIDTH; reach = reach + 1) begin : depth_flag
@@ -140,6 +166,7 @@ module dea_cost #(
     endgenerate
 
     reg [11*PAIRS-1:0]   gradient;
+    reg [21:0]           end_gradient;
     reg [HALF_WIDTH-1:0] far_plus;
     reg [HALF_WIDTH-1:0] far_minus;
     reg [CANDIDATES-1:0] valid;
@@ -147,6 +174,7 @@ module dea_cost #(
 
     always @(posedge stage_clock[1]) begin
         gradient <= gradient_next;
+        end_gradient <= end_gradient_next;
         far_plus <= far_plus_next;
         far_minus <= far_minus_next;
         valid <= valid_next;
@@ -175,8 +203,12 @@ module dea_cost #(
             assign valid_next[candidate] = candidate_in_frame[candidate] & candidate_in_frame[PAIR]
                                          & candidate_in_frame[PAIR+2] & source_in_frame;
 
+            wire [10:0] color_gradient = OFFSET == -HALF_WIDTH ? end_gradient[0 +: 11]
+                                       : OFFSET == HALF_WIDTH ? end_gradient[11 +: 11]
+                                       : gradient[11*PAIR +: 11];
+
             wire [KEY_WIDTH-1:0] base_next = valid[candidate]
-                ? {5'b00000, distance_penalty} * STEPS + 13'd2046 - {2'b00, gradient[11*PAIR +: 11]}
+                ? {5'b00000, distance_penalty} * STEPS + 13'd2046 - {2'b00, color_gradient}
                 : {KEY_WIDTH{1'b1}};
 
             reg [KEY_WIDTH-1:0] base;
