@@ -10,6 +10,13 @@ create_clock -name s_axi_aclk -period 1777.78 [get_ports s_axi_aclk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# the soc may deliver the two clock pins up to 40 ps apart either way, so the
+# paths between the clocks carry that skew on top of the margins above
+foreach {from to} {clk s_axi_aclk s_axi_aclk clk} {
+    set_clock_uncertainty -setup 67 -from [get_clocks $from] -to [get_clocks $to]
+    set_clock_uncertainty -hold 48 -from [get_clocks $from] -to [get_clocks $to]
+}
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }

@@ -9,6 +9,12 @@ create_clock -name s_axi_aclk -period 10000 [get_ports s_axi_aclk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# the two clock pins may be 40 ps apart either way, as in the functional mode
+foreach {from to} {clk s_axi_aclk s_axi_aclk clk} {
+    set_clock_uncertainty -setup 67 -from [get_clocks $from] -to [get_clocks $to]
+    set_clock_uncertainty -hold 48 -from [get_clocks $from] -to [get_clocks $to]
+}
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
