@@ -42,6 +42,8 @@ check_placement -verbose
 
 save_stage 6_route
 
+check_low_wiring $results/6_route.def
+
 # timing on the extracted wires, once the database is saved, since the
 # extraction drops the router's patches
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules

@@ -105,3 +105,34 @@ proc save_stage {name} {
     write_def $::results/$name.def
     write_verilog -remove_cells {TAPCELL_ASAP7_75t_L} $::results/$name.v
 }
+
+# signal wiring keeps to M2 and above, so M1 holds only the cells' own
+# shapes and the feet of the vias that reach their pins
+proc check_low_wiring {def_file} {
+    set wires 0
+    set patches 0
+    set low_vias 0
+    set def [open $def_file]
+    set in_nets 0
+    while {[gets $def line] >= 0} {
+        if {[regexp {^NETS } $line]} {
+            set in_nets 1
+        } elseif {[regexp {^END NETS} $line]} {
+            break
+        }
+        if {!$in_nets} continue
+        if {[regexp {(?:ROUTED|NEW) M1 \( [^)]* \) \(} $line]} {
+            incr wires
+        } elseif {[regexp {(?:ROUTED|NEW) M1 \( [^)]* \) RECT} $line]} {
+            incr patches
+        }
+        if {[regexp {(?:ROUTED|NEW) M[0-9]+ \( [^)]* \) V0} $line]} {
+            incr low_vias
+        }
+    }
+    close $def
+    puts "route: $wires signal wires, $patches patches and $low_vias V0 vias on M1 and below"
+    if {$wires + $patches + $low_vias} {
+        error "signal wiring on M1"
+    }
+}

@@ -12,7 +12,7 @@ set macro_grid 0.432
 set macro_halo 1.0
 
 # routing
-set signal_layers M1-M7
+set signal_layers M2-M7
 set clock_layers M4-M7
 set band_layer M7
 set band_period 30.0
