@@ -19,7 +19,7 @@ include tools/tools.mk
 include scripts/checks.mk
 
 .PHONY: all synth floorplan global-place place early check-floorplan check-floorplan-test picture ci \
-	clock-tree route final views check-views-broken signoff FORCE
+	clock-tree route eco final views check-views-broken signoff FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -70,8 +70,13 @@ floorplan: $(RESULTS)/1_floorplan.odb
 global-place: $(RESULTS)/2_global_place.odb
 place: $(RESULTS)/4_detail_place.odb
 
-$(RESULTS)/1_floorplan.odb: $(call stamp,flow/1_floorplan.tcl $(FLOW_COMMON) $(SYNTH_DIR)/dea.v) \
+# both revisions start from the frozen netlist alone
+FROZEN_SUM = flow/frozen_netlist.sha256
+
+$(RESULTS)/1_floorplan.odb: $(call stamp,flow/1_floorplan.tcl $(FLOW_COMMON) $(SYNTH_DIR)/dea.v $(FROZEN_SUM)) \
 		$(RESULTS)/settings
+	@echo "$$(cat $(FROZEN_SUM))  $(SYNTH_DIR)/dea.v" | sha256sum --check --status \
+		|| { echo "$(SYNTH_DIR)/dea.v is not the frozen netlist of $(FROZEN_SUM)" >&2; exit 1; }
 	$(call run_stage,1_floorplan)
 	grep -h "^outline\|^banks\|^bands\|^scan\|^utilization" $(RESULTS)/logs/1_floorplan.log
 
@@ -96,11 +101,18 @@ $(RESULTS)/5_clock_tree.odb: $(call stamp,flow/5_clock_tree.tcl $(FLOW_COMMON) $
 
 $(RESULTS)/6_route.odb: $(call stamp,flow/6_route.tcl $(FLOW_COMMON) $(RESULTS)/5_clock_tree.odb)
 	$(call run_stage,6_route)
-	grep -h "^global routes\|^extracted\|^worst slack\|^tns\|^Design area" $(RESULTS)/logs/6_route.log
+	grep -h "^global routes\|^extracted\|^route:\|^worst slack\|^tns\|^Design area" $(RESULTS)/logs/6_route.log
+
+# hold ECO on the extracted wires of the routed layout
+eco: $(RESULTS)/6_eco.odb
+
+$(RESULTS)/6_eco.odb: $(call stamp,flow/6_eco.tcl $(FLOW_COMMON) $(RESULTS)/6_route.odb)
+	$(call run_stage,6_eco)
+	grep -h "^extracted\|^hold ECO\|^route:\|^worst slack\|^tns" $(RESULTS)/logs/6_eco.log
 
 # hand-off views: netlist and DEF by the router, the GDS by KLayout from the
 # DEF with the cells' own layouts, and a picture
-$(RESULTS)/final.def: $(call stamp,flow/7_final.tcl $(FLOW_COMMON) $(RESULTS)/6_route.odb)
+$(RESULTS)/final.def: $(call stamp,flow/7_final.tcl $(FLOW_COMMON) $(RESULTS)/6_eco.odb)
 	$(call run_stage,7_final)
 
 $(RESULTS)/final.gds: $(call stamp,flow/stream.py $(RESULTS)/final.def)
@@ -134,17 +146,17 @@ $(VIEWS)/dea_pin_order.txt: $(RESULTS)/final.def flow/pin_order.tcl
 	@mkdir -p $(@D)
 	tclsh flow/pin_order.tcl $< $@
 
-$(VIEWS)/dea.lef: $(call stamp,flow/abstract.tcl $(FLOW_COMMON) $(RESULTS)/6_route.odb)
+$(VIEWS)/dea.lef: $(call stamp,flow/abstract.tcl $(FLOW_COMMON) $(RESULTS)/6_eco.odb)
 	$(call run_stage,abstract)
 	grep -h "^abstract" $(RESULTS)/logs/abstract.log
 
 # one session for each corner
-$(VIEWS)/dea_%.lib $(VIEWS)/dea_%.spef: $(call stamp,flow/timing_model.tcl $(FLOW_COMMON) $(RESULTS)/6_route.odb)
+$(VIEWS)/dea_%.lib $(VIEWS)/dea_%.spef: $(call stamp,flow/timing_model.tcl $(FLOW_COMMON) $(RESULTS)/6_eco.odb)
 	@mkdir -p $(RESULTS)/logs
 	CORNER=$* $(FLOW_ENV) $(ROUTER) flow/timing_model.tcl > $(RESULTS)/logs/timing_model_$*.log 2>&1 \
 		|| { tail -40 $(RESULTS)/logs/timing_model_$*.log; exit 1; }
 
-$(VIEWS)/dea_%.sdc: $(call stamp,flow/constraints.tcl $(FLOW_COMMON) constraints/shift.sdc $(RESULTS)/6_route.odb) \
+$(VIEWS)/dea_%.sdc: $(call stamp,flow/constraints.tcl $(FLOW_COMMON) constraints/shift.sdc $(RESULTS)/6_eco.odb) \
 		$(VIEWS)/dea_slow.spef
 	@mkdir -p $(RESULTS)/logs
 	MODE=$* $(FLOW_ENV) $(ROUTER) flow/constraints.tcl > $(RESULTS)/logs/constraints_$*.log 2>&1 \

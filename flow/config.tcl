@@ -37,5 +37,11 @@ set memory_lead 60
 set repeater_span 30.0
 set hold_margin 10
 
+# hold ECO on the extracted wires
+set eco_hold_margin 8
+set eco_setup_reserve 50
+set eco_buffer BUFx2_ASAP7_75t_L
+set eco_buffer_limit 5
+
 # fill
 set fill_cells {FILLER*_ASAP7_75t_* DECAPx*_ASAP7_75t_*}

@@ -41,7 +41,7 @@ done
 # the sign-off command on each revision, into its own default folder
 for variant in "${variants[@]}"; do
     if [ "${built[$variant]}" -eq 1 ]; then
-        run "signoff $variant" signoff run signoff/dea.toml -D variant="$variant"
+        run "signoff $variant" signoff run signoff/dea.toml -D variant="$variant" --record
     else
         skip "signoff $variant" "$variant"
     fi
@@ -51,7 +51,7 @@ done
 run four-state make four-state
 for variant in "${variants[@]}"; do
     netlist=build/$variant/final.v
-    for check in scan-shift check-vt check-floorplan; do
+    for check in eqcheck-frozen scan-shift check-vt check-floorplan; do
         if [ "${built[$variant]}" -eq 1 ]; then
             run "$check $variant" make "$check" VARIANT="$variant" CHECK_NETLIST="$netlist" CHECK_LAYOUT=final
         else
