@@ -49,3 +49,48 @@ eqcheck: $(EQUIV_NETLIST) $(SYNTH_DIR)/dea.v
 		> $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml > check.log 2>&1 || { tail -20 check.log; exit 1; }
 	grep Verdict $(EQUIV_DIR)/check.log
+
+# each revision's final netlist against the frozen netlist, with scan_out
+# taken off both and scan_en held at 0; registers keep their names through
+# the scan swap, so they are paired one to one
+FROZEN_DIR = $(realpath $(BUILD))/$(VARIANT)/frozen_equivalence
+FROZEN_BROKEN_DIR = $(realpath $(BUILD))/$(VARIANT)/frozen_equivalence_broken
+
+# $(call frozen_job,FOLDER,NETLIST) writes the inputs and the job file
+define frozen_job
+	rm -rf $(1)
+	mkdir -p $(1)/in
+	tclsh tools/drop_port.tcl $(SYNTH_DIR)/dea.v $(1)/in/frozen.v scan_out
+	tclsh tools/drop_port.tcl $(2) $(1)/in/final.v scan_out
+	printf '%s\n' \
+		"input_paths: ['in/frozen.v', 'in/final.v']" \
+		"verilog_design1_top: 'dea'" \
+		"verilog_design2_top: 'dea'" \
+		"liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]" \
+		"registers: paired" \
+		"clock: ['clk', 's_axi_aclk']" \
+		"control_rule: off" \
+		"constants: {scan_en: 0}" \
+		"threads: $(THREADS)" \
+		"budget_wall_s: 1800" \
+		"report_json: 'report.json'" \
+		> $(1)/job.yaml
+endef
+
+.PHONY: eqcheck-frozen eqcheck-frozen-broken
+eqcheck-frozen: $(RESULTS)/final.v $(SYNTH_DIR)/dea.v
+	$(call frozen_job,$(FROZEN_DIR),$(RESULTS)/final.v)
+	cd $(FROZEN_DIR) && $(EQUIV) --config job.yaml > check.log 2>&1 || { tail -20 check.log; exit 1; }
+	grep Verdict $(FROZEN_DIR)/check.log
+
+# the proof must fail on a final netlist with two color inputs swapped,
+# with exit 1, not equivalent
+eqcheck-frozen-broken: $(RESULTS)/final.v $(SYNTH_DIR)/dea.v
+	sed -e 's/(color_tdata\[0\])/(swapped)/' -e 's/(color_tdata\[1\])/(color_tdata[0])/' \
+		-e 's/(swapped)/(color_tdata[1])/' $(RESULTS)/final.v > $(RESULTS)/swapped_final.v
+	if cmp -s $(RESULTS)/final.v $(RESULTS)/swapped_final.v; then \
+		echo "eqcheck-frozen-broken: no connection of color_tdata[0] found" >&2; exit 1; fi
+	$(call frozen_job,$(FROZEN_BROKEN_DIR),$(RESULTS)/swapped_final.v)
+	cd $(FROZEN_BROKEN_DIR) && $(EQUIV) --config job.yaml > check.log 2>&1; \
+		status=$$?; grep Verdict check.log; \
+		if [ $$status -ne 1 ]; then echo "the frozen-netlist proof gave exit $$status on swapped inputs" >&2; exit 1; fi
