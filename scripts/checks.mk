@@ -20,33 +20,30 @@ SLVT_LIMIT = 25
 
 .PHONY: scan-shift scan-shift-broken four-state four-state-broken check-vt check-vt-broken
 
-# cell models from the slow-corner Liberty of each Vt. Liberty gives the
-# clock gate no function, so it and the row memory take the testbench models.
-CELL_LIBS = $(foreach vt,LVT RVT SLVT, \
-	$(wildcard $(foreach kind,AO INVBUF OA SIMPLE,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(kind)_$(vt)_SS_nldm_*.lib.gz)) \
-	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
-CELL_MODELS = $(CHECK_BUILD)/cells/cells.v
-TESTBENCH_MODELS = tb/ICGx1_ASAP7_75t_L.v tb/fakeram_256x128.v
+# cell models of the kit, which has them for RVT alone, so the LVT and SLVT
+# cells take renamed copies. The row memory takes the testbench model.
+CELL_MODEL_DIR = $(PLATFORM_DIR)/verilog/stdcell
+KIT_MODELS = $(addprefix $(CELL_MODEL_DIR)/asap7sc7p5t_,AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v \
+	OA_RVT_TT_201020.v SEQ_RVT_TT_220101.v SIMPLE_RVT_TT_201020.v)
+CELL_MODELS = $(KIT_MODELS) $(CHECK_BUILD)/cells/cells_L.v $(CHECK_BUILD)/cells/cells_SL.v
+MEMORY_MODEL = tb/fakeram_256x128.v
 
-$(CELL_MODELS):
+$(CHECK_BUILD)/cells/cells_%.v: $(KIT_MODELS)
 	mkdir -p $(@D)
-	@ls $(CELL_LIBS) > /dev/null
-	@echo "cell models from $(words $(CELL_LIBS)) Liberty files"
-	@$(call cell_models,$(CELL_LIBS),$@.tmp) > $(@D)/cells.log 2>&1 || { tail -20 $(@D)/cells.log; exit 1; }
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $(KIT_MODELS) > $@.tmp
 	mv $@.tmp $@
 
 # scan shift: $(call scan_build,NETLIST,FOLDER) traces the chains of NETLIST
-# and compiles it with the bench, and $(call scan_run,FOLDER) shifts a pattern
-# through every chain
+# and lists the files of the run, and $(call scan_run,FOLDER) shifts a
+# pattern through every chain
 define scan_build
 	mkdir -p $(2)
 	tclsh scripts/trace_scan_chains.tcl $(1) $(2)/chains.txt > $(2)/chains.log 2>&1 \
 		|| { cat $(2)/chains.log; exit 1; }
-	$(GATE_COMPILE) -o $(2)/scan_shift.vvp tests/scan_shift/scan_shift_tb.v $(CELL_MODELS) $(TESTBENCH_MODELS) $(1) \
-		> $(2)/compile.log 2>&1 || { tail -20 $(2)/compile.log; exit 1; }
+	printf '%s\n' tests/scan_shift/scan_shift_tb.v $(CELL_MODELS) $(MEMORY_MODEL) $(1) > $(2)/files.f
 endef
 
-scan_run = $(GATE_RUN) $(1)/scan_shift.vvp +chains=$(1)/chains.txt > $(1)/shift.log 2>&1
+scan_run = $(call simulate_netlist,scan_shift_tb,$(1),+chains=$(1)/chains.txt) > $(1)/shift.log 2>&1
 
 SCAN_RESULTS = $(CHECK_RESULTS)/scan_shift
 SCAN_BROKEN = $(CHECK_RESULTS)/scan_shift_broken
@@ -75,22 +72,22 @@ scan-shift-broken: $(CHECK_NETLIST) $(CELL_MODELS)
 FOUR_STATE_RESULTS = $(CHECK_BUILD)/four_state
 FOUR_STATE_BROKEN = $(CHECK_BUILD)/four_state_broken
 
-four-state: $(RTL_FILES) $(TESTBENCH_MODELS) tests/four_state/four_state_tb.sv
+four-state: $(RTL_FILES) $(CELL_MODELS) $(MEMORY_MODEL) tests/four_state/four_state_tb.sv
 	mkdir -p $(FOUR_STATE_RESULTS)
-	printf '%s\n' tests/four_state/four_state_tb.sv $(TESTBENCH_MODELS) $(RTL_FILES) > $(FOUR_STATE_RESULTS)/files.f
+	printf '%s\n' tests/four_state/four_state_tb.sv $(CELL_MODELS) $(MEMORY_MODEL) $(RTL_FILES) > $(FOUR_STATE_RESULTS)/files.f
 	$(call simulate,four_state_tb,$(FOUR_STATE_RESULTS),HALF_WIDTH=$(HALF_WIDTH)) \
 		> $(FOUR_STATE_RESULTS)/run.log 2>&1 || { grep -h "four-state:" $(FOUR_STATE_RESULTS)/run.log; exit 1; }
 	grep -h "^four-state" $(FOUR_STATE_RESULTS)/run.log
 
 # the check must name color_tready in a copy of the rtl without its reset
-four-state-broken: $(RTL_FILES) $(TESTBENCH_MODELS) tests/four_state/four_state_tb.sv
+four-state-broken: $(RTL_FILES) $(CELL_MODELS) $(MEMORY_MODEL) tests/four_state/four_state_tb.sv
 	rm -rf $(FOUR_STATE_BROKEN)
 	mkdir -p $(FOUR_STATE_BROKEN)/rtl
 	cp $(RTL_FILES) $(FOUR_STATE_BROKEN)/rtl/
 	sed -i '/^ *color_tready <= 1.b0;$$/d' $(FOUR_STATE_BROKEN)/rtl/dea_input.v
 	if cmp -s rtl/dea_input.v $(FOUR_STATE_BROKEN)/rtl/dea_input.v; then \
 		echo "four-state-broken: no reset of color_tready found" >&2; exit 1; fi
-	printf '%s\n' tests/four_state/four_state_tb.sv $(TESTBENCH_MODELS) \
+	printf '%s\n' tests/four_state/four_state_tb.sv $(CELL_MODELS) $(MEMORY_MODEL) \
 		$(addprefix $(FOUR_STATE_BROKEN)/rtl/,$(notdir $(RTL_FILES))) > $(FOUR_STATE_BROKEN)/files.f
 	if $(call simulate,four_state_tb,$(FOUR_STATE_BROKEN),HALF_WIDTH=$(HALF_WIDTH)) \
 		> $(FOUR_STATE_BROKEN)/run.log 2>&1; then \
