@@ -18,8 +18,8 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 include tools/tools.mk
 include scripts/checks.mk
 
-.PHONY: all synth floorplan global-place place early check-floorplan check-floorplan-test picture ci \
-	clock-tree route eco final views check-views-broken signoff FORCE
+.PHONY: all synth floorplan global-place place early check-floorplan check-floorplan-test check-scan-balance-test \
+	picture ci clock-tree route eco final views check-views-broken signoff FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -131,8 +131,12 @@ VIEW_FILES = $(addprefix $(VIEWS)/,dea.gds dea.lef dea.v dea_pin_order.txt \
 	$(foreach corner,$(VIEW_CORNERS),dea_$(corner).lib dea_$(corner).spef) \
 	$(foreach mode,$(VIEW_MODES),dea_$(mode).sdc))
 
-views: $(VIEW_FILES)
-	tclsh scripts/check_views.tcl $(VIEWS) $(RESULTS)/final.def $(RESULTS)/final.gds
+# the narrow revision's pin order is held to the base revision's
+BASE_PIN_ORDER = $(if $(filter narrow,$(VARIANT)),$(BUILD)/base/views/dea_pin_order.txt)
+CHECK_VIEWS = PLATFORM_DIR=$(PLATFORM_DIR) tclsh scripts/check_views.tcl
+
+views: $(VIEW_FILES) $(BASE_PIN_ORDER)
+	$(CHECK_VIEWS) $(VIEWS) $(RESULTS)/final.def $(RESULTS)/final.gds $(BASE_PIN_ORDER)
 
 $(VIEWS)/dea.gds: $(RESULTS)/final.gds
 	@mkdir -p $(@D)
@@ -162,23 +166,37 @@ $(VIEWS)/dea_%.sdc: $(call stamp,flow/constraints.tcl $(FLOW_COMMON) constraints
 	MODE=$* $(FLOW_ENV) $(ROUTER) flow/constraints.tcl > $(RESULTS)/logs/constraints_$*.log 2>&1 \
 		|| { tail -40 $(RESULTS)/logs/constraints_$*.log; exit 1; }
 
-# the check must fail on views with a wrong abstract size, a port missing
-# from the fast model and a pin listed twice in the pin order
+# the check must fail on broken views: color_tvalid as an output in the
+# abstract, the fast model and the pin order, a wrong abstract size, a band
+# closed in the abstract, a port missing from the fast model, a pin listed
+# twice in the pin order, a wire in a band of the GDS, and a base pin order
+# with clk and rst_n elsewhere and the first two east pins swapped
 VIEWS_BROKEN = $(RESULTS)/views_broken
+VIEWS_BROKEN_FAILS = "lef size" "lef directions" "M7 open in the lef" "liberty fast:" "liberty fast directions" \
+	"pin order lists" "pin order directions" "gds with [1-9]" "base revision: .* north" "base revision: .* east"
 
 check-views-broken: views
 	rm -rf $(VIEWS_BROKEN)
 	mkdir -p $(VIEWS_BROKEN)
-	cp -l $(filter-out %/dea.lef %/dea_fast.lib %/dea_pin_order.txt,$(VIEW_FILES)) $(VIEWS_BROKEN)/
-	sed 's/^\( *SIZE\) [0-9.]*/\1 1.0/' $(VIEWS)/dea.lef > $(VIEWS_BROKEN)/dea.lef
-	sed 's/pin("scan_in\[0\]")/pin("scan_in_dropped")/' $(VIEWS)/dea_fast.lib > $(VIEWS_BROKEN)/dea_fast.lib
-	sed '2p' $(VIEWS)/dea_pin_order.txt > $(VIEWS_BROKEN)/dea_pin_order.txt
-	if tclsh scripts/check_views.tcl $(VIEWS_BROKEN) $(RESULTS)/final.def $(RESULTS)/final.gds \
+	cp -l $(filter-out %/dea.gds %/dea.lef %/dea_fast.lib %/dea_pin_order.txt,$(VIEW_FILES)) $(VIEWS_BROKEN)/
+	PLATFORM_DIR=$(PLATFORM_DIR) klayout -zz -r tests/band_shape.py -rd def_file=$(RESULTS)/final.def \
+		-rd gds_file=$(VIEWS)/dea.gds -rd copy_file=$(VIEWS_BROKEN)/dea.gds
+	sed -e 's/^\( *SIZE\) [0-9.]*/\1 1.0/' -e '/^  PIN color_tvalid$$/,/DIRECTION/s/INPUT/OUTPUT/' \
+		-e '/^    LAYER M7 ;/{n;d;}' $(VIEWS)/dea.lef > $(VIEWS_BROKEN)/dea.lef
+	sed -e 's/pin("scan_in\[0\]")/pin("scan_in_dropped")/' \
+		-e '/pin("color_tvalid")/{n;s/direction : input/direction : output/;}' $(VIEWS)/dea_fast.lib \
+		> $(VIEWS_BROKEN)/dea_fast.lib
+	sed -e '2p' -e 's/ color_tvalid \( *\)input / color_tvalid \1output/' $(VIEWS)/dea_pin_order.txt \
+		> $(VIEWS_BROKEN)/dea_pin_order.txt
+	awk '$$3 == "clk" { $$5 = "M4" } $$3 == "rst_n" { $$6 += 1 } { print }' $(VIEWS)/dea_pin_order.txt \
+		| sed -e 's/ depth_tdata\[0\] / depth_tdata_first /' -e 's/ depth_tdata\[1\] / depth_tdata[0] /' \
+			-e 's/ depth_tdata_first / depth_tdata[1] /' > $(VIEWS_BROKEN)/base_pin_order.txt
+	if $(CHECK_VIEWS) $(VIEWS_BROKEN) $(RESULTS)/final.def $(RESULTS)/final.gds $(VIEWS_BROKEN)/base_pin_order.txt \
 		> $(RESULTS)/logs/check_views_broken.log; then \
 		echo "check-views passed broken views" >&2; exit 1; fi
-	grep -q "^FAIL  lef size" $(RESULTS)/logs/check_views_broken.log
-	grep -q "^FAIL  liberty fast" $(RESULTS)/logs/check_views_broken.log
-	grep -q "^FAIL  pin order lists" $(RESULTS)/logs/check_views_broken.log
+	for fail in $(VIEWS_BROKEN_FAILS); do \
+		grep -q "^FAIL  $$fail" $(RESULTS)/logs/check_views_broken.log \
+			|| { echo "check-views missed: $$fail" >&2; exit 1; }; done
 	grep -h "^FAIL" $(RESULTS)/logs/check_views_broken.log
 
 # every level of both revisions from a clean checkout, the sign-off command
@@ -205,6 +223,17 @@ check-floorplan-test: $(RESULTS)/4_detail_place.odb
 		> $(RESULTS)/logs/check_turned.log 2>&1; then \
 		echo "check-floorplan passed a turned memory" >&2; exit 1; \
 	else grep -h "^FAIL" $(RESULTS)/logs/check_turned.log; fi
+
+# the check must fail on a layout with 100 flops moved from chain 0 to chain 1
+check-scan-balance-test: $(RESULTS)/4_detail_place.odb
+	$(CHECK_ENV) LAYOUT=$(RESULTS)/4_detail_place.def COPY=$(RESULTS)/unbalanced.def $(VIEWER) tests/unbalance_chains.tcl \
+		> $(RESULTS)/logs/unbalance_chains.log 2>&1 || { tail -5 $(RESULTS)/logs/unbalance_chains.log; exit 1; }
+	if $(CHECK_ENV) LAYOUT=$(RESULTS)/unbalanced.def $(VIEWER) scripts/check_floorplan.tcl \
+		> $(RESULTS)/logs/check_unbalanced.log 2>&1; then \
+		echo "check-floorplan passed unbalanced scan chains" >&2; exit 1; fi
+	grep -q "^FAIL  clk: " $(RESULTS)/logs/check_unbalanced.log
+	grep -q "^FAIL  longest chain" $(RESULTS)/logs/check_unbalanced.log
+	grep -h "^FAIL" $(RESULTS)/logs/check_unbalanced.log
 
 # picture of the placed design
 picture: $(RESULTS)/placed.png

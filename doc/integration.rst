@@ -57,7 +57,8 @@ Pins and layers
 
 The narrow revision keeps every north, south and west pin in place. East pins
 keep their order on the new edge. The pin order of each revision is delivered
-with it.
+with it, and the narrow revision's views are checked against the base
+revision's pin order.
 
 Signals use M1 to M7. A third of the M7 tracks, in evenly spaced vertical
 bands over the full height, is free for SoC routes across the block. The block
@@ -101,7 +102,7 @@ only, so figures that rest on it are estimates and carry a 10% derate.
    * - ``dea_pin_order.txt``
      - Every signal pin by edge, in order along it (west and east edges from
        south to north, south and north edges from west to east), with its
-       layer and the position of its center in microns.
+       direction, its layer and the position of its center in microns.
 
 Each timing model is written in a session of its own with only its corner
 loaded, because a session with several corners gives every model the slow

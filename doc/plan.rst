@@ -167,6 +167,16 @@ chain inverts, and the scan shift simulation accounts for it. Clock gates are
 ``ICGx1_ASAP7_75t_L`` behind ``dea_clock_gate`` with ``scan_en`` on the test
 enable.
 
+The chains of one clock domain must lie within 10% of each other in length,
+and the longest chain may hold at most 5% more flops than the scan flops
+divided by 32. The chains are not balanced across domains, because the
+``s_axi_aclk`` domain has too few flops for a chain of the common length. The
+floorplan and scan check of the routed layouts (``make check-floorplan
+CHECK_LAYOUT=final``) found 16,635 scan flops, for which the longest chain may
+hold 545. The ``s_axi_aclk`` domain's 118 flops fill one chain, and the other
+31 chains hold 532 or 533 flops of ``clk``. A second ``s_axi_aclk`` chain
+would lengthen the ``clk`` chains to 551.
+
 The edge flag of a pixel is known three steps before the cost unit. It gates
 the clock of the window select register and of each cost stage, so the cost
 datapath holds still on pixels that are off a depth edge (data-dependent clock

@@ -30,6 +30,9 @@ foreach entry [split $section ";"] {
         || ![regexp {(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)} $entry -> x y orientation]} {
         error "pin $name has no layer or placement"
     }
+    if {![regexp {\+\s*DIRECTION\s+(INPUT|OUTPUT|INOUT)} $entry -> direction]} {
+        error "pin $name has no direction"
+    }
     switch $orientation {
         N { set box [list $a $b $c $d] }
         S { set box [list [expr {-$c}] [expr {-$d}] [expr {-$a}] [expr {-$b}]] }
@@ -57,7 +60,7 @@ foreach entry [split $section ";"] {
     } else {
         error "pin $name lies on no edge of the die"
     }
-    lappend pins [list $edge $along $name $layer $x $y]
+    lappend pins [list $edge $along $name [string tolower $direction] $layer $x $y]
 }
 if {![llength $pins]} {
     error "no signal pins in $layout"
@@ -66,12 +69,12 @@ if {![llength $pins]} {
 # west and east edges run from south to north, south and north edges from
 # west to east
 set out [open $order_file w]
-puts $out "# edge index pin layer x_um y_um"
+puts $out "# edge index pin direction layer x_um y_um"
 foreach edge {west east south north} {
     set index 0
     foreach pin [lsort -integer -index 1 [lsearch -all -inline -index 0 $pins $edge]] {
-        lassign $pin edge along name layer x y
-        puts $out [format "%-5s %3d %-18s %-3s %9.3f %9.3f" $edge $index $name $layer \
+        lassign $pin edge along name direction layer x y
+        puts $out [format "%-5s %3d %-18s %-6s %-3s %9.3f %9.3f" $edge $index $name $direction $layer \
             [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
         incr index
     }

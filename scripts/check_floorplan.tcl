@@ -34,6 +34,7 @@ set tolerance 0.5
 set target_growth 1.3
 set target_chains 32
 set target_balance 10.0
+set target_excess 5.0
 set target_channel 12.0
 
 # settings
@@ -452,38 +453,20 @@ proc spread {lengths} {
     expr {$longest > 0 ? 100.0 * ($longest - [tcl::mathfunc::min {*}$lengths]) / $longest : 100.0}
 }
 dict for {domain members} $domain_lengths {
-    result [expr {[spread $members] <= $target_balance}] [format "%s: %d chains of %d to %d flops" \
-        $domain [llength $members] [tcl::mathfunc::min {*}$members] [tcl::mathfunc::max {*}$members]]
+    result [expr {[spread $members] <= $target_balance}] \
+        [format "%s: %d chains of %d to %d flops, %.1f%% apart, target %.0f%%" $domain [llength $members] \
+            [tcl::mathfunc::min {*}$members] [tcl::mathfunc::max {*}$members] [spread $members] $target_balance]
 }
 
-# a domain too small to fill a chain of the common length keeps the chains
-# apart by more than the target, since domains are never mixed; the check
-# then asks for the best balance that the domains allow
-set counts [lmap {domain members} $domain_lengths { tcl::mathop::+ {*}$members }]
-set best 100.0
-if {[llength $counts] == 2} {
-    for {set first 1} {$first < $target_chains} {incr first} {
-        set second [expr {$target_chains - $first}]
-        lassign $counts one two
-        set candidate [spread [list [expr {ceil(double($one) / $first)}] [expr {floor(double($one) / $first)}] \
-            [expr {ceil(double($two) / $second)}] [expr {floor(double($two) / $second)}]]]
-        set best [expr {min($best, $candidate)}]
-    }
-} elseif {[llength $counts] == 1} {
-    set best 0.0
-}
-set balance [spread $lengths]
-set figures [format "chain lengths %d to %d, %.1f%% apart, target %.0f%%" \
-    [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths] $balance $target_balance]
-if {$balance <= $target_balance} {
-    result 1 $figures
-} elseif {$balance <= $best + 0.1} {
-    puts [format "open  %s, the best that the domains allow without mixing them" $figures]
-} else {
-    result 0 [format "%s, %.1f%% possible" $figures $best]
-}
+# a small domain keeps its short chains, since domains are never mixed, so
+# the longest chain is held to an even share of all scan flops instead
+set even [expr {double($flops) / $target_chains}]
+set longest [tcl::mathfunc::max {*}$lengths]
+result [expr {$flops > 0 && $longest <= (1 + $target_excess / 100.0) * $even}] \
+    [format "longest chain %d flops, %.1f%% over the even share of %.1f, target %.0f%%" \
+        $longest [expr {$flops > 0 ? 100.0 * ($longest / $even - 1) : 0.0}] $even $target_excess]
 
 if {$failures} {
     error "$failures floorplan or scan targets missed"
 }
-puts "all floorplan and scan targets met or open"
+puts "all floorplan and scan targets met"

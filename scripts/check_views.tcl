@@ -1,6 +1,6 @@
-lassign $argv views layout stream
-if {[llength $argv] != 3} {
-    puts "FAIL  views: usage: check_views.tcl VIEWS LAYOUT GDS"
+lassign $argv views layout stream base_order
+if {[llength $argv] ni {3 4}} {
+    puts "FAIL  views: usage: check_views.tcl VIEWS LAYOUT GDS ?BASE_PIN_ORDER?"
     exit 1
 }
 source flow/config.tcl
@@ -38,6 +38,39 @@ proc listed {label names} {
         return ""
     }
     return ", $label: [join [lrange $names 0 4] {, }]"
+}
+
+# ports whose direction in a view differs from the netlist's; ports that the
+# view lacks are reported by its own pin check
+proc directions {view found} {
+    set differ {}
+    set compared 0
+    foreach port $::ports {
+        if {![dict exists $found $port]} continue
+        incr compared
+        if {[dict get $found $port] ne $::direction($port)} {
+            lappend differ "$port [dict get $found $port]"
+        }
+    }
+    result [expr {$compared > 0 && [llength $differ] == 0}] \
+        "$view directions agree with the netlist on $compared ports[listed differ $differ]"
+}
+
+# pins of a pin order as {edge index pin direction layer x y}, and the
+# lines that are not
+proc read_pin_order {path} {
+    set pins {}
+    set bad {}
+    foreach line [split [slurp $path] \n] {
+        if {$line eq "" || [string match #* $line]} continue
+        if {[llength $line] != 7 || ![string is integer [lindex $line 1]] ||
+            ![string is double [lindex $line 5]] || ![string is double [lindex $line 6]]} {
+            lappend bad "line '$line'"
+            continue
+        }
+        lappend pins $line
+    }
+    list $pins $bad
 }
 
 # every view present and not empty
@@ -95,14 +128,16 @@ foreach line [split $netlist \n] {
         set in_dea 1
     } elseif {$in_dea && [regexp {^\s*(?:wire|endmodule)\M} $line]} {
         break
-    } elseif {$in_dea && [regexp {^\s*(?:input|output|inout)\s*(\[(\d+):(\d+)\])?\s*([^;]+);} $line -> width first last list]} {
+    } elseif {$in_dea && [regexp {^\s*(input|output|inout)\s*(\[(\d+):(\d+)\])?\s*([^;]+);} $line -> kind width first last list]} {
         foreach name [split [string map {, " "} $list]] {
             if {$name eq ""} continue
             if {$width eq ""} {
                 lappend ports $name
+                set direction($name) $kind
             } else {
                 for {set bit [expr {min($first, $last)}]} {$bit <= max($first, $last)} {incr bit} {
                     lappend ports "$name\[$bit\]"
+                    set direction($name\[$bit\]) $kind
                 }
             }
         }
@@ -126,6 +161,17 @@ result [expr {[string range $copy 0 3] eq "\x00\x06\x00\x02" && [string first [s
     "gds with a cell dea"
 unset data copy
 
+# gds: no shape of the band layer inside a band, supplies included
+set edges [concat {*}$bands]
+if {[catch {exec klayout -zz -r scripts/gds_bands.py -rd gds_file=$views/dea.gds -rd layer=$band_layer \
+        -rd bands=$edges 2>@1} output] || ![regexp {(?n)^shapes (\d+) inside (\d+)$} $output -> total inside]} {
+    result 0 "gds $band_layer shapes not counted: [lindex [split [string trim $output] \n] 0]"
+} else {
+    set places [lmap {all place} [regexp -all -inline {(?n)^at (.*)$} $output] { set place }]
+    result [expr {$total > 0 && $inside == 0}] \
+        "gds with $inside of its $total $band_layer shapes inside a band[listed at $places]"
+}
+
 # lef: size, pins and obstructions
 set lef [slurp $views/dea.lef]
 set size_ok [expr {[regexp {\n\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;} $lef -> width height] &&
@@ -134,6 +180,7 @@ result [expr {[regexp {\nMACRO dea\n} $lef] && $size_ok}] [format "lef size %s b
     [expr {[info exists width] ? $width : "none"}] [expr {[info exists height] ? $height : "none"}] $die_width $die_height]
 
 set signal_pins {}
+set lef_directions {}
 set supply_pins {}
 set obstruction {}
 set pin ""
@@ -164,6 +211,9 @@ foreach name [array names body] {
             "supply pin $name on [join $layers {, }]"
     } else {
         lappend signal_pins $name
+        set kind none
+        regexp {DIRECTION\s+(\w+)} $text -> kind
+        dict set lef_directions $name [string tolower $kind]
         if {[llength $layers] == 1 && [llength $boxes] == 5} {
             set pin_shape($name) [list [lindex $layers 0 1] {*}[lrange $boxes 1 4]]
         }
@@ -174,6 +224,7 @@ set absent [lmap port $ports { if {$port in $signal_pins} continue; set port }]
 result [expr {[same_set $signal_pins $ports] && [llength $unplaced] == 0}] \
     "lef with [llength $signal_pins] signal pins of one shape each, as the netlist's ports[listed absent $absent][listed {not one shape} $unplaced]"
 result [expr {[same_set $supply_pins {VDD VSS}]}] "lef supply pins [join $supply_pins {, }]"
+directions lef $lef_directions
 
 set layer ""
 array set covered {}
@@ -203,25 +254,36 @@ for {set number 1} {$number <= $supply_number} {incr number} {
         result $full "obstruction over the die on $layer"
         continue
     }
-    set intruding 0
-    set blocked 0.0
-    foreach box $boxes {
+    # stretches of the band layer that the obstructions leave open
+    set partial 0
+    set stretches {}
+    set left 0.0
+    foreach box [lsort -real -index 0 $boxes] {
         lassign $box x0 y0 x1 y1
         if {$y0 > 0 || abs($y1 - $die_height) > 1e-6} {
-            incr intruding
+            incr partial
         }
-        set blocked [expr {$blocked + $x1 - $x0}]
-        foreach band $bands {
-            lassign $band left right
-            if {$x0 < $right - 1e-6 && $left < $x1 - 1e-6} {
-                incr intruding
-            }
+        if {$x0 > $left + 1e-6} {
+            lappend stretches [format "%.3f-%.3f" $left $x0]
         }
+        set left [expr {max($left, $x1)}]
     }
-    set open [tcl::mathop::+ 0.0 {*}[lmap band $bands { expr {[lindex $band 1] - [lindex $band 0]} }]]
-    result [expr {!$full && [llength $boxes] && $intruding == 0 && abs($blocked + $open - $die_width) < 1e-3}] \
-        [format "%s obstructed over %.3f um of the width, open over the %.3f um of %d bands" \
-            $layer $blocked $open [llength $bands]]
+    if {$left < $die_width - 1e-6} {
+        lappend stretches [format "%.3f-%.3f" $left $die_width]
+    }
+    set origin [expr {$die_left / double($dbu)}]
+    set reserved [lmap band $bands {
+        lassign $band band_left band_right
+        format "%.3f-%.3f" [expr {$band_left - $origin}] [expr {$band_right - $origin}]
+    }]
+    set extra [lmap stretch $stretches { if {$stretch in $reserved} continue; set stretch }]
+    set closed [lmap band $reserved { if {$band in $stretches} continue; set band }]
+    set text "$layer open in the lef exactly over the [llength $reserved] bands of the layout"
+    append text [listed {also open} $extra] [listed closed $closed]
+    if {$partial} {
+        append text ", $partial obstructions short of the die height"
+    }
+    result [expr {!$full && [llength $boxes] && $partial == 0 && [llength $extra] == 0 && [llength $closed] == 0}] $text
 }
 unset lef
 
@@ -238,6 +300,11 @@ foreach corner $corners {
     set absent [lmap port $ports { if {$port in $pins} continue; set port }]
     result [expr {$cell_ok && [same_set $pins $ports] && $arcs > 0}] \
         "liberty $corner: cell dea with [llength $pins] pins and $arcs timing groups[listed absent $absent]"
+    set found {}
+    foreach {all name attributes} [regexp -all -inline {\n\s*pin\s*\(\s*"?([^")]+)"?\s*\)\s*\{([^{}]*)} $liberty] {
+        dict set found $name [expr {[regexp {\mdirection\s*:\s*(\w+)\s*;} $attributes -> kind] ? $kind : "none"}]
+    }
+    directions "liberty $corner" $found
     set delays [lmap {all value} [regexp -all -inline {cell_rise\s*\([^)]*\)\s*\{[^\"]*\"\s*(-?[\d.]+)} $liberty] { set value }]
     set mean($corner) [expr {[llength $delays] ? [tcl::mathop::+ 0.0 {*}$delays] / [llength $delays] : 0.0}]
     unset liberty
@@ -295,18 +362,15 @@ foreach mode $modes case {0 1} {
 }
 
 # pin order: every port once, on the layer and edge of its lef pin
+lassign [read_pin_order $views/dea_pin_order.txt] pins misplaced
 set order {}
-set misplaced {}
 set unordered {}
 set last_edge ""
-foreach line [split [slurp $views/dea_pin_order.txt] \n] {
-    if {$line eq "" || [string match #* $line]} continue
-    if {[llength $line] != 6} {
-        lappend misplaced "line '$line'"
-        continue
-    }
-    lassign $line edge index name layer x y
+set found {}
+foreach pin $pins {
+    lassign $pin edge index name kind layer x y
     lappend order $name
+    dict set found $name $kind
     if {$edge ne $last_edge} {
         set expected 0
         set previous ""
@@ -339,6 +403,44 @@ result [expr {[same_set $order $ports] && [llength $repeated] == 0}] \
     "pin order lists [llength $order] pins, each port once[listed repeated $repeated]"
 result [expr {[llength $misplaced] == 0}] "pin order agrees with the lef in layer, edge and position[listed {not} $misplaced]"
 result [expr {[llength $unordered] == 0}] "pin order runs along each edge[listed {out of order} $unordered]"
+directions "pin order" $found
+
+# the base revision's pin order: north, south and west pins in place and on
+# their layers, east pins in the same order on their own edge
+if {$base_order ne ""} {
+    lassign [read_pin_order $base_order] base_pins unread
+    result [expr {[llength $base_pins] && ![llength $unread]}] \
+        "base revision pin order $base_order with [llength $base_pins] pins[listed unread $unread]"
+    foreach pin $pins {
+        set here([lindex $pin 2]) $pin
+    }
+    set moved {}
+    set kept 0
+    set base_east {}
+    foreach pin $base_pins {
+        lassign $pin edge index name kind layer x y
+        if {$edge eq "east"} {
+            lappend base_east $name
+            continue
+        }
+        if {![info exists here($name)]} {
+            lappend moved "$name absent"
+            continue
+        }
+        lassign $here($name) now_edge now_index now_name now_kind now_layer now_x now_y
+        if {$now_edge ne $edge || $now_layer ne $layer || abs($now_x - $x) > 5e-4 || abs($now_y - $y) > 5e-4} {
+            lappend moved "$name $now_edge $now_layer $now_x $now_y (base $edge $layer $x $y)"
+        } else {
+            incr kept
+        }
+    }
+    result [expr {$kept > 0 && [llength $moved] == 0}] \
+        "base revision: $kept north, south and west pins in place and on their layers[listed moved $moved]"
+    set east [lmap pin $pins { if {[lindex $pin 0] ne "east"} continue; lindex $pin 2 }]
+    set differ [lmap name $east base $base_east { if {$name eq $base} continue; set name "$name for $base" }]
+    result [expr {[llength $east] > 0 && [llength $differ] == 0}] \
+        "base revision: [llength $east] east pins in the same order[listed {out of order} $differ]"
+}
 
 if {$failures} {
     puts "FAIL  $failures checks of the views in $views"

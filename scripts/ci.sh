@@ -33,8 +33,10 @@ run equivalence make equivalence
 run early make early
 
 # floorplan and scan targets, and the check's own refusal of a turned memory
+# and of unbalanced chains
 run floorplan make check-floorplan
 run floorplan-refusal make check-floorplan-test
+run scan-balance-refusal make check-scan-balance-test
 
 # the project's own checks on the placed netlist, each beside a case it
 # must refuse
