@@ -51,7 +51,7 @@ done
 run four-state make four-state
 for variant in "${variants[@]}"; do
     netlist=build/$variant/final.v
-    for check in eqcheck-frozen scan-shift check-vt check-floorplan; do
+    for check in eqcheck-frozen eqcheck-frozen-broken scan-shift check-vt check-floorplan; do
         if [ "${built[$variant]}" -eq 1 ]; then
             run "$check $variant" make "$check" VARIANT="$variant" CHECK_NETLIST="$netlist" CHECK_LAYOUT=final
         else
