@@ -1,11 +1,12 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had not written it
-and who saw only the requirements and the plan. Each row below is a fault they
-showed with a concrete case, the fix that the plan or the specification now
-carries, and the test or run that covers it. A second set of cases (S1 to S5)
-came from a later reading of the plan and the requirements.
+Before design work the plan was read against the requirements, with no
+other document at hand, and its sizes, budgets, clocking, power plan and
+hazards were worked through with concrete cases. Each row below is a fault
+that such a case showed, the fix that the plan or the specification now
+carries, and the test or run that covers it. Rows S1 to S5 came from a second
+reading of the plan against the requirements.
 
 Bench runs are named by their ``+test`` plusarg. Checks inside a run are named
 after the review row.

@@ -1,39 +1,119 @@
 Integration notes
 =================
 
-These notes are for the SoC team that places ``dea`` between the depth engine
-and the bokeh renderer. The port behaviour is in the interface specification.
+``dea`` is one flat hard block. It takes the ISP's color stream on its west
+edge and the depth engine's depth and label stream on its east edge, and
+drives the bokeh renderer from its south edge. The register interface, the
+clocks, the resets and the scan pins are on the north edge. The behaviour at the ports is in the interface
+specification, and the port budgets, drivers and loads are in the plan,
+section Clocks.
 
-Clocks and resets
------------------
+Figures marked as measured come from the routed layouts of both revisions
+that went through the whole sign-off command at commit 62469ed, as recorded
+in the run records Sign-off of the base revision and Sign-off of the narrow
+revision. Their views were written from the same layouts.
 
-``s_axi_aclk`` must be the divide-by-two of ``clk`` from the same source,
-rising with every other rising edge of ``clk``. The block is timed with both
-clocks arriving at their pins with the same insertion delay, and it has no
-synchronizer between them. Any other relation between the two clocks is not
+Clocks
+------
+
+``clk`` runs at 1.125 GHz. ``s_axi_aclk`` must be the divide-by-two of
+``clk`` from the same source, rising with every other rising edge of ``clk``.
+The block has no synchronizer between the two clocks, and every path between
+them is a single-cycle path. Any other relation between the clocks is not
 supported.
 
-Both resets are synchronous and active low, and each must be driven from its
-own clock. ``rst_n`` must stay low for at least 4 ``clk`` cycles and
-``s_axi_aresetn`` for at least 4 ``s_axi_aclk`` cycles. Either can be asserted
-alone. A core reset loses the frame in flight. The unit then discards each
-input stream up to its next start-of-frame pixel.
+A divided clock and its source cannot reach two pins with zero skew. The
+coinciding rising edges of ``clk`` and ``s_axi_aclk`` must arrive at their
+pins within 40 ps of each other, in either order and at every corner. The
+functional constraints time every path between the two clocks with an
+inter-clock uncertainty of 40 ps, for setup and for hold and in both
+directions (``clk`` to ``s_axi_aclk`` and back), so the block's timing covers
+any skew within that figure. The measured layouts on this page were timed
+before that uncertainty was added.
+
+Inside the block the tree of ``s_axi_aclk`` is delayed at its root until its
+registers are clocked with those of ``clk``. The mean insertion delays below
+were measured at the registers of each clock. The Liberty models carry them in
+their arcs, so top-level timing with the models needs no latency figure. The
+port budgets count from the mean arrival at the registers of the block, so
+the SoC registers on these interfaces should be clocked at about the same
+time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Revision
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk``
+     - base
+     - 286 ps
+     - 213 ps
+     - 173 ps
+   * - ``s_axi_aclk``
+     - base
+     - 299 ps
+     - 218 ps
+     - 170 ps
+   * - ``clk``
+     - narrow
+     - 286 ps
+     - 212 ps
+     - 171 ps
+   * - ``s_axi_aclk``
+     - narrow
+     - 305 ps
+     - 222 ps
+     - 173 ps
+
+While scan chains shift, both clocks are driven from the tester clock at
+100 MHz.
+
+Resets
+------
+
+``rst_n`` resets the core on ``clk`` and ``s_axi_aresetn`` resets the
+register slave on ``s_axi_aclk``. Both are synchronous and active low, and
+each must be driven from a register on its own clock. No register of the
+block has an asynchronous reset, so both clocks must run while a reset is
+asserted. ``rst_n`` must stay low for at least 4 ``clk`` cycles and
+``s_axi_aresetn`` for at least 4 ``s_axi_aclk`` cycles.
+
+Either reset can be asserted alone. A core reset loses the frame in flight and
+keeps the register settings. The unit then discards each input stream up to
+its next start-of-frame pixel. A slave reset returns every register to its
+reset value while the core runs on with the settings of the running frame. The
+next frame then starts with the reset values unless the settings are written
+again before its start. The readys of each domain are low from the first edge
+of its reset, as the interface specification gives in its section Resets.
 
 Streams
 -------
 
-The sources must leave a vertical blanking of at least ``2 HW W + 32`` clocks
-between frames (16,416 clocks for a 1,024-pixel stripe at ``HW`` = 8), counted
+With ``HW`` the search half-width and ``W`` the stripe width, the sources
+must leave a vertical blanking of at least ``2 HW W + 32`` clocks between
+frames (16,416 clocks for a 1,024-pixel stripe at ``HW`` = 8), counted
 from the last pair of a frame to the first cycle in which the next
 start-of-frame pair is offered. With less, the unit still works, but holds the
 sources while it flushes. The latency bound of ``2 HW`` lines plus 48 clocks
 holds when the sources pause only between lines and the renderer is ready.
 
-Settings for a frame must be written before its start-of-frame pixels are
-offered. A write made while a frame runs applies from the next frame.
+Settings
+--------
 
-Pins and layers
----------------
+Settings for a frame must be written, with their write responses received,
+before its start-of-frame pixels are offered. A write made while a frame runs
+applies from the next frame. The interface specification gives the exact
+rule in its section Settings and the frame boundary.
+
+Pins
+----
+
+Every signal pin lies on the die edge. The pin order file of each revision
+lists every pin with its layer and the position of its center. The positions
+below are pin centers in microns, measured on the die of each revision.
 
 .. list-table::
    :header-rows: 1
@@ -41,72 +121,233 @@ Pins and layers
    * - Edge
      - Ports
      - Layer
+     - Pitch
+     - Span
    * - West
-     - ``color_*``
+     - ``color_*`` (25 pins)
      - M4
+     - 0.96 um
+     - y from 91.692 to 114.732
    * - East
-     - ``depth_*``
+     - ``depth_*`` (17 pins)
      - M4
+     - 0.96 um
+     - y from 95.532 to 110.892
    * - South
-     - ``out_*``
+     - ``out_*`` (17 pins)
      - M5
+     - 0.96 um
+     - x from 172.572 to 187.932
    * - North
-     - ``s_axi_*``, ``clk``, ``rst_n``, ``s_axi_aclk``, ``s_axi_aresetn``,
-       ``scan_*``
+     - ``s_axi_*``, ``s_axi_aclk``, ``s_axi_aresetn``, ``clk``, ``rst_n``
+       (102 pins)
      - M5
+     - 0.768 um
+     - x from 141.564 to 219.132
+   * - North
+     - ``scan_en``, ``scan_in[31:0]``, ``scan_out[31:0]`` (65 pins), on both
+       sides of the group above
+     - M5
+     - 3.648 or 3.696 um
+     - x from 4.140 to 325.068
 
-The narrow revision keeps every north, south and west pin in place. East pins
-keep their order on the new edge. The pin order of each revision is delivered
-with it, and the narrow revision's views are checked against the base
-revision's pin order.
+.. list-table::
+   :header-rows: 1
 
-Signals use M1 to M7. A third of the M7 tracks, in evenly spaced vertical
-bands over the full height, is free for SoC routes across the block. The block
-draws nothing on M7 inside the bands, and the LEF abstract leaves them open.
-Supplies are on M9.
+   * - Revision
+     - Die (measured)
+     - East pins at
+   * - Base
+     - 359.91 x 207.36 um
+     - x = 359.91
+   * - Narrow
+     - 330.21 x 207.36 um
+     - x = 330.21
+
+The narrow revision keeps every north, south and west pin at the same
+position and layer, and the two pin order files agree on those edges. Its east
+pins keep their order and their heights on the new edge. The scan pins lie
+within the narrow outline in both revisions. The views check of the narrow
+revision holds its pin order to the base revision's.
+
+Routing layers and reserved bands
+---------------------------------
+
+Signals use M1 to M7, and the clock trees M4 to M7. M8 and M9 carry the upper
+mesh of the power grid. The LEF abstract closes M1 to M8 over the whole die,
+except for the reserved bands on M7, and holds only the supply pins on M9.
+
+A third of the M7 tracks is reserved for SoC routes that cross the block from
+north to south. The reserved tracks form vertical bands over the full die
+height, one band in every 30 um. Each band is 156 tracks of 64 nm, 9.984 um
+wide. The block draws nothing on M7 inside a band, supplies included, and the
+abstract leaves the bands open. The bands were laid out over the base die, so
+the narrow revision keeps each band at the same place and loses the last one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Bands
+     - Reserved M7 tracks
+   * - Base
+     - 12
+     - 1,872 of 5,624 (33.3%)
+   * - Narrow
+     - 11
+     - 1,716 of 5,160 (33.3%)
+
+The west edges of the bands lie at x = 9.968, 39.984, 70.000, 99.952,
+129.968, 159.984, 189.936, 219.952, 249.968, 279.920 and 309.936 um, and in
+the base revision also at 339.952 um. Each band ends 9.984 um further east.
+
+.. figure:: routed_narrow.png
+   :width: 480
+
+   The measured narrow layout, drawn by ``flow/picture.tcl`` with the eleven
+   bands shaded, the SRAMs in two banks and the pins on all four edges.
+   Wires, supply straps and fill cells are left out.
+
+Supplies and IR drop
+--------------------
+
+``VDD`` and ``VSS`` are pins on M9, as vertical straps 1.6 um wide from
+y = 2.151 to 205.209 um. Each net has a strap every 21.6 um. The ``VSS``
+straps begin at x = 6.36 um and the ``VDD`` straps at x = 17.16 um (west
+edges). The base revision has 16 ``VDD`` and 17 ``VSS`` straps, and the narrow
+one 15 of each. The SoC grid lands on these straps.
+
+The specification allows a static IR drop of 2% of the supply on each rail.
+That is the share of the chip's budget that the block takes, from its M9
+pins to its cells with every SRAM at 3 mW. The drop of the SoC grid up to the
+M9 pins adds to it and must fit in the rest of the budget. The drops below
+are estimates, because the SRAM power is the figure of the specification and
+not a characterized one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (measured)
+     - Base
+     - Narrow
+   * - Static IR drop, ``VDD``
+     - 0.74% (5.2 mV)
+     - 0.73% (5.1 mV)
+   * - Static IR drop, ``VSS``
+     - 0.75% (5.3 mV)
+     - 0.78% (5.4 mV)
+   * - Power on the workload bench, typical corner
+     - 137.8 mW
+     - 137.2 mW
+   * - Of which the SRAMs, from their Liberty view
+     - 101.1 mW
+     - 101.2 mW
 
 Test
 ----
 
-The block has 32 scan chains, ``scan_in[i]`` to ``scan_out[i]``, each within
-one clock domain, shifted at 100 MHz with ``scan_en`` high. Each stage of a
-chain inverts. Clock gates pass the clock while ``scan_en`` is high.
+Every register of the block is a scan flop on one of 32 chains, from
+``scan_in[i]`` to ``scan_out[i]``. Each chain lies within one clock domain.
+The chains are numbered from west to east, as their pins are. In the measured
+layouts of both revisions, 31 chains of the ``clk`` domain hold 532 or 533
+flops and chain 17, the only chain of the ``s_axi_aclk`` domain, holds 118
+(16,635 flops in all, traced from the netlist views with
+``scripts/trace_scan_chains.tcl``).
+
+The scan flop of the kit has only an inverted output, so every stage of a
+chain inverts. On the chains of both measured layouts the inverters that
+repair inserted came in pairs, so a chain of odd length delivers at
+``scan_out`` the complement of what was shifted in, and a chain of even
+length delivers it true. The trace script gives the count of inverting stages of every chain
+from a netlist.
+
+Chains shift at 100 MHz with ``scan_en`` high and both clocks from the tester
+clock. ``scan_en`` drives the test enable of every clock gate, so while it is
+high every gate passes the clock and every register shifts. With ``scan_en``
+low the gates follow their functional enables, in capture as in normal
+operation. ``scan_en`` must be held low in the functional mode. The shift mode
+gives every port a budget of 4 ns.
 
 Views
 -----
 
-Each revision is delivered with the files below, which ``make views`` writes
-and checks for that revision. The SRAMs of the kit have a typical timing view
-only, so figures that rest on it are estimates and carry a 10% derate.
+Each revision is delivered with the files below. ``make views`` writes them
+for the base revision and ``make views VARIANT=narrow`` for the narrow one,
+from the routed database, and then checks them against the final DEF and GDS
+with ``scripts/check_views.tcl``. ``make check-views-broken`` shows that
+check failing on views with a wrong abstract size, a port missing from a
+model and a pin listed twice.
 
 .. list-table::
    :header-rows: 1
 
    * - File
      - Contents
+     - Made by
    * - ``dea.gds``
-     - The layout, with the cells' own layouts. The SRAMs have none and keep
-       their pins.
+     - The layout with the layouts of the standard cells and an empty cell for each
+       SRAM.
+     - KLayout, which merges the final DEF with the cell GDS of the kit
+       (``flow/stream.py``).
    * - ``dea.lef``
-     - The abstract: the signal pins, the supply pins on M9, and obstructions
-       over the die on M1 to M8, except inside the reserved bands of M7.
+     - The abstract with the signal pins, the supply pins on M9, and
+       obstructions over the die on M1 to M8 that leave the M7 bands open.
+     - The abstract writer of the router, with every used layer closed over the
+       die, after which ``flow/abstract.tcl`` opens the bands and removes the
+       obstruction on M9.
    * - ``dea_slow.lib``, ``dea_typical.lib``, ``dea_fast.lib``
      - Timing models of the ``func`` mode, one corner each.
+     - ``flow/timing_model.tcl``, one session for each corner with only the
+       libraries of that corner loaded.
    * - ``dea_slow.spef``, ``dea_typical.spef``, ``dea_fast.spef``
-     - Parasitics of the routed block for each corner.
+     - Parasitics of the routed block.
+     - Extraction by the router, in the same session as the model of the
+       corner.
    * - ``dea.v``
      - The scan-inserted netlist, without tap, fill and decap cells.
+     - Written with the final DEF (``flow/7_final.tcl``).
    * - ``dea_func.sdc``, ``dea_shift.sdc``
      - The constraints of both modes, with each port budget counted from a
        register clock pin of the routed block.
+     - ``flow/constraints.tcl``, which reads the slow parasitics and the
+       constraints of the mode with propagated clocks and writes them out.
    * - ``dea_pin_order.txt``
      - Every signal pin by edge, in order along it (west and east edges from
        south to north, south and north edges from west to east), with its
        direction, its layer and the position of its center in microns.
+     - ``flow/pin_order.tcl``, from the final DEF.
 
-Each timing model is written in a session of its own with only its corner
-loaded, because a session with several corners gives every model the slow
-corner's clock to output. The models are written without the input driving
-cells of the block's constraints, so the top counts its own drivers once.
+A session with several corners loaded gives every model the slow corner's
+clock to output, which is why each model has a session of its own. The models
+are written without the input driving cells of the block's constraints, so
+the top counts its own drivers once.
+
+The Liberty models are of the ``func`` mode alone, since
+``flow/timing_model.tcl`` reads only the functional constraints and
+``make views`` builds no model of the ``shift`` mode. The functional mode
+times the scan ports too, against tighter budgets than shift, so in the models
+``scan_in`` and ``scan_out`` have arcs against the clock of their chain.
+``scan_en`` has its pin capacitance and no arc, because the functional mode
+holds it at 0. The shift mode runs at 10 ns with 4 ns at every port, and the
+block meets it in its own sign-off. The top needs only to keep its scan paths
+to the pins within those budgets. Where it must time them against the block,
+it can use the netlist, the SPEF and ``dea_shift.sdc``.
+
+What the views leave out
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAMs of the kit have a typical timing view only. Every model and both
+constraint files time the SRAM arcs from that view at every corner, with a
+10% derate in place of the 5% of the other cells. Figures that rest on it are
+estimates.
+
 The kit has a single set of extraction rules, so the three SPEF files carry
-the same wires.
+the same wires, and the corners differ only in their cells. The wires of the
+slow corner are therefore not worst-case wires.
+
+The kit has no layout for the SRAM, so in the GDS each SRAM is an empty cell
+named ``fakeram_256x128`` at its place, and the wires end at its pin
+positions.
+
+The netlist leaves out the tap, fill and decap cells, which the GDS and the
+DEF contain.

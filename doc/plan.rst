@@ -195,11 +195,11 @@ width 1.8 times the height. The flow derives these from the netlist and prints
 them; the figures of the latest run are in runs/.
 
 The factor is the growth of the cell area from synthesis to the routed
-design. The synthesized cells take 6,855 um2. The scan swap brings them to
-8,068 um2, repair in placement to 8,251 um2, the clock tree and its hold
-repair to 8,781 um2, and repair on the global routes to 8,920 um2 in the
-routed base design, which is 1.30 times the synthesized area. With that
-factor the routed base design is at 43.9% and the narrow one at 47.7%.
+design, to which the scan swap, repair in placement, the clock tree with its
+hold repair and repair on the global routes each add. In the layouts signed
+off at commit 62469ed the synthesized cells take 6,855 um2 and the cells of
+the routed base design 8,920 um2, 1.30 times as much. With that factor the
+routed base design is at 43.9% and the narrow one at 47.7%.
 
 ::
 

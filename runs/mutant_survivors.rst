@@ -31,7 +31,8 @@ positions, so the cost of +8 is that of +7 plus the distance penalty plus
 the depth weight times one flag, and +7 wins every tie. Candidate +8 is
 therefore never chosen, and a cost one higher cannot be seen. The command's
 prover did not settle it within its time, so it stays a survivor. The same
-holds for candidate -8.
+holds for candidate -8. The RTL was changed after this record, at commit
+7098899, so that the outer candidates can be chosen.
 
 After the two new runs, 29 of 30 mutants of the general draw were caught
 (one proved equivalent) and 20 of 20 in control logic. The ten runs simulate
