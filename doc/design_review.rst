@@ -6,7 +6,8 @@ other document at hand, and its sizes, budgets, clocking, power plan and
 hazards were worked through with concrete cases. Each row below is a fault
 that such a case showed, the fix that the plan or the specification now
 carries, and the test or run that covers it. Rows S1 to S5 came from a second
-reading of the plan against the requirements.
+reading of the plan against the requirements, and rows C1 to C6 from a reading
+of the first signed-off layout, its constraints and its run records.
 
 Bench runs are named by their ``+test`` plusarg. Checks inside a run are named
 after the review row.
@@ -146,3 +147,58 @@ after the review row.
        that.
      - Floorplan check in CI: no M7 shape of the block, supplies included,
        inside a band.
+   * - C2
+     - The router wired signals on M1, and the V0 vias of that wiring broke
+       rule V0.M1.AUX.3 at two places of the narrow layout. The deck draws a
+       fifth of the windows, so the base layout could hold the same fault
+       unseen.
+     - high
+     - Signals are routed on M2 to M7 in both revisions, so M1 carries only
+       the cells' shapes and the feet of the vias to their pins.
+     - The route and ECO stages stop on any signal wire, patch or V0 via on
+       M1 in the routed DEF, and print the count. The drc item of the sign-off
+       runs of both revisions (runs/).
+   * - C3
+     - The block was timed with ``clk`` and ``s_axi_aclk`` reaching their pins
+       with no skew between them, which no SoC delivers for a divided clock
+       and its source, so the paths between the domains held only by the
+       flow's margins.
+     - high
+     - The integration notes allow 40 ps of skew between the two clock pins
+       either way. Both modes' constraints carry it as inter-clock uncertainty
+       on the paths between the clocks, setup and hold, both directions, and
+       the views' constraints carry it to the top.
+     - Setup and hold of the sign-off runs of both revisions with the
+       allowance in force (runs/).
+   * - C4
+     - Hold from ``scan_in[12]`` to the head of its chain passed by 0.8 ps. The
+       route stage repairs hold on the global routes, whose estimate of that
+       path was 10.7 ps kinder than the extracted wires, so a larger repair
+       margin moved it by 0.5 ps only.
+     - medium
+     - A hold ECO stage on the extracted wires of the routed layout puts
+       delay buffers in front of every endpoint under 8 ps and wires them
+       again incrementally, in both revisions.
+     - The ECO stage's report of endpoints under the margin before and after,
+       and the hold slack of the sign-off runs (runs/).
+   * - C5
+     - The 10% balance target was set over all 32 chains, while chains never
+       mix the clock domains and the ``s_axi_aclk`` domain fills only one
+       short chain, so the target could not be met and measured nothing that
+       costs test time.
+     - low
+     - The plan holds the chains of one clock domain within 10% of each other
+       and the longest chain within 5% of the scan flops divided by 32.
+     - Floorplan and scan check of both revisions, and its refusal of a
+       layout with 100 flops moved between two chains, in CI.
+   * - C6
+     - Nothing stopped a revision from being built from a netlist other than
+       the frozen one, and the final netlists were proved against the RTL
+       alone.
+     - medium
+     - The checksum of the frozen netlist is committed. The floorplan stage
+       stops on any other netlist, and each revision's final netlist, with
+       its scan chains and buffers, is proved against the frozen netlist with
+       ``scan_en`` at 0.
+     - ``make eqcheck-frozen`` and its refusal of two swapped inputs, for both
+       revisions, in ``make signoff`` (runs/).
