@@ -147,6 +147,19 @@ after the review row.
        that.
      - Floorplan check in CI: no M7 shape of the block, supplies included,
        inside a band.
+   * - C1
+     - Candidates +8 and -8 took their color gradient from the same pixels as
+       +7 and -7 and cost at least as much, so they were never chosen. A
+       mutant that added one to the cost of +8 changed nothing at the ports.
+     - medium
+     - At the two ends the luma difference is taken over the one step toward
+       the center, doubled and held at 1023. The chroma difference stays
+       over two steps, so that it compares one chroma component.
+     - Bench ``candidates``: "C1 every offset chosen, axis N" for every axis,
+       which fails unless each offset from ``-HW`` to ``+HW`` is chosen, with
+       the output beats of those frames against the model. The check fails
+       on a model without the end rule (``make candidates-broken``). Mutant
+       26 of the mutant check (record Mutant survivors).
    * - C2
      - The router wired signals on M1, and the V0 vias of that wiring broke
        rule V0.M1.AUX.3 at two places of the narrow layout. The deck draws a

@@ -65,6 +65,7 @@ package dea_model_pkg;
     int overlap_count;
     int axis_count[4];
     int border_count[4];
+    int chosen_count[4][33];
     bit written[int];
 
     function new(int number, int half_width, settings_t settings);
@@ -75,6 +76,7 @@ package dea_model_pkg;
       for (int i = 0; i < 4; i++) begin
         axis_count[i] = 0;
         border_count[i] = 0;
+        for (int k = 0; k < 33; k++) chosen_count[i][k] = 0;
       end
     endfunction
 
@@ -162,7 +164,7 @@ package dea_model_pkg;
         best_k = 0;
         best_cost = 0;
         for (int n = 0; n <= 2 * half_width; n++) begin
-          int k, a, b, gradient, consistency, cost;
+          int k, a, b, luma_difference, gradient, consistency, cost;
           k = (n % 2 == 1) ? -((n + 1) / 2) : n / 2;
           a = k - 1;
           if (a < -half_width) a = -half_width;
@@ -174,7 +176,16 @@ package dea_model_pkg;
           if (k > 0 && !in_frame(cy - dy, cx - dx)) continue;
           if (k < 0 && !in_frame(cy + dy, cx + dx)) continue;
 
-          gradient = magnitude(luma[index(cy + b * dy, cx + b * dx)] - luma[index(cy + a * dy, cx + a * dx)])
+          // the two ends take luma over the one step toward the center, doubled and held at 1023
+          if (magnitude(k) == half_width) begin
+            int inner;
+            inner = k > 0 ? k - 1 : k + 1;
+            luma_difference = 2 * magnitude(luma[index(cy + k * dy, cx + k * dx)]
+                                            - luma[index(cy + inner * dy, cx + inner * dx)]);
+            if (luma_difference > 1023) luma_difference = 1023;
+          end else
+            luma_difference = magnitude(luma[index(cy + b * dy, cx + b * dx)] - luma[index(cy + a * dy, cx + a * dx)]);
+          gradient = luma_difference
                    + magnitude(chroma[index(cy + b * dy, cx + b * dx)] - chroma[index(cy + a * dy, cx + a * dx)]);
           consistency = 0;
           if (k > 0) begin
@@ -199,6 +210,8 @@ package dea_model_pkg;
             best_cost = cost;
           end
         end
+
+        chosen_count[axis][best_k + half_width]++;
 
         // snap, reading the labels as they stood before this center line
         if (best_k > 0) begin
@@ -298,12 +311,14 @@ package dea_model_pkg;
     int total_overlaps;
     int total_axis[4];
     int total_border[4];
+    int total_chosen[4][33];
 
     function new(int half_width);
       this.half_width = half_width;
       for (int i = 0; i < 4; i++) begin
         total_axis[i] = 0;
         total_border[i] = 0;
+        for (int k = 0; k < 33; k++) total_chosen[i][k] = 0;
       end
       for (int i = 0; i < 5; i++) begin
         event_count[i] = 0;
@@ -372,6 +387,7 @@ package dea_model_pkg;
       for (int i = 0; i < 4; i++) begin
         total_axis[i] += frame.axis_count[i];
         total_border[i] += frame.border_count[i];
+        for (int k = 0; k < 33; k++) total_chosen[i][k] += frame.chosen_count[i][k];
       end
       frames_done++;
       frame = null;

@@ -18,7 +18,7 @@ CHECK_RESULTS = $(CHECK_BUILD)/$(VARIANT)
 # the specification's Vt mix
 SLVT_LIMIT = 25
 
-.PHONY: scan-shift scan-shift-broken four-state four-state-broken check-vt check-vt-broken
+.PHONY: scan-shift scan-shift-broken four-state four-state-broken check-vt check-vt-broken candidates-broken
 
 # cell models of the kit, which has them for RVT alone, so the LVT and SLVT
 # cells take renamed copies. The row memory takes the testbench model.
@@ -93,6 +93,26 @@ four-state-broken: $(RTL_FILES) $(CELL_MODELS) $(MEMORY_MODEL) tests/four_state/
 		> $(FOUR_STATE_BROKEN)/run.log 2>&1; then \
 		echo "four-state passed an rtl without the reset of color_tready" >&2; exit 1; fi
 	grep -h "four-state: color_tready is unknown" $(FOUR_STATE_BROKEN)/run.log
+
+# the candidates run must fail with a model whose outer candidates take their
+# color gradient from the pair inside, because such a model never chooses them
+BENCH_MODELS = tb/ICGx1_ASAP7_75t_L.v tb/fakeram_256x128.v
+BENCH_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+CANDIDATES_BROKEN = $(CHECK_BUILD)/candidates_broken
+
+candidates-broken: $(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES) tb/dea_tb_tests.svh
+	rm -rf $(CANDIDATES_BROKEN)
+	mkdir -p $(CANDIDATES_BROKEN)/model
+	sed 's/if (magnitude(k) == half_width) begin/if (0) begin/' model/dea_model_pkg.sv \
+		> $(CANDIDATES_BROKEN)/model/dea_model_pkg.sv
+	if cmp -s model/dea_model_pkg.sv $(CANDIDATES_BROKEN)/model/dea_model_pkg.sv; then \
+		echo "candidates-broken: no end rule found in the model" >&2; exit 1; fi
+	printf '%s\n' +incdir+tb $(CANDIDATES_BROKEN)/model/dea_model_pkg.sv $(filter-out model/%,$(BENCH_FILES)) \
+		$(BENCH_MODELS) $(RTL_FILES) > $(CANDIDATES_BROKEN)/files.f
+	if $(call simulate,dea_tb,$(CANDIDATES_BROKEN)) +test=candidates +seed=9 \
+		> $(CANDIDATES_BROKEN)/run.log 2>&1; then \
+		echo "the candidates run passed a model that never chooses the outer candidates" >&2; exit 1; fi
+	grep -h "offsets never chosen" $(CANDIDATES_BROKEN)/run.log
 
 # share of SLVT cells
 check-vt: $(CHECK_NETLIST)

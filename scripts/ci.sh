@@ -19,8 +19,10 @@ run() {
     fi
 }
 
-# sources, lock, testbench and mutants
+# sources, lock, testbench and mutants, and the refusal of a model that never
+# chooses the outer candidates
 run bench signoff run signoff/dea.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
+run candidates-refusal make candidates-broken
 
 # synthesis and the flow through placement, which stops on an unconstrained
 # endpoint, a constraint that matches nothing, a misplaced macro or an

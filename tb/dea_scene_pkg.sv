@@ -281,6 +281,149 @@ package dea_scene_pkg;
         end
     endfunction
 
+    // position along the candidate line of each axis: horizontal, vertical, diagonal, anti-diagonal
+    function int along(int axis, int y, int x);
+      case (axis)
+        0: return x;
+        1: return y;
+        2: return x + y;
+        default: return x - y;
+      endcase
+    endfunction
+
+    function bit in_frame(int y, int x);
+      return y >= 0 && y < height && x >= 0 && x < width;
+    endfunction
+
+    // rise of luma and chroma at offsets 0 to half_width that makes an edge center choose target (0 or
+    // more) when each step costs penalty. Variant 0 wins by wide margins and variant 1 by one or by a
+    // tie with a larger offset. Variant 2 wins the same way on steps of mark (up to 511), so that the
+    // bits of twice mark reach the end terms in luma and those of mark in chroma. Chroma at the ends
+    // spans two steps, as inside, so it cannot part half_width from half_width - 1.
+    function void window_rise(int target, int variant, int penalty, int mark, int half_width,
+                              ref int luma_rise[], ref int chroma_rise[]);
+      luma_rise = new[half_width + 1];
+      chroma_rise = new[half_width + 1];
+      foreach (luma_rise[j]) begin
+        luma_rise[j] = 0;
+        chroma_rise[j] = 0;
+      end
+
+      // one step into target + 1, which target shares with target + 1
+      if (target <= half_width - 2) begin
+        for (int j = target + 1; j <= half_width; j++)
+          case (variant)
+            0: luma_rise[j] = 300;
+            1: luma_rise[j] = penalty * target + 1;
+            default: chroma_rise[j] = mark;
+          endcase
+
+      // two steps, into half_width - 1 and into half_width; variant 2 ties with half_width
+      end else if (target == half_width - 1) begin
+        case (variant)
+          0: begin
+            luma_rise[half_width - 1] = 300;
+            luma_rise[half_width] = 600;
+          end
+          1: begin
+            luma_rise[half_width - 1] = 300;
+            luma_rise[half_width] = 301 + penalty;
+          end
+          default: begin
+            luma_rise[half_width - 1] = mark - penalty;
+            luma_rise[half_width] = 2 * mark - penalty;
+            chroma_rise[half_width - 1] = mark;
+            chroma_rise[half_width] = mark;
+          end
+        endcase
+
+      // a last step into half_width, which wins by one in variants 1 and 2. In variant 1 it is held at
+      // 1023, and in variant 2 a step into half_width - 1 lets it count twice mark.
+      end else begin
+        case (variant)
+          0: luma_rise[half_width] = 300;
+          1: luma_rise[half_width] = 1022 - penalty;
+          default: begin
+            luma_rise[half_width - 1] = mark - penalty - 1;
+            luma_rise[half_width] = 2 * mark - penalty - 1;
+            chroma_rise[half_width] = mark;
+          end
+        endcase
+      end
+    endfunction
+
+    // the window of one edge center, mirrored for a negative target, on a random level rising or falling
+    function void paint_window(dea_random random, int y, int x, int dy, int dx, int target, int variant,
+                               int penalty, int mark, int half_width);
+      int luma_rise[];
+      int chroma_rise[];
+      int luma_base, chroma_base;
+      bit luma_falls, chroma_falls;
+      window_rise(target < 0 ? -target : target, variant, penalty, mark, half_width, luma_rise, chroma_rise);
+      luma_falls = random.chance(50);
+      chroma_falls = random.chance(50);
+      luma_base = luma_falls ? random.range(luma_rise[half_width], 1023)
+                             : random.range(0, 1023 - luma_rise[half_width]);
+      chroma_base = chroma_falls ? random.range(chroma_rise[half_width], 1023)
+                                 : random.range(0, 1023 - chroma_rise[half_width]);
+      for (int i = -half_width; i <= half_width; i++) begin
+        int j, n;
+        j = target < 0 ? -i : i;
+        n = (y + i * dy) * width + x + i * dx;
+        luma[n] = luma_base + (j < 0 ? 0 : (luma_falls ? -luma_rise[j] : luma_rise[j]));
+        chroma[n] = chroma_base + (j < 0 ? 0 : (chroma_falls ? -chroma_rise[j] : chroma_rise[j]));
+      end
+    endfunction
+
+    // depth ramps across the axis at the given positions along it, near (100, label 1) and far (500,
+    // label 0) in turn, with one pixel of 300 and label 3 on each ramp, so that every offset relabels a
+    // different set of pixels. Each ramp pixel whose window lies in the frame is an edge center, and
+    // these take the offsets from -half_width to half_width in turn, in variant 0, then 1, then 2.
+    // Returns the number of such centers.
+    function int build_candidates(dea_random random, int axis, int half_width, int penalty, int mark,
+                                  int ramps[$]);
+      int dy, dx, centers;
+      luma = new[width * height];
+      chroma = new[width * height];
+      depth = new[width * height];
+      label = new[width * height];
+      background_luma = random.range(0, 1023);
+      background_blue = random.range(0, 1023);
+      background_red = random.range(0, 1023);
+      for (int y = 0; y < height; y++)
+        for (int x = 0; x < width; x++) begin
+          int i, level;
+          bit ramp;
+          i = y * width + x;
+          level = 0;
+          ramp = 0;
+          foreach (ramps[n])
+            if (along(axis, y, x) > ramps[n]) level++;
+            else if (along(axis, y, x) == ramps[n]) ramp = 1;
+          depth[i] = ramp ? 300 : (level % 2 == 0 ? 100 : 500);
+          label[i] = ramp ? 3 : (level % 2 == 0 ? 1 : 0);
+          luma[i] = background_luma;
+          chroma[i] = x % 2 == 0 ? background_blue : background_red;
+        end
+
+      case (axis)
+        0: begin dy = 0; dx = 1; end
+        1: begin dy = 1; dx = 0; end
+        2: begin dy = 1; dx = 1; end
+        default: begin dy = -1; dx = 1; end
+      endcase
+      centers = 0;
+      for (int y = 0; y < height; y++)
+        for (int x = 0; x < width; x++)
+          if (label[y * width + x] == 3 && in_frame(y - half_width * dy, x - half_width * dx)
+              && in_frame(y + half_width * dy, x + half_width * dx)) begin
+            paint_window(random, y, x, dy, dx, centers % (2 * half_width + 1) - half_width,
+                         centers / (2 * half_width + 1) % 3, penalty, mark, half_width);
+            centers++;
+          end
+      return centers;
+    endfunction
+
     function void build(dea_random random, int shape_count, bit near_borders, int half_width);
       background_depth = random.range(560, 960);
       background_luma = random.range(60, 420);

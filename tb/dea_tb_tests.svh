@@ -408,12 +408,20 @@
     queue_frame(scene, steady(minimum_blanking(previous_width)));
   endfunction
 
-  // costs at the outer candidates worked out by hand, with labels that follow the depth bands
+  // costs at the outer candidates worked out by hand, with labels that follow the depth bands, then
+  // every offset on every axis
   task automatic test_candidates();
     settings_t settings;
+    dea_scene scene;
     int row_depth[];
     int row_luma[];
     int row_label[];
+    int ramps[$];
+    int heights[4];
+    int penalties[4];
+    int weights[4];
+    int marks[4];
+    string axis_names[4];
     int failures_before;
 
     watchdog_limit = 40000;
@@ -444,9 +452,11 @@
     write_settings(settings);
     queue_rows(settings, 40, row_depth, row_luma, row_label, 1024);
 
-    // centers 8 and 31 take +7 and -7 at cost 1260 (five far pixels of 40 each) against 1286 for k = 0.
-    // The near depth returns at offset 6, where a depth 16 away would be one more far pixel. Lines 8 and
-    // 31 carry label 0, because the neighbouring centers read them and would otherwise hide the snap.
+    // centers 8 and 31 take +8 and -8 at cost 1239 (five far pixels of 40 each, and the luma step of 1000
+    // between offsets 7 and 8 doubled and held at 1023) against 1260 for +7 and -7 and 1278 for k = 0.
+    // The near depth returns at offset 6, where a depth 16 away would be one more far pixel and lose to
+    // k = 0 by one. Lines 8 and 31 carry label 0, because the neighbouring centers read them and would
+    // otherwise hide the snap.
     settings.depth_tolerance = 8;
     settings.distance_penalty = 2;
     settings.depth_weight = 40;
@@ -455,11 +465,11 @@
     fill_rows(row_depth, 14, 25, 100);
     fill_rows(row_depth, 26, 30, 400);
     fill_rows(row_depth, 31, 39, 100);
-    fill_rows(row_luma, 0, 7, 240);
+    fill_rows(row_luma, 0, 7, 232);
     fill_rows(row_luma, 8, 15, 1000);
     fill_rows(row_luma, 16, 23, 0);
     fill_rows(row_luma, 24, 31, 1000);
-    fill_rows(row_luma, 32, 39, 240);
+    fill_rows(row_luma, 32, 39, 232);
     fill_rows(row_label, 0, 7, 1);
     fill_rows(row_label, 8, 31, 0);
     fill_rows(row_label, 32, 39, 1);
@@ -467,7 +477,8 @@
     write_settings(settings);
     queue_rows(settings, 40, row_depth, row_luma, row_label, 64);
 
-    // exact ties of +7 with +8 and of -7 with -8, which the smaller offset wins
+    // with no penalties, +8 and -8 win by 23 on the hold at 1023 of the doubled step of 1000, which
+    // would otherwise wrap to less than the 1000 of +7 and -7
     settings.depth_tolerance = 16;
     settings.distance_penalty = 0;
     settings.depth_weight = 0;
@@ -484,6 +495,52 @@
 
     quiesce("outer candidates");
     check("hand-worked costs at the outer candidates", failures == failures_before, "see the failures above");
+
+    // one frame for each axis, with the distance penalty and the depth weight shared out differently
+    failures_before = failures;
+    heights = '{17, 17, 33, 33};
+    penalties = '{0, 2, 1, 5};
+    weights = '{0, 1, 3, 0};
+    marks = '{341, 170, 341, 170};
+    axis_names = '{"horizontal", "vertical", "diagonal", "anti-diagonal"};
+    for (int axis = 0; axis < 4; axis++) begin
+      int centers;
+      case (axis)
+        0: ramps = {10, 31, 52};
+        1: ramps = {8};
+        2: ramps = {32, 66};
+        default: ramps = {-2, 32};
+      endcase
+      settings.edge_threshold = axis < 2 ? 1200 : 2000;
+      settings.depth_tolerance = 16;
+      settings.distance_penalty = penalties[axis];
+      settings.depth_weight = weights[axis];
+      scene = new(64, heights[axis]);
+      centers = scene.build_candidates(random, axis, half_width, penalties[axis] + weights[axis], marks[axis],
+                                       ramps);
+      $display("candidates: %0d edge centers with their window in the %s frame", centers, axis_names[axis]);
+      wait_sources_idle();
+      write_settings(settings);
+      queue_frame(scene, steady(minimum_blanking(64)));
+    end
+    quiesce("every offset on every axis");
+
+    // the model's choices, which the output beats have matched
+    for (int axis = 0; axis < 4; axis++) begin
+      string counts;
+      int missing;
+      counts = "";
+      missing = 0;
+      for (int k = -half_width; k <= half_width; k++) begin
+        counts = {counts, $sformatf(" %0d", model.total_chosen[axis][k + half_width])};
+        if (model.total_chosen[axis][k + half_width] == 0) missing++;
+      end
+      $display("candidates: %s, k = -%0d to %0d chosen%s", axis_names[axis], half_width, half_width, counts);
+      if (missing > 0) $error("candidates: %0d offsets never chosen on the %s axis", missing, axis_names[axis]);
+      check($sformatf("C1 every offset chosen, axis %0d", axis), missing == 0,
+            $sformatf("%0d of %0d offsets never chosen", missing, 2 * half_width + 1));
+    end
+    check("C1 every offset against the model", failures == failures_before, "see the failures above");
     check("tie rule exercised", model.total_ties > 0, "no two candidates had the same cost");
   endtask
 
