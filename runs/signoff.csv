@@ -1,29 +1,29 @@
 name,figure,value
 dea-base,bench_cycles,82036
 dea-base,bench_pixels_per_clock,1
-dea-base,cell_area_um2,8920.06
-dea-base,core_area_um2,72199
-dea-base,die_area_um2,74630.9
+dea-base,cell_area_um2,8971.42
+dea-base,core_area_um2,72319.6
+dea-base,die_area_um2,74754.1
 dea-base,excepted_endpoints,0
 dea-base,exceptions,2
-dea-base,hold_slack_ns,0.000774
+dea-base,hold_slack_ns,0.007475
 dea-base,period_ns,0.88889
-dea-base,power_mw,137.839
-dea-base,setup_slack_ns,0.011029
-dea-base,synth_cells,43104
-dea-base,timed_endpoints,71256
-dea-base,wire_length_um,499808
+dea-base,power_mw,137.446
+dea-base,setup_slack_ns,0.048953
+dea-base,synth_cells,43528
+dea-base,timed_endpoints,71344
+dea-base,wire_length_um,508465
 dea-narrow,bench_cycles,82036
 dea-narrow,bench_pixels_per_clock,1
-dea-narrow,cell_area_um2,8779.78
-dea-narrow,core_area_um2,66168.7
-dea-narrow,die_area_um2,68472.3
+dea-narrow,cell_area_um2,8961.84
+dea-narrow,core_area_um2,66278.3
+dea-narrow,die_area_um2,68584.3
 dea-narrow,excepted_endpoints,0
 dea-narrow,exceptions,2
-dea-narrow,hold_slack_ns,0.00716
+dea-narrow,hold_slack_ns,0.008456
 dea-narrow,period_ns,0.88889
-dea-narrow,power_mw,137.16
-dea-narrow,setup_slack_ns,0.037865
-dea-narrow,synth_cells,43104
-dea-narrow,timed_endpoints,71256
-dea-narrow,wire_length_um,499776
+dea-narrow,power_mw,137.111
+dea-narrow,setup_slack_ns,0.029534
+dea-narrow,synth_cells,43528
+dea-narrow,timed_endpoints,71344
+dea-narrow,wire_length_um,494665

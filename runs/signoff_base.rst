@@ -1,12 +1,85 @@
 Sign-off of the base revision
 =============================
 
+Second sign-off, at commit 354a9e6
+----------------------------------
+
+The frozen netlist (runs/frozen_netlist.rst) was laid out with signals on M2
+to M7, the 40 ps allowance between the clock pins and the hold ECO stage, and
+run through the whole sign-off command with ``--record`` and the ten-run
+bench, in 12 min 44 s at 12 cores::
+
+   PASS  bench        14 of 14 items passed, 152 s
+   PASS  gatesim      20 of 20 items passed, 521 s
+   PASS  mutants      2 of 2 items passed, 629 s
+   PASS  slack        36 of 36 items passed, 113 s
+   PASS  drc          3 of 3 items passed, 732 s
+           note: the deck ran on 156 of the die's 777 windows; --seed draws others
+   PASS  lvs          7 of 7 items passed, 196 s
+   PASS  ir           2 of 2 items passed, 760 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF PASS dea-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First sign-off (62469ed)
+     - Second sign-off (354a9e6)
+   * - Setup slack, worst mode and corner
+     - +11.0 ps
+     - +48.9 ps (SS, ``depth_tvalid`` into the depth input word)
+   * - Hold slack, worst mode and corner
+     - +0.8 ps (``scan_in[12]``)
+     - +7.5 ps (FF, ``s_axi_wdata[10]`` into the write data register)
+   * - Clock skew, latency, slew
+     - 31 ps, 299 ps, 28 ps
+     - 34 ps, 317 ps, 33 ps
+   * - Port skew
+     - 13 ps
+     - 14 ps
+   * - Placed cells, synthesized cells (sign-off count)
+     - 52,009, 43,104
+     - 52,795, 43,528
+   * - Die, utilization
+     - 74,631 um2, 43.9%
+     - 74,754 um2, 43.9%
+   * - Wire on M1
+     - 25,471 segments
+     - 0 um
+   * - Power on the workload, of it the SRAMs, leakage
+     - 137.8 mW, 101.1 mW
+     - 137.4 mW, 101.4 mW, 2.1 mW
+   * - Static IR drop
+     - 0.75%
+     - 0.93% (6.5 mV)
+   * - Line and branch coverage
+     - 99.7%, 99.4%
+     - 99.7%, 99.7%
+   * - Mutants caught, general and control
+     - 29 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+
+The base layout also passed drc with another draw of 156 windows
+(``--seed 2``, run ``so-base-drc2``). The worst setup path between the two
+clocks has +116.6 ps at the slow corner (``scan_in[17]``, the input of the
+``s_axi_aclk`` chain, timed against ``clk``), and no path between them is
+among the worst hold paths of the report.
+
+The ``rtl`` check rests 5 of 52,254 compare points (bits 7 and 8 of the cost
+key of candidate -8, bits 8 to 10 of that of +8) on 20,000 random cycles and
+says that it is not a full proof. The equivalence check of the placed netlist against the RTL
+(``make equivalence``) proves every register and output with ``scan_en`` at 0.
+
+First sign-off
+--------------
+
 The routed base layout of the flow at commit 4afd8e4 (netlist from the RTL at
 commit f24228c) was run through the whole sign-off command twice, from a
 clean worktree at the commits named below, with the testbench of eight runs.
 
 First run, at commit 658dc32
-----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 27 checks passed and two failed::
 
@@ -24,7 +97,7 @@ specifies, so they were listed under ``[[allow]]`` with that reason at commit
 62469ed. The record had no row yet.
 
 Second run, at commit 62469ed, with ``--record``
-------------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ::
 

@@ -1,6 +1,57 @@
 Sign-off of the narrow revision
 ===============================
 
+Second sign-off, at commit 354a9e6
+----------------------------------
+
+The frozen netlist was laid out in the narrow outline with the flow of the
+base revision's second sign-off, and run through the whole sign-off command
+with ``-D variant=narrow --record`` and the ten-run bench, in 11 min 40 s at
+12 cores. The hold ECO stage found two scan inputs at 7.7 and 7.9 ps on the
+extracted wires and put one buffer in front of each::
+
+   PASS  gatesim      20 of 20 items passed, 472 s
+   PASS  slack        36 of 36 items passed, 110 s
+   PASS  drc          3 of 3 items passed
+           note: the deck ran on 143 of the die's 714 windows; --seed draws others
+   PASS  lvs          7 of 7 items passed, 192 s
+   PASS  ir           2 of 2 items passed, 615 s
+   SIGNOFF PASS dea-narrow: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First sign-off (62469ed)
+     - Second sign-off (354a9e6)
+   * - Verdict
+     - FAIL, drc (2 markers of V0.M1.AUX.3)
+     - PASS
+   * - Setup slack, worst mode and corner
+     - +37.9 ps
+     - +29.5 ps (SS, ``depth_tvalid`` into the depth input word)
+   * - Hold slack, worst mode and corner
+     - +7.2 ps
+     - +8.5 ps (FF, a shift path of window row 11 into row 10)
+   * - Die, utilization
+     - 68,472 um2, 47.7%
+     - 68,584 um2 (330.75 x 207.36 um), 47.9%
+   * - Placed cells
+     - 50,391
+     - 52,126
+   * - Clock skew, latency, slew
+     - 44 ps
+     - 47 ps, 321 ps, 34 ps
+   * - Power on the workload, of it the SRAMs, leakage
+     - 137.2 mW
+     - 137.1 mW, 101.2 mW, 2.1 mW
+   * - Static IR drop
+     - 0.78%
+     - 0.80% (5.6 mV)
+
+First sign-off, at commit 62469ed
+---------------------------------
+
 The routed narrow layout (same netlist and flow as the base revision) was run
 through the whole sign-off command with ``-D variant=narrow --record`` from
 the worktree at commit 62469ed.
