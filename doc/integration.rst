@@ -9,7 +9,7 @@ specification, and the port budgets, drivers and loads are in the plan,
 section Clocks.
 
 Figures marked as measured come from the routed layouts of both revisions
-that went through the whole sign-off command at commit 62469ed, as recorded
+that went through the whole sign-off command at commit 354a9e6, as recorded
 in the run records Sign-off of the base revision and Sign-off of the narrow
 revision. Their views were written from the same layouts.
 
@@ -28,8 +28,7 @@ pins within 40 ps of each other, in either order and at every corner. The
 functional constraints time every path between the two clocks with an
 inter-clock uncertainty of 40 ps, for setup and for hold and in both
 directions (``clk`` to ``s_axi_aclk`` and back), so the block's timing covers
-any skew within that figure. The measured layouts on this page were timed
-before that uncertainty was added.
+any skew within that figure.
 
 Inside the block the tree of ``s_axi_aclk`` is delayed at its root until its
 registers are clocked with those of ``clk``. The mean insertion delays below
@@ -49,24 +48,24 @@ time.
      - Fast
    * - ``clk``
      - base
-     - 286 ps
-     - 213 ps
-     - 173 ps
+     - 295 ps
+     - 219 ps
+     - 177 ps
    * - ``s_axi_aclk``
      - base
-     - 299 ps
-     - 218 ps
-     - 170 ps
+     - 317 ps
+     - 231 ps
+     - 180 ps
    * - ``clk``
      - narrow
-     - 286 ps
-     - 212 ps
-     - 171 ps
+     - 296 ps
+     - 218 ps
+     - 175 ps
    * - ``s_axi_aclk``
      - narrow
-     - 305 ps
-     - 222 ps
-     - 173 ps
+     - 321 ps
+     - 233 ps
+     - 182 ps
 
 While scan chains shift, both clocks are driven from the tester clock at
 100 MHz.
@@ -137,19 +136,19 @@ below are pin centers in microns, measured on the die of each revision.
      - ``out_*`` (17 pins)
      - M5
      - 0.96 um
-     - x from 172.572 to 187.932
+     - x from 173.004 to 188.364
    * - North
      - ``s_axi_*``, ``s_axi_aclk``, ``s_axi_aresetn``, ``clk``, ``rst_n``
        (102 pins)
      - M5
      - 0.768 um
-     - x from 141.564 to 219.132
+     - x from 141.996 to 219.564
    * - North
      - ``scan_en``, ``scan_in[31:0]``, ``scan_out[31:0]`` (65 pins), on both
        sides of the group above
      - M5
      - 3.648 or 3.696 um
-     - x from 4.140 to 325.068
+     - x from 4.140 to 325.740
 
 .. list-table::
    :header-rows: 1
@@ -158,11 +157,11 @@ below are pin centers in microns, measured on the die of each revision.
      - Die (measured)
      - East pins at
    * - Base
-     - 359.91 x 207.36 um
-     - x = 359.91
+     - 360.50 x 207.36 um
+     - x = 360.50
    * - Narrow
-     - 330.21 x 207.36 um
-     - x = 330.21
+     - 330.75 x 207.36 um
+     - x = 330.75
 
 The narrow revision keeps every north, south and west pin at the same
 position and layer, and the two pin order files agree on those edges. Its east
@@ -173,7 +172,7 @@ revision holds its pin order to the base revision's.
 Routing layers and reserved bands
 ---------------------------------
 
-Signals use M1 to M7, and the clock trees M4 to M7. M8 and M9 carry the upper
+Signals use M2 to M7, and the clock trees M4 to M7. M1 holds only the cells' own shapes and the feet of the vias to their pins. M8 and M9 carry the upper
 mesh of the power grid. The LEF abstract closes M1 to M8 over the whole die,
 except for the reserved bands on M7, and holds only the supply pins on M9.
 
@@ -192,14 +191,14 @@ the narrow revision keeps each band at the same place and loses the last one.
      - Reserved M7 tracks
    * - Base
      - 12
-     - 1,872 of 5,624 (33.3%)
+     - 1,872 of 5,633 (33.2%)
    * - Narrow
      - 11
-     - 1,716 of 5,160 (33.3%)
+     - 1,716 of 5,168 (33.2%)
 
-The west edges of the bands lie at x = 9.968, 39.984, 70.000, 99.952,
-129.968, 159.984, 189.936, 219.952, 249.968, 279.920 and 309.936 um, and in
-the base revision also at 339.952 um. Each band ends 9.984 um further east.
+The west edges of the bands lie at x = 10.032, 40.048, 70.128, 100.144,
+130.160, 160.240, 190.256, 220.336, 250.352, 280.368 and 310.448 um, and in
+the base revision also at 340.464 um. Each band ends 9.984 um further east.
 
 .. figure:: routed_narrow.png
    :width: 480
@@ -211,8 +210,8 @@ the base revision also at 339.952 um. Each band ends 9.984 um further east.
 Supplies and IR drop
 --------------------
 
-``VDD`` and ``VSS`` are pins on M9, as vertical straps 1.6 um wide from
-y = 2.151 to 205.209 um. Each net has a strap every 21.6 um. The ``VSS``
+``VDD`` and ``VSS`` are pins on M9, as vertical straps 1.6 um wide up to
+y = 205.209 um, from y = 2.151 um (``VDD``) and 1.217 um (``VSS``). Each net has a strap every 21.6 um. The ``VSS``
 straps begin at x = 6.36 um and the ``VDD`` straps at x = 17.16 um (west
 edges). The base revision has 16 ``VDD`` and 17 ``VSS`` straps, and the narrow
 one 15 of each. The SoC grid lands on these straps.
@@ -234,13 +233,13 @@ not a characterized one.
      - 0.74% (5.2 mV)
      - 0.73% (5.1 mV)
    * - Static IR drop, ``VSS``
-     - 0.75% (5.3 mV)
-     - 0.78% (5.4 mV)
+     - 0.93% (6.5 mV)
+     - 0.80% (5.6 mV)
    * - Power on the workload bench, typical corner
-     - 137.8 mW
-     - 137.2 mW
+     - 137.4 mW
+     - 137.1 mW
    * - Of which the SRAMs, from their Liberty view
-     - 101.1 mW
+     - 101.4 mW
      - 101.2 mW
 
 Test
@@ -249,17 +248,15 @@ Test
 Every register of the block is a scan flop on one of 32 chains, from
 ``scan_in[i]`` to ``scan_out[i]``. Each chain lies within one clock domain.
 The chains are numbered from west to east, as their pins are. In the measured
-layouts of both revisions, 31 chains of the ``clk`` domain hold 532 or 533
-flops and chain 17, the only chain of the ``s_axi_aclk`` domain, holds 118
-(16,635 flops in all, traced from the netlist views with
-``scripts/trace_scan_chains.tcl``).
+layouts of both revisions, 31 chains of the ``clk`` domain hold 533 or 534
+flops and one chain, the only chain of the ``s_axi_aclk`` domain, holds 118
+(16,657 flops in all, traced with the floorplan and scan check
+``make check-floorplan CHECK_LAYOUT=final``).
 
 The scan flop of the kit has only an inverted output, so every stage of a
-chain inverts. On the chains of both measured layouts the inverters that
-repair inserted came in pairs, so a chain of odd length delivers at
-``scan_out`` the complement of what was shifted in, and a chain of even
-length delivers it true. The trace script gives the count of inverting stages of every chain
-from a netlist.
+chain inverts, and repair can add inverters to a chain. The trace script
+(``scripts/trace_scan_chains.tcl``) counts the inverting stages of every chain
+of a netlist, and the scan shift check (``make scan-shift``) uses that count.
 
 Chains shift at 100 MHz with ``scan_en`` high and both clocks from the tester
 clock. ``scan_en`` drives the test enable of every clock gate, so while it is
