@@ -172,10 +172,11 @@ and the longest chain may hold at most 5% more flops than the scan flops
 divided by 32. The chains are not balanced across domains, because the
 ``s_axi_aclk`` domain has too few flops for a chain of the common length. The
 floorplan and scan check of the routed layouts (``make check-floorplan
-CHECK_LAYOUT=final``) found 16,635 scan flops, for which the longest chain may
-hold 545. The ``s_axi_aclk`` domain's 118 flops fill one chain, and the other
-31 chains hold 532 or 533 flops of ``clk``. A second ``s_axi_aclk`` chain
-would lengthen the ``clk`` chains to 551.
+CHECK_LAYOUT=final``) of the second sign-off's layouts found 16,657 scan
+flops, for which the longest chain may hold 546. The ``s_axi_aclk`` domain's
+118 flops fill one chain, and the other 31 chains hold 533 or 534 flops of
+``clk``. A second ``s_axi_aclk`` chain would lengthen the ``clk`` chains to
+552.
 
 The edge flag of a pixel is known three steps before the cost unit. It gates
 the clock of the window select register and of each cost stage, so the cost
@@ -197,9 +198,9 @@ them; the figures of the latest run are in runs/.
 The factor is the growth of the cell area from synthesis to the routed
 design, to which the scan swap, repair in placement, the clock tree with its
 hold repair and repair on the global routes each add. In the layouts signed
-off at commit 62469ed the synthesized cells take 6,855 um2 and the cells of
-the routed base design 8,920 um2, 1.30 times as much. With that factor the
-routed base design is at 43.9% and the narrow one at 47.7%.
+off at commit 354a9e6 the synthesized cells take 6,895 um2 and the cells of
+the routed base design 8,971 um2, 1.30 times as much. With that factor the
+routed base design is at 43.9% and the narrow one at 47.9%.
 
 ::
 
@@ -255,7 +256,8 @@ north edge (M5). Port registers sit within a few microns of their pins.
 Routing layers
 --------------
 
-Signals route on M1 to M7. One third of the M7 tracks is reserved by the top
+Signals route on M2 to M7, so M1 holds only the cells' own shapes and the
+feet of the vias to their pins. One third of the M7 tracks is reserved by the top
 level for SoC routes that cross the block: evenly spaced vertical bands of
 routing blockage over the whole height, left open in the LEF abstract. Nothing
 of the block, supplies included, is drawn on M7 inside a band.
