@@ -199,6 +199,37 @@ check-views-broken: views
 			|| { echo "check-views missed: $$fail" >&2; exit 1; }; done
 	grep -h "^FAIL" $(RESULTS)/logs/check_views_broken.log
 
+# power by group and the saving of the cost stage gates, from the activity
+# and parasitics of a sign-off run
+POWER_RUN ?= $(BUILD)/signoff/dea-$(VARIANT)
+POWER_DIR = $(BUILD)/power/$(VARIANT)
+POWER_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS)
+
+.PHONY: power power-broken
+
+power:
+	@mkdir -p $(POWER_DIR)
+	$(POWER_ENV) SIGNOFF_RUN=$(POWER_RUN) POWER_DIR=$(POWER_DIR) $(VIEWER) scripts/power.tcl \
+		> $(POWER_DIR)/power.log 2>&1 || { tail -20 $(POWER_DIR)/power.log; exit 1; }
+	grep -h "^clock trees:\|^grouping:\|^power:\|^gating:\|^open gates:" $(POWER_DIR)/power.log
+
+# the report must refuse a run whose activity leaves out the cost stage gates
+POWER_BROKEN = $(BUILD)/power/$(VARIANT)_broken
+
+power-broken:
+	rm -rf $(POWER_BROKEN)
+	mkdir -p $(POWER_BROKEN)/run/activity
+	ln -s $(abspath $(POWER_RUN))/layout $(abspath $(POWER_RUN))/parasitics $(abspath $(POWER_RUN))/power \
+		$(POWER_BROKEN)/run/
+	grep -v '^set "::so::activity(u_cost\.gate' $(POWER_RUN)/activity/activity.tcl \
+		> $(POWER_BROKEN)/run/activity/activity.tcl || true
+	if cmp -s $(POWER_RUN)/activity/activity.tcl $(POWER_BROKEN)/run/activity/activity.tcl; then \
+		echo "power-broken: no activity of the cost stage gates found" >&2; exit 1; fi
+	if $(POWER_ENV) SIGNOFF_RUN=$(POWER_BROKEN)/run POWER_DIR=$(POWER_BROKEN) $(VIEWER) scripts/power.tcl \
+		> $(POWER_BROKEN)/power.log 2>&1; then \
+		echo "power passed a run without the activity of the cost stage gates" >&2; exit 1; fi
+	grep -h "has no activity from the workload" $(POWER_BROKEN)/power.log
+
 # every level of both revisions from a clean checkout, the sign-off command
 # on each, and the project's own checks on the final netlists and layouts
 signoff:

@@ -47,8 +47,17 @@ for variant in "${variants[@]}"; do
     fi
 done
 
-# the project's own checks on the final netlists and layouts
+# the project's own checks on the final netlists and layouts, and the power
+# report of each whole run
 run four-state make four-state
+for variant in "${variants[@]}"; do
+    if [ "${built[$variant]}" -eq 1 ]; then
+        run "power $variant" make power VARIANT="$variant"
+    else
+        skip "power $variant" "$variant"
+    fi
+done
+run power-refusal make power-broken
 for variant in "${variants[@]}"; do
     netlist=build/$variant/final.v
     for check in eqcheck-frozen eqcheck-frozen-broken scan-shift check-vt check-floorplan; do
