@@ -4,7 +4,7 @@ Runs
 Every run that decided something, in order. Timing is at the slow corner for
 setup and the worse of the slow and fast corners for hold, in ``func``.
 Records: synthesis_half_width, first_placement, first_route, signoff_base,
-signoff_narrow, mutant_survivors.
+signoff_narrow, mutant_survivors, closure, frozen_netlist, release.
 
 .. list-table::
    :header-rows: 1
@@ -99,3 +99,39 @@ signoff_narrow, mutant_survivors.
      - 2 markers
      - 8,780
      - signoff_narrow
+   * - Base at 62469ed with the clock pin allowance read in, hold ECO trial
+     - hold ECO
+     - 
+     - 
+     - -24.2 ps before, 59 endpoints under 8 ps, 86 buffers
+     - 
+     - 
+     - 8,920
+     - closure
+   * - Base, signals on M2 to M7, allowance, hold ECO (354a9e6)
+     - SIGNOFF PASS
+     - +48.9 ps
+     - 0
+     - +7.5 ps
+     - 0
+     - 0, two draws
+     - 8,971
+     - signoff_base
+   * - Narrow, same flow (354a9e6)
+     - SIGNOFF PASS
+     - +29.5 ps
+     - 0
+     - +8.5 ps
+     - 0
+     - 0
+     - 8,962
+     - signoff_narrow
+   * - Both revisions from a clean clone, ``make signoff`` (fb56d8f)
+     - SIGNOFF PASS, both
+     - +48.9, +29.5 ps
+     - 0
+     - +7.5, +8.5 ps
+     - 0
+     - 0
+     - 8,971, 8,962
+     - release
