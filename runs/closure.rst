@@ -88,3 +88,47 @@ that the shift paths count, legalizes them and wires the touched nets again.
 On the routed base database of commit 62469ed with the new constraints, the
 stage put 86 buffers in front of the 59 endpoints under the margin, moved 5
 instances and wired 154 nets again.
+
+Checks of the views
+-------------------
+
+``make views`` now also holds every port's direction in the LEF, the three
+Liberty models and the pin order to the netlist, the M7 shapes of the GDS and
+the open stretches of the abstract's M7 obstruction to the bands of the
+layout, and the narrow revision's pin order to the base revision's. On the
+views of the second sign-off's layouts::
+
+   pass  gds with 0 of its 11170 M7 shapes inside a band
+   pass  M7 open in the lef exactly over the 12 bands of the layout
+   (narrow)
+   pass  gds with 0 of its 12196 M7 shapes inside a band
+   pass  M7 open in the lef exactly over the 11 bands of the layout
+   pass  base revision: 209 north, south and west pins in place and on their layers
+   pass  base revision: 17 east pins in the same order
+
+``make check-views-broken`` on the base views (a wire in a band of the GDS,
+``color_tvalid`` turned into an output, a band closed in the abstract, and a
+base pin order with ``clk`` and ``rst_n`` moved and two east pins swapped,
+among others) failed 12 checks, of which::
+
+   FAIL  gds with 1 of its 11171 M7 shapes inside a band, at: 15.008 102.680 15.040 104.680
+   FAIL  lef directions agree with the netlist on 226 ports, differ: color_tvalid output
+   FAIL  M7 open in the lef exactly over the 12 bands of the layout, also open: 0.000-20.016, closed: 10.032-20.016
+   FAIL  base revision: 17 east pins in the same order, out of order: depth_tdata[0] for depth_tdata[1], ...
+
+Scan balance
+------------
+
+The floorplan and scan check holds the chains of each clock domain within 10%
+of each other and the longest chain within 5% of the scan flops divided by
+32. On the final layouts of both revisions::
+
+   pass  clk: 31 chains of 533 to 534 flops, 0.2% apart, target 10%
+   pass  s_axi_aclk: 1 chains of 118 to 118 flops, 0.0% apart, target 10%
+   pass  longest chain 534 flops, 2.6% over the even share of 520.5, target 5%
+
+``make check-scan-balance-test`` moves 100 flops from chain 0 to chain 1 in a
+copy of the placed base layout, and the check refuses it::
+
+   FAIL  clk: 31 chains of 433 to 634 flops, 31.7% apart, target 10%
+   FAIL  longest chain 634 flops, 21.8% over the even share of 520.5, target 5%
