@@ -95,3 +95,20 @@ The own checks gave, for base and narrow in turn::
 The power report (``make power``) joined ``make signoff`` after this run, at
 commit 55afd7d. It was run on the sign-off folder of the base run of commit
 354a9e6, and its figures are in doc/power.rst.
+
+Release bars
+------------
+
+``signoff run signoff/dea.toml --release`` was run on each revision's layouts
+of commit 354a9e6 from the workspace, where the lock is compared, with
+signoff/pending empty. With the release bars the ``record`` check compares
+the run's figures with runs/signoff.csv::
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS dea-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS dea-narrow: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The runs took 12 min 55 s and 13 min 10 s at 12 cores (runs
+``so-release-base`` and ``so-release-narrow``).

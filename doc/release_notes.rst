@@ -1,0 +1,121 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Release 1.0 delivers the depth edge alignment unit ``dea`` as a hard block in
+two revisions, the base outline and the narrow outline, laid out from one
+frozen netlist. Both pass the whole sign-off command.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - RTL
+     - frozen at commit 7098899
+   * - Frozen netlist
+     - synthesis of that RTL with the constraints of commit c528e64, SHA-256
+       ``e3292b0a7844e7f9adc46921cfa9bc26a64f36a94cf45d76016c988f64e63ae3``
+       (43,286 cells, 16,657 registers)
+   * - Figures
+     - whole sign-off runs at commit 354a9e6, repeated from a clean clone by
+       ``make signoff`` at commit fb56d8f with the same figures
+   * - Base revision
+     - SIGNOFF PASS, and PASS with the release bars (``--release``)
+   * - Narrow revision
+     - SIGNOFF PASS, and PASS with the release bars (``--release``)
+
+The runs are recorded in runs/signoff_base.rst, runs/signoff_narrow.rst,
+runs/frozen_netlist.rst and runs/release.rst.
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Base
+     - Narrow
+   * - Setup slack at 1.125 GHz, SS, with 40 ps between the clock pins
+     - >= 0
+     - +48.9 ps
+     - +29.5 ps
+   * - Hold slack, every corner
+     - >= 0
+     - +7.5 ps
+     - +8.5 ps
+   * - Die area
+     - at most 76,000 um2
+     - 74,754 um2
+     - 68,584 um2
+   * - Utilization
+     - about 44% and 48%
+     - 43.9%
+     - 47.9%
+   * - Static IR drop
+     - 2% per rail
+     - 0.93% (estimate)
+     - 0.80% (estimate)
+   * - DRC, LVS, routing
+     - no violation
+     - none
+     - none
+   * - Throughput, latency beyond 16 lines
+     - 1 pixel per clock, 48 clocks
+     - 1.0, 38 clocks
+     - same RTL
+   * - Scan
+     - 32 chains, a domain's chains within 10%, the longest within 5% of an
+       even share
+     - 533 to 534 (``clk``), 118 (``s_axi_aclk``), longest 2.6% over
+     - same figures
+   * - SLVT share of cells
+     - at most 25%
+     - 3.9%
+     - 4.0%
+   * - Line and branch coverage, mutants caught
+     - 90%
+     - 99.7%, 99.7%, 30 of 30 and 20 of 20
+     - same RTL
+
+Changes since the first sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The color gradient of the outer candidates is taken over one luma step
+  toward the center, doubled, so every candidate from -8 to +8 can be
+  chosen (interface specification, section Candidates). The bench chooses
+  each of them on every axis.
+- Signals are routed on M2 to M7, and no signal wire lies on M1.
+- Both modes carry 40 ps of skew between the two clock pins as inter-clock
+  uncertainty (integration notes, section Clocks).
+- A hold ECO stage repairs hold on the extracted wires of the routed layout.
+- The scan chains of each domain are held within 10% of each other and the
+  longest within 5% of an even share.
+- Each final netlist is proved equal to the frozen netlist, and the floorplan
+  stage stops on any other netlist.
+- The views check holds the narrow revision's pin order to the base
+  revision's, the port directions of every view to the netlist, and the M7
+  bands of the GDS and the abstract to those of the layout.
+- Power by group and the saving of the cost unit's clock gates are reported
+  (doc/power.rst).
+
+Open
+~~~~
+
+- The sign-off ``rtl`` check rests 5 of 52,254 compare points, bits of the
+  cost keys of candidates -8 and +8, on random cycles. The equivalence check
+  of the placed netlist against the RTL proves them.
+- Paths through the SRAMs, and power and IR drop, rest on the SRAMs'
+  typical-only views and stated power, and are estimates. The kit has one set
+  of extraction rules.
+- The DRC deck draws about a fifth of the windows in a run. Base passed two
+  draws, narrow one.
+- ``HALF_WIDTH`` stays 8, which keeps the sixteen SRAMs, for 43,286 cells at
+  synthesis and 52,795 placed in the base revision.
+- The sign-off command's ``frozen`` check cannot follow scan stitched during
+  layout, so the checksum and the proofs against the frozen netlist stand in
+  for it.
