@@ -55,6 +55,36 @@ $(SYNTH_DIR)/dea.v: $(call stamp,$(RTL_FILES) $(SYNTH_DIR)/rtl.f tools/synth.tcl
 		|| { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
 
+# release 1.1: the patch of eco/ applied to a copy of the release 1.0 rtl,
+# model and bench, and its synthesis with the same script and settings
+ECO_BUILD = $(BUILD)/eco
+ECO_COPY = $(ECO_BUILD)/source
+ECO_SYNTH_DIR = $(ECO_BUILD)/synth
+ECO_PATCH = eco/release_1.1.patch
+ECO_COPIED := $(sort $(shell find rtl model tb tests -type f)) design.json
+
+.PHONY: eco-source eco-synth
+eco-source: $(ECO_BUILD)/design.json
+eco-synth: $(ECO_SYNTH_DIR)/dea.v
+
+$(ECO_BUILD)/design.json: $(call stamp,$(ECO_PATCH) $(ECO_COPIED) scripts/eco_design.py)
+	rm -rf $(ECO_COPY)
+	mkdir -p $(ECO_COPY)
+	cp -r --parents $(ECO_COPIED) $(ECO_COPY)/
+	patch -p1 -d $(ECO_COPY) --no-backup-if-mismatch --forward --quiet < $(ECO_PATCH)
+	python3 scripts/eco_design.py $(ECO_COPY) $@
+
+$(ECO_SYNTH_DIR)/rtl.f: $(call stamp,$(ECO_BUILD)/design.json)
+	@mkdir -p $(@D)
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_BUILD)/design.json > $@
+
+$(ECO_SYNTH_DIR)/dea.v: $(call stamp,$(ECO_SYNTH_DIR)/rtl.f tools/synth.tcl constraints/func.sdc) \
+		$(SYNTH_DIR)/settings
+	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR) HALF_WIDTH=$(HALF_WIDTH) THREADS=$(THREADS) \
+		RTL_LIST=$(ECO_SYNTH_DIR)/rtl.f $(SYNTHESIZE) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
+		|| { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	grep -h "FLOW-040" $(ECO_SYNTH_DIR)/synth.log
+
 # layout stages, each from the database of the one before
 FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS=$(RESULTS) VARIANT=$(VARIANT) THREADS=$(THREADS) \
 	NETLIST=$(SYNTH_DIR)/dea.v

@@ -9,6 +9,28 @@ registers, in enough detail to build a reference model and a testbench from it.
 The numbers below are given for ``HALF_WIDTH`` = 8, the value chosen for the
 block. Where a number depends on ``HALF_WIDTH`` it is written as ``HW``.
 
+Releases
+--------
+
+This page specifies release 1.1. Release 1.0 differs in two rules only, each
+marked where it stands:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Release 1.0
+     - From release 1.1
+   * - Label 3 at row propagation
+     - Carried like 0 and 1.
+     - Unknown, like 2: filled from the left neighbour.
+   * - Address 0x20
+     - Unlisted: SLVERR, reads 0, writes change nothing.
+     - ``VERSION``, read-only, 0x00000101; OKAY.
+
+Software tells the releases apart by a read of 0x20: OKAY with 0x00000101 is
+release 1.1, SLVERR is release 1.0.
+
 Clocks and domains
 ------------------
 
@@ -118,7 +140,9 @@ A pixel has a luma ``Y``, a chroma ``C``, a depth ``Z`` (10 bits each) and a
    * - 2
      - Unknown. Filled from the left neighbour at the output (row propagation).
    * - 3
-     - Reserved. Carried like 0 and 1.
+     - No depth match, from the depth engine's higher-resolution stereo mode.
+       From release 1.1 unknown at row propagation, like 2; in release 1.0
+       carried like 0 and 1. The snap copies it like any other label.
 
 Frames and streams
 ------------------
@@ -318,10 +342,11 @@ After the last center line that can reach it, each line of final labels
 ``S_{H-1}`` is propagated from left to right::
 
    out(y, -1) = 0
-   out(y, x)  = out(y, x - 1)   if S_{H-1}(y, x) = 2
+   out(y, x)  = out(y, x - 1)   if S_{H-1}(y, x) is 2 or 3
    out(y, x)  = S_{H-1}(y, x)   otherwise
 
-``out`` is the label at the output port.
+``out`` is the label at the output port. In release 1.0 only label 2 takes
+the left neighbour, and label 3 leaves as it is.
 
 Registers
 ---------
@@ -385,6 +410,12 @@ nothing. ``s_axi_wstrb`` selects the bytes written. Reserved bits read as 0.
      - 0
      - [0] ``SHORT_LINE``, [1] ``LONG_LINE``, [2] ``MARKER_MISMATCH``,
        [3] ``EARLY_SOF``, [4] ``DISCARD``. Writing 1 to a bit clears it.
+   * - 0x20
+     - ``VERSION``
+     - RO
+     - 0x00000101
+     - [15:8] major release 1, [7:0] minor release 1. From release 1.1; in
+       release 1.0 the address is unlisted and answers SLVERR.
 
 ``STATUS`` and ``ERROR`` are kept in the ``clk`` domain and read as levels.
 ``WAIT_SOF`` is 1 after a core reset until the first frame starts.

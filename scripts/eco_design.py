@@ -1,0 +1,38 @@
+"""Writes the design description of the patched copy of release 1.1.
+
+The copy lies under the build folder, and the sign-off command and the
+simulator read design descriptions from the project's root, so every source
+and bench path of the copy's own description gets the copy's folder in front.
+Usage: python3 scripts/eco_design.py COPY_FOLDER OUTPUT
+"""
+import json
+import os
+import sys
+
+
+def main():
+    copy, output = sys.argv[1], sys.argv[2]
+    with open(os.path.join(copy, "design.json")) as handle:
+        design = json.load(handle)
+
+    def moved(path):
+        return os.path.join(copy, path)
+
+    design["files"] = [moved(path) for path in design["files"]]
+    design["inc"] = [moved(path) for path in design["inc"]]
+    bench = design["bench"]
+    for key in ("files", "inc"):
+        bench[key] = [moved(path) for path in bench[key]]
+    # the bench opens its data files by their paths from the root, which are
+    # the release's own, so they stay where they are
+    design["model"] = moved(design["model"])
+    for path in design["files"] + bench["files"] + [design["model"]] + bench["data"]:
+        if not os.path.isfile(path):
+            sys.exit(f"eco_design: {path} is missing")
+    with open(output, "w") as handle:
+        json.dump(design, handle, indent=2)
+        handle.write("\n")
+
+
+if __name__ == "__main__":
+    main()
