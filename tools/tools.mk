@@ -21,7 +21,7 @@ comma = ,
 .PHONY: equivalence eqcheck
 equivalence: eqcheck
 
-eqcheck: $(EQUIV_NETLIST) $(SYNTH_DIR)/dea.v
+eqcheck: $(EQUIV_NETLIST) $(RELEASE_SYNTH)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	$(SYNTH) ref --top dea -G HALF_WIDTH=$(HALF_WIDTH) $(addprefix --lib ,$(EQUIV_LIBS)) \
@@ -50,17 +50,18 @@ eqcheck: $(EQUIV_NETLIST) $(SYNTH_DIR)/dea.v
 	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml > check.log 2>&1 || { tail -20 check.log; exit 1; }
 	grep Verdict $(EQUIV_DIR)/check.log
 
-# each revision's final netlist against the frozen netlist, with scan_out
-# taken off both and scan_en held at 0; registers keep their names through
-# the scan swap, so they are paired one to one
-FROZEN_DIR = $(realpath $(BUILD))/$(VARIANT)/frozen_equivalence
-FROZEN_BROKEN_DIR = $(realpath $(BUILD))/$(VARIANT)/frozen_equivalence_broken
+# each revision's final netlist against its release's synthesized netlist
+# (in release 1.0 the frozen netlist), with scan_out taken off both and
+# scan_en held at 0; registers keep their names through the scan swap and
+# the ECO, so they are paired one to one
+FROZEN_DIR = $(realpath $(BUILD))/$(RESULTS:$(BUILD)/%=%)/frozen_equivalence
+FROZEN_BROKEN_DIR = $(realpath $(BUILD))/$(RESULTS:$(BUILD)/%=%)/frozen_equivalence_broken
 
 # $(call frozen_job,FOLDER,NETLIST) writes the inputs and the job file
 define frozen_job
 	rm -rf $(1)
 	mkdir -p $(1)/in
-	tclsh tools/drop_port.tcl $(SYNTH_DIR)/dea.v $(1)/in/frozen.v scan_out
+	tclsh tools/drop_port.tcl $(RELEASE_SYNTH) $(1)/in/frozen.v scan_out
 	tclsh tools/drop_port.tcl $(2) $(1)/in/final.v scan_out
 	printf '%s\n' \
 		"input_paths: ['in/frozen.v', 'in/final.v']" \
@@ -77,19 +78,19 @@ define frozen_job
 		> $(1)/job.yaml
 endef
 
-.PHONY: eqcheck-frozen eqcheck-frozen-broken
-eqcheck-frozen: $(RESULTS)/final.v $(SYNTH_DIR)/dea.v
+.PHONY: frozen-equivalence frozen-equivalence-broken
+frozen-equivalence: $(RESULTS)/final.v $(RELEASE_SYNTH)
 	$(call frozen_job,$(FROZEN_DIR),$(RESULTS)/final.v)
 	cd $(FROZEN_DIR) && $(EQUIV) --config job.yaml > check.log 2>&1 || { tail -20 check.log; exit 1; }
 	grep Verdict $(FROZEN_DIR)/check.log
 
 # the proof must fail on a final netlist with two color inputs swapped,
 # with exit 1, not equivalent
-eqcheck-frozen-broken: $(RESULTS)/final.v $(SYNTH_DIR)/dea.v
+frozen-equivalence-broken: $(RESULTS)/final.v $(RELEASE_SYNTH)
 	sed -e 's/(color_tdata\[0\])/(swapped)/' -e 's/(color_tdata\[1\])/(color_tdata[0])/' \
 		-e 's/(swapped)/(color_tdata[1])/' $(RESULTS)/final.v > $(RESULTS)/swapped_final.v
 	if cmp -s $(RESULTS)/final.v $(RESULTS)/swapped_final.v; then \
-		echo "eqcheck-frozen-broken: no connection of color_tdata[0] found" >&2; exit 1; fi
+		echo "frozen-equivalence-broken: no connection of color_tdata[0] found" >&2; exit 1; fi
 	$(call frozen_job,$(FROZEN_BROKEN_DIR),$(RESULTS)/swapped_final.v)
 	cd $(FROZEN_BROKEN_DIR) && $(EQUIV) --config job.yaml > check.log 2>&1; \
 		status=$$?; grep Verdict check.log; \
