@@ -8,10 +8,29 @@ ifeq ($(filter base narrow,$(VARIANT)),)
 $(error VARIANT must be base or narrow)
 endif
 
+# release 1.0 is the frozen netlist's layout; release 1.1 is the functional
+# ECO on it, from the patched rtl, in a folder of its own
+RELEASE ?= 1.0
+ifeq ($(filter 1.0 1.1,$(RELEASE)),)
+$(error RELEASE must be 1.0 or 1.1)
+endif
+
 BUILD = build
 SYNTH_DIR = $(BUILD)/synth
-RESULTS = $(BUILD)/$(VARIANT)
 STAMPS = $(BUILD)/stamps
+ECO_BUILD = $(BUILD)/eco
+ECO_SYNTH_DIR = $(ECO_BUILD)/synth
+FIRST_RESULTS = $(BUILD)/$(VARIANT)
+
+ifeq ($(RELEASE),1.1)
+RESULTS = $(ECO_BUILD)/$(VARIANT)
+RELEASE_SYNTH = $(ECO_SYNTH_DIR)/dea.v
+ROUTED = 8_functional_eco
+else
+RESULTS = $(FIRST_RESULTS)
+RELEASE_SYNTH = $(SYNTH_DIR)/dea.v
+ROUTED = 6_eco
+endif
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
@@ -57,9 +76,7 @@ $(SYNTH_DIR)/dea.v: $(call stamp,$(RTL_FILES) $(SYNTH_DIR)/rtl.f tools/synth.tcl
 
 # release 1.1: the patch of eco/ applied to a copy of the release 1.0 rtl,
 # model and bench, and its synthesis with the same script and settings
-ECO_BUILD = $(BUILD)/eco
 ECO_COPY = $(ECO_BUILD)/source
-ECO_SYNTH_DIR = $(ECO_BUILD)/synth
 ECO_PATCH = eco/release_1.1.patch
 ECO_COPIED := $(sort $(shell find rtl model tb tests -type f)) design.json
 
@@ -87,7 +104,7 @@ $(ECO_SYNTH_DIR)/dea.v: $(call stamp,$(ECO_SYNTH_DIR)/rtl.f tools/synth.tcl cons
 
 # layout stages, each from the database of the one before
 FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS=$(RESULTS) VARIANT=$(VARIANT) THREADS=$(THREADS) \
-	NETLIST=$(SYNTH_DIR)/dea.v
+	NETLIST=$(RELEASE_SYNTH) ROUTED=$(ROUTED)
 FLOW_COMMON = flow/common.tcl flow/config.tcl constraints/func.sdc
 
 define run_stage
@@ -140,9 +157,39 @@ $(RESULTS)/6_eco.odb: $(call stamp,flow/6_eco.tcl $(FLOW_COMMON) $(RESULTS)/6_ro
 	$(call run_stage,6_eco)
 	grep -h "^extracted\|^hold ECO\|^route:\|^worst slack\|^tns" $(RESULTS)/logs/6_eco.log
 
+# functional ECO of release 1.1 on the routed database of release 1.0:
+# the logic difference of the two syntheses against the layout's netlist,
+# then the stage that applies it
+ifeq ($(RELEASE),1.1)
+ECO_LIBRARIES = $(wildcard $(foreach kind,AO INVBUF OA SIMPLE,$(LIB_DIR)/asap7sc7p5t_$(kind)_LVT_SS_nldm_*.lib.gz)) \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+ECO_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram_256x128.lef
+
+.PHONY: eco-patch functional-eco
+eco-patch: $(RESULTS)/patch.tcl
+functional-eco: $(RESULTS)/8_functional_eco.odb
+
+$(FIRST_RESULTS)/final.def $(FIRST_RESULTS)/6_eco.odb:
+	$(MAKE) final VARIANT=$(VARIANT) RELEASE=1.0
+
+$(RESULTS)/patch.tcl: $(call stamp,scripts/eco_diff.py $(SYNTH_DIR)/dea.v $(ECO_SYNTH_DIR)/dea.v) \
+		$(FIRST_RESULTS)/final.def
+	@mkdir -p $(RESULTS)/logs
+	printf '%s\n' $(ECO_LIBRARIES) > $(RESULTS)/libraries.txt
+	python3 scripts/eco_diff.py $(SYNTH_DIR)/dea.v $(ECO_SYNTH_DIR)/dea.v $(FIRST_RESULTS)/final.v \
+		$@ $(RESULTS)/patch.txt $(RESULTS)/libraries.txt $(ECO_LEFS)
+
+$(RESULTS)/8_functional_eco.odb: FLOW_ENV += START=$(FIRST_RESULTS) PATCH=$(RESULTS)/patch.tcl
+$(RESULTS)/8_functional_eco.odb: $(call stamp,flow/8_functional_eco.tcl $(FLOW_COMMON) $(RESULTS)/patch.tcl \
+		$(FIRST_RESULTS)/6_eco.odb)
+	$(call run_stage,8_functional_eco)
+	grep -h "^functional ECO\|^route:\|^worst slack\|^tns" $(RESULTS)/logs/8_functional_eco.log
+endif
+
 # hand-off views: netlist and DEF by the router, the GDS by KLayout from the
 # DEF with the cells' own layouts, and a picture
-$(RESULTS)/final.def: $(call stamp,flow/7_final.tcl $(FLOW_COMMON) $(RESULTS)/6_eco.odb)
+$(RESULTS)/final.def: $(call stamp,flow/7_final.tcl $(FLOW_COMMON) $(RESULTS)/$(ROUTED).odb)
 	$(call run_stage,7_final)
 
 $(RESULTS)/final.gds: $(call stamp,flow/stream.py $(RESULTS)/final.def)
@@ -161,12 +208,12 @@ VIEW_FILES = $(addprefix $(VIEWS)/,dea.gds dea.lef dea.v dea_pin_order.txt \
 	$(foreach corner,$(VIEW_CORNERS),dea_$(corner).lib dea_$(corner).spef) \
 	$(foreach mode,$(VIEW_MODES),dea_$(mode).sdc))
 
-# the narrow revision's pin order is held to the base revision's
-BASE_PIN_ORDER = $(if $(filter narrow,$(VARIANT)),$(BUILD)/base/views/dea_pin_order.txt)
+# the narrow revision's pins against the base layout are judged by the
+# sign-off command's frozen table of its configuration
 CHECK_VIEWS = PLATFORM_DIR=$(PLATFORM_DIR) tclsh scripts/check_views.tcl
 
-views: $(VIEW_FILES) $(BASE_PIN_ORDER)
-	$(CHECK_VIEWS) $(VIEWS) $(RESULTS)/final.def $(RESULTS)/final.gds $(BASE_PIN_ORDER)
+views: $(VIEW_FILES)
+	$(CHECK_VIEWS) $(VIEWS) $(RESULTS)/final.def $(RESULTS)/final.gds
 
 $(VIEWS)/dea.gds: $(RESULTS)/final.gds
 	@mkdir -p $(@D)
@@ -180,17 +227,17 @@ $(VIEWS)/dea_pin_order.txt: $(RESULTS)/final.def flow/pin_order.tcl
 	@mkdir -p $(@D)
 	tclsh flow/pin_order.tcl $< $@
 
-$(VIEWS)/dea.lef: $(call stamp,flow/abstract.tcl $(FLOW_COMMON) $(RESULTS)/6_eco.odb)
+$(VIEWS)/dea.lef: $(call stamp,flow/abstract.tcl $(FLOW_COMMON) $(RESULTS)/$(ROUTED).odb)
 	$(call run_stage,abstract)
 	grep -h "^abstract" $(RESULTS)/logs/abstract.log
 
 # one session for each corner
-$(VIEWS)/dea_%.lib $(VIEWS)/dea_%.spef: $(call stamp,flow/timing_model.tcl $(FLOW_COMMON) $(RESULTS)/6_eco.odb)
+$(VIEWS)/dea_%.lib $(VIEWS)/dea_%.spef: $(call stamp,flow/timing_model.tcl $(FLOW_COMMON) $(RESULTS)/$(ROUTED).odb)
 	@mkdir -p $(RESULTS)/logs
 	CORNER=$* $(FLOW_ENV) $(ROUTER) flow/timing_model.tcl > $(RESULTS)/logs/timing_model_$*.log 2>&1 \
 		|| { tail -40 $(RESULTS)/logs/timing_model_$*.log; exit 1; }
 
-$(VIEWS)/dea_%.sdc: $(call stamp,flow/constraints.tcl $(FLOW_COMMON) constraints/shift.sdc $(RESULTS)/6_eco.odb) \
+$(VIEWS)/dea_%.sdc: $(call stamp,flow/constraints.tcl $(FLOW_COMMON) constraints/shift.sdc $(RESULTS)/$(ROUTED).odb) \
 		$(VIEWS)/dea_slow.spef
 	@mkdir -p $(RESULTS)/logs
 	MODE=$* $(FLOW_ENV) $(ROUTER) flow/constraints.tcl > $(RESULTS)/logs/constraints_$*.log 2>&1 \
@@ -199,11 +246,10 @@ $(VIEWS)/dea_%.sdc: $(call stamp,flow/constraints.tcl $(FLOW_COMMON) constraints
 # the check must fail on broken views: color_tvalid as an output in the
 # abstract, the fast model and the pin order, a wrong abstract size, a band
 # closed in the abstract, a port missing from the fast model, a pin listed
-# twice in the pin order, a wire in a band of the GDS, and a base pin order
-# with clk and rst_n elsewhere and the first two east pins swapped
+# twice in the pin order and a wire in a band of the GDS
 VIEWS_BROKEN = $(RESULTS)/views_broken
 VIEWS_BROKEN_FAILS = "lef size" "lef directions" "M7 open in the lef" "liberty fast:" "liberty fast directions" \
-	"pin order lists" "pin order directions" "gds with [1-9]" "base revision: .* north" "base revision: .* east"
+	"pin order lists" "pin order directions" "gds with [1-9]"
 
 check-views-broken: views
 	rm -rf $(VIEWS_BROKEN)
@@ -218,10 +264,7 @@ check-views-broken: views
 		> $(VIEWS_BROKEN)/dea_fast.lib
 	sed -e '2p' -e 's/ color_tvalid \( *\)input / color_tvalid \1output/' $(VIEWS)/dea_pin_order.txt \
 		> $(VIEWS_BROKEN)/dea_pin_order.txt
-	awk '$$3 == "clk" { $$5 = "M4" } $$3 == "rst_n" { $$6 += 1 } { print }' $(VIEWS)/dea_pin_order.txt \
-		| sed -e 's/ depth_tdata\[0\] / depth_tdata_first /' -e 's/ depth_tdata\[1\] / depth_tdata[0] /' \
-			-e 's/ depth_tdata_first / depth_tdata[1] /' > $(VIEWS_BROKEN)/base_pin_order.txt
-	if $(CHECK_VIEWS) $(VIEWS_BROKEN) $(RESULTS)/final.def $(RESULTS)/final.gds $(VIEWS_BROKEN)/base_pin_order.txt \
+	if $(CHECK_VIEWS) $(VIEWS_BROKEN) $(RESULTS)/final.def $(RESULTS)/final.gds \
 		> $(RESULTS)/logs/check_views_broken.log; then \
 		echo "check-views passed broken views" >&2; exit 1; fi
 	for fail in $(VIEWS_BROKEN_FAILS); do \
@@ -231,8 +274,13 @@ check-views-broken: views
 
 # power by group and the saving of the cost stage gates, from the activity
 # and parasitics of a sign-off run
+ifeq ($(RELEASE),1.1)
+POWER_RUN ?= $(BUILD)/signoff/dea-eco-$(VARIANT)
+POWER_DIR = $(ECO_BUILD)/power/$(VARIANT)
+else
 POWER_RUN ?= $(BUILD)/signoff/dea-$(VARIANT)
 POWER_DIR = $(BUILD)/power/$(VARIANT)
+endif
 POWER_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS)
 
 .PHONY: power power-broken
@@ -244,7 +292,7 @@ power:
 	grep -h "^clock trees:\|^grouping:\|^power:\|^gating:\|^open gates:" $(POWER_DIR)/power.log
 
 # the report must refuse a run whose activity leaves out the cost stage gates
-POWER_BROKEN = $(BUILD)/power/$(VARIANT)_broken
+POWER_BROKEN = $(POWER_DIR)_broken
 
 power-broken:
 	rm -rf $(POWER_BROKEN)
@@ -271,8 +319,8 @@ early: $(RESULTS)/4_detail_place.odb
 
 # floorplan and scan targets, of the placed layout unless CHECK_LAYOUT=final
 CHECK_LAYOUT ?= 4_detail_place
-CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) VARIANT=$(VARIANT) NETLIST=$(SYNTH_DIR)/dea.v \
-	BASE_LAYOUT=$(BUILD)/base/$(CHECK_LAYOUT).def
+CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) VARIANT=$(VARIANT) NETLIST=$(RELEASE_SYNTH) \
+	BASE_LAYOUT=$(dir $(RESULTS))base/$(CHECK_LAYOUT).def
 
 check-floorplan: $(if $(filter final,$(CHECK_LAYOUT)),$(RESULTS)/final.def,$(RESULTS)/$(CHECK_LAYOUT).odb)
 	$(CHECK_ENV) LAYOUT=$(RESULTS)/$(CHECK_LAYOUT).def $(VIEWER) scripts/check_floorplan.tcl

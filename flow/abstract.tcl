@@ -1,6 +1,6 @@
 source flow/config.tcl
 source flow/common.tcl
-read_db $results/6_eco.odb
+read_db $results/$::env(ROUTED).odb
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

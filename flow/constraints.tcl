@@ -1,7 +1,7 @@
 source flow/config.tcl
 source flow/common.tcl
 read_libraries slow
-read_db $results/6_eco.odb
+read_db $results/$::env(ROUTED).odb
 
 # the port budgets count from the mean clock arrival of the routed design,
 # so the wires are read ahead of the constraints; the written file holds the

@@ -1,4 +1,4 @@
-lassign $argv views layout stream base_order
+lassign $argv views layout stream
 if {[llength $argv] ni {3 4}} {
     puts "FAIL  views: usage: check_views.tcl VIEWS LAYOUT GDS ?BASE_PIN_ORDER?"
     exit 1
@@ -404,43 +404,6 @@ result [expr {[same_set $order $ports] && [llength $repeated] == 0}] \
 result [expr {[llength $misplaced] == 0}] "pin order agrees with the lef in layer, edge and position[listed {not} $misplaced]"
 result [expr {[llength $unordered] == 0}] "pin order runs along each edge[listed {out of order} $unordered]"
 directions "pin order" $found
-
-# the base revision's pin order: north, south and west pins in place and on
-# their layers, east pins in the same order on their own edge
-if {$base_order ne ""} {
-    lassign [read_pin_order $base_order] base_pins unread
-    result [expr {[llength $base_pins] && ![llength $unread]}] \
-        "base revision pin order $base_order with [llength $base_pins] pins[listed unread $unread]"
-    foreach pin $pins {
-        set here([lindex $pin 2]) $pin
-    }
-    set moved {}
-    set kept 0
-    set base_east {}
-    foreach pin $base_pins {
-        lassign $pin edge index name kind layer x y
-        if {$edge eq "east"} {
-            lappend base_east $name
-            continue
-        }
-        if {![info exists here($name)]} {
-            lappend moved "$name absent"
-            continue
-        }
-        lassign $here($name) now_edge now_index now_name now_kind now_layer now_x now_y
-        if {$now_edge ne $edge || $now_layer ne $layer || abs($now_x - $x) > 5e-4 || abs($now_y - $y) > 5e-4} {
-            lappend moved "$name $now_edge $now_layer $now_x $now_y (base $edge $layer $x $y)"
-        } else {
-            incr kept
-        }
-    }
-    result [expr {$kept > 0 && [llength $moved] == 0}] \
-        "base revision: $kept north, south and west pins in place and on their layers[listed moved $moved]"
-    set east [lmap pin $pins { if {[lindex $pin 0] ne "east"} continue; lindex $pin 2 }]
-    set differ [lmap name $east base $base_east { if {$name eq $base} continue; set name "$name for $base" }]
-    result [expr {[llength $east] > 0 && [llength $differ] == 0}] \
-        "base revision: [llength $east] east pins in the same order[listed {out of order} $differ]"
-}
 
 if {$failures} {
     puts "FAIL  $failures checks of the views in $views"

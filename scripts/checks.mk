@@ -12,8 +12,16 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 # netlist of the scan shift and Vt checks, to become final.v once the flow
 # writes it
 CHECK_NETLIST ?= build/$(VARIANT)/4_detail_place.v
-CHECK_BUILD = build/checks
 CHECK_RESULTS = $(CHECK_BUILD)/$(VARIANT)
+
+# release 1.1 checks its patched rtl and keeps its results apart
+ifeq ($(RELEASE),1.1)
+CHECK_BUILD = build/eco/checks
+CHECK_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("build/eco/design.json"))["files"]))')
+else
+CHECK_BUILD = build/checks
+CHECK_RTL = $(RTL_FILES)
+endif
 
 # the specification's Vt mix
 SLVT_LIMIT = 25
@@ -72,23 +80,23 @@ scan-shift-broken: $(CHECK_NETLIST) $(CELL_MODELS)
 FOUR_STATE_RESULTS = $(CHECK_BUILD)/four_state
 FOUR_STATE_BROKEN = $(CHECK_BUILD)/four_state_broken
 
-four-state: $(RTL_FILES) $(CELL_MODELS) $(MEMORY_MODEL) tests/four_state/four_state_tb.sv
+four-state: $(CHECK_RTL) $(CELL_MODELS) $(MEMORY_MODEL) tests/four_state/four_state_tb.sv
 	mkdir -p $(FOUR_STATE_RESULTS)
-	printf '%s\n' tests/four_state/four_state_tb.sv $(CELL_MODELS) $(MEMORY_MODEL) $(RTL_FILES) > $(FOUR_STATE_RESULTS)/files.f
+	printf '%s\n' tests/four_state/four_state_tb.sv $(CELL_MODELS) $(MEMORY_MODEL) $(CHECK_RTL) > $(FOUR_STATE_RESULTS)/files.f
 	$(call simulate,four_state_tb,$(FOUR_STATE_RESULTS),HALF_WIDTH=$(HALF_WIDTH)) \
 		> $(FOUR_STATE_RESULTS)/run.log 2>&1 || { grep -h "four-state:" $(FOUR_STATE_RESULTS)/run.log; exit 1; }
 	grep -h "^four-state" $(FOUR_STATE_RESULTS)/run.log
 
 # the check must name color_tready in a copy of the rtl without its reset
-four-state-broken: $(RTL_FILES) $(CELL_MODELS) $(MEMORY_MODEL) tests/four_state/four_state_tb.sv
+four-state-broken: $(CHECK_RTL) $(CELL_MODELS) $(MEMORY_MODEL) tests/four_state/four_state_tb.sv
 	rm -rf $(FOUR_STATE_BROKEN)
 	mkdir -p $(FOUR_STATE_BROKEN)/rtl
-	cp $(RTL_FILES) $(FOUR_STATE_BROKEN)/rtl/
+	cp $(CHECK_RTL) $(FOUR_STATE_BROKEN)/rtl/
 	sed -i '/^ *color_tready <= 1.b0;$$/d' $(FOUR_STATE_BROKEN)/rtl/dea_input.v
-	if cmp -s rtl/dea_input.v $(FOUR_STATE_BROKEN)/rtl/dea_input.v; then \
+	if cmp -s $(filter %/dea_input.v,$(CHECK_RTL)) $(FOUR_STATE_BROKEN)/rtl/dea_input.v; then \
 		echo "four-state-broken: no reset of color_tready found" >&2; exit 1; fi
 	printf '%s\n' tests/four_state/four_state_tb.sv $(CELL_MODELS) $(MEMORY_MODEL) \
-		$(addprefix $(FOUR_STATE_BROKEN)/rtl/,$(notdir $(RTL_FILES))) > $(FOUR_STATE_BROKEN)/files.f
+		$(addprefix $(FOUR_STATE_BROKEN)/rtl/,$(notdir $(CHECK_RTL))) > $(FOUR_STATE_BROKEN)/files.f
 	if $(call simulate,four_state_tb,$(FOUR_STATE_BROKEN),HALF_WIDTH=$(HALF_WIDTH)) \
 		> $(FOUR_STATE_BROKEN)/run.log 2>&1; then \
 		echo "four-state passed an rtl without the reset of color_tready" >&2; exit 1; fi

@@ -28,44 +28,73 @@ skip() {
     failures+=("$1")
 }
 
-# synthesis, every layout stage and the views of both revisions
+# release 1.0 of both revisions from the frozen netlist, then release 1.1 of
+# each by the functional ECO on its routed release 1.0 database
 variants=(base narrow)
+releases=(1.0 1.1)
 declare -A built
-for variant in "${variants[@]}"; do
-    built[$variant]=0
-    if run "build $variant" make final views VARIANT="$variant"; then
-        built[$variant]=1
-    fi
+for release in "${releases[@]}"; do
+    for variant in "${variants[@]}"; do
+        key=$release/$variant
+        built[$key]=0
+        if [ "$release" = 1.1 ] && [ "${built[1.0/$variant]}" -eq 0 ]; then
+            skip "build $key" "1.0/$variant"
+            continue
+        fi
+        if run "build $key" make final views VARIANT="$variant" RELEASE="$release"; then
+            built[$key]=1
+        fi
+    done
 done
 
-# the sign-off command on each revision, into its own default folder
-for variant in "${variants[@]}"; do
-    if [ "${built[$variant]}" -eq 1 ]; then
-        run "signoff $variant" signoff run signoff/dea.toml -D variant="$variant" --record
-    else
-        skip "signoff $variant" "$variant"
-    fi
+# the sign-off command on each, into its own default folder; the narrow
+# revision's pins are held to the base layout, so it needs that too
+declare -A config
+config[1.0/base]=signoff/dea.toml
+config[1.0/narrow]=signoff/dea_narrow.toml
+config[1.1/base]=signoff/dea_eco_base.toml
+config[1.1/narrow]=signoff/dea_eco_narrow.toml
+for release in "${releases[@]}"; do
+    for variant in "${variants[@]}"; do
+        key=$release/$variant
+        if [ "${built[$key]}" -eq 1 ] && [ "${built[1.0/base]}" -eq 1 ]; then
+            run "signoff $key" signoff run "${config[$key]}" --record
+        else
+            skip "signoff $key" "$key or 1.0/base"
+        fi
+    done
 done
 
-# the project's own checks on the final netlists and layouts, and the power
-# report of each whole run
-run four-state make four-state
-for variant in "${variants[@]}"; do
-    if [ "${built[$variant]}" -eq 1 ]; then
-        run "power $variant" make power VARIANT="$variant"
-    else
-        skip "power $variant" "$variant"
-    fi
+# the project's own checks on the rtl of each release and on the final
+# netlists and layouts, and the power report of each whole run
+for release in "${releases[@]}"; do
+    run "four-state $release" make four-state RELEASE="$release"
+    for variant in "${variants[@]}"; do
+        key=$release/$variant
+        if [ "${built[$key]}" -eq 1 ]; then
+            run "power $key" make power VARIANT="$variant" RELEASE="$release"
+        else
+            skip "power $key" "$key"
+        fi
+    done
 done
 run power-refusal make power-broken
-for variant in "${variants[@]}"; do
-    netlist=build/$variant/final.v
-    for check in eqcheck-frozen eqcheck-frozen-broken scan-shift check-vt check-floorplan; do
-        if [ "${built[$variant]}" -eq 1 ]; then
-            run "$check $variant" make "$check" VARIANT="$variant" CHECK_NETLIST="$netlist" CHECK_LAYOUT=final
+for release in "${releases[@]}"; do
+    for variant in "${variants[@]}"; do
+        key=$release/$variant
+        if [ "$release" = 1.1 ]; then
+            netlist=build/eco/$variant/final.v
         else
-            skip "$check $variant" "$variant"
+            netlist=build/$variant/final.v
         fi
+        for check in frozen-equivalence frozen-equivalence-broken scan-shift check-vt check-floorplan; do
+            if [ "${built[$key]}" -eq 1 ]; then
+                run "$check $key" make "$check" VARIANT="$variant" RELEASE="$release" \
+                    CHECK_NETLIST="$netlist" CHECK_LAYOUT=final
+            else
+                skip "$check $key" "$key"
+            fi
+        done
     done
 done
 
