@@ -272,6 +272,12 @@ indication are levels of the ``s_axi_aclk`` domain read by the core. The
 edge-detects. While either domain is in reset, the history flops follow the
 toggles and no clear is issued.
 
+Release 1.1 changes two modules by the patch in ``eco/``, with no register
+added. The propagation register holds its value when bit 1 of the incoming
+label is set, so labels 2 and 3 both take the left neighbour. The slave
+decodes 0x20 as ``VERSION``: a read returns the constant 0x00000101 with OKAY,
+and a write is answered OKAY and changes no register.
+
 ``dea_clock_gate`` wraps the ICG cell ``ICGx1_ASAP7_75t_L`` (``enable`` on
 ENA, ``test_enable`` on SE).
 

@@ -22,9 +22,12 @@ Size
 
 ``HALF_WIDTH`` (``HW``) is the search half-width along the normal. It sets the
 window (``2 HW + 1`` rows and candidates), the row SRAMs (``2 HW``) and the
-latency bound (``2 HW`` lines plus 48 clocks). It was planned at 8 with 7 to 10
-accepted, to come nearest 50,000 cells. The count at the first synthesis and
-the choice are recorded in runs/.
+latency bound (``2 HW`` lines plus 48 clocks). It is 8, the planned value,
+with 7 to 10 accepted. The requirements estimate about 50,000 cells, but at
+``HW`` = 8 synthesis gives 43,286 cells (6,895 um2), 13% fewer. The planned
+size is therefore 43,286 cells at synthesis, and the outline below is derived
+from that netlist's cell area. The counts at 8 and 9 and the choice are
+recorded in runs/.
 
 .. list-table::
    :header-rows: 1

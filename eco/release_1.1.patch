@@ -1,3 +1,41 @@
+diff -ru a/design.json b/design.json
+--- a/design.json
++++ b/design.json
+@@ -60,9 +60,10 @@
+       "+test=errors +seed=5",
+       "+test=resets +seed=6",
+       "+test=registers +seed=7",
+-      "+test=model",
++      "+test=model +cases=build/eco/source/tests/cases/model_cases.txt",
+       "+test=stalls +seed=8",
+-      "+test=candidates +seed=9"
++      "+test=candidates +seed=9",
++      "+test=release_1_1 +seed=10"
+     ]
+   },
+   "spec": "doc/interface.rst",
+diff -ru a/model/dea_model_pkg.sv b/model/dea_model_pkg.sv
+--- a/model/dea_model_pkg.sv
++++ b/model/dea_model_pkg.sv
+@@ -8,6 +8,9 @@
+   localparam int EARLY_SOF = 3;
+   localparam int DISCARD = 4;
+ 
++  // VERSION register, major and minor release
++  localparam bit [31:0] RELEASE_VERSION = 32'h0000_0101;
++
+   typedef struct packed {
+     int width;
+     int edge_threshold;
+@@ -246,7 +249,7 @@
+       for (int x = 0; x < width; x++) begin
+         int value;
+         value = label[index(y, x)];
+-        if (value == 2) value = previous;
++        if (value == 2 || value == 3) value = previous;
+         final_label[index(y, x)] = value;
+         previous = value;
+       end
 diff -ru a/rtl/dea_registers.v b/rtl/dea_registers.v
 --- a/rtl/dea_registers.v
 +++ b/rtl/dea_registers.v
@@ -81,3 +119,487 @@ diff -ru a/rtl/dea_snap.v b/rtl/dea_snap.v
                  propagate_out <= propagate_in;
              else if (propagate_first)
                  propagate_out <= 2'd0;
+diff -ru a/tb/dea_scene_pkg.sv b/tb/dea_scene_pkg.sv
+--- a/tb/dea_scene_pkg.sv
++++ b/tb/dea_scene_pkg.sv
+@@ -424,6 +424,21 @@
+       return centers;
+     endfunction
+ 
++    // ramp pixels (label 3) take the label of their neighbour along the axis, before (-1) or after (+1)
++    function void label_ramps(int axis, int side);
++      int dy, dx;
++      case (axis)
++        0: begin dy = 0; dx = 1; end
++        1: begin dy = 1; dx = 0; end
++        2: begin dy = 1; dx = 1; end
++        default: begin dy = -1; dx = 1; end
++      endcase
++      for (int y = 0; y < height; y++)
++        for (int x = 0; x < width; x++)
++          if (label[y * width + x] == 3 && in_frame(y + side * dy, x + side * dx))
++            label[y * width + x] = label[(y + side * dy) * width + x + side * dx];
++    endfunction
++
+     function void build(dea_random random, int shape_count, bit near_borders, int half_width);
+       background_depth = random.range(560, 960);
+       background_luma = random.range(60, 420);
+diff -ru a/tb/dea_tb.sv b/tb/dea_tb.sv
+--- a/tb/dea_tb.sv
++++ b/tb/dea_tb.sv
+@@ -12,6 +12,7 @@
+   localparam bit [7:0] ADDR_DEPTH_WEIGHT = 8'h14;
+   localparam bit [7:0] ADDR_STATUS = 8'h18;
+   localparam bit [7:0] ADDR_ERROR = 8'h1C;
++  localparam bit [7:0] ADDR_VERSION = 8'h20;
+   localparam bit [1:0] OKAY = 2'd0;
+   localparam bit [1:0] SLVERR = 2'd2;
+   localparam int LATENCY_BOUND = 48;
+@@ -425,6 +426,9 @@
+   seen_t out_previous;
+   int input_first_high[2];
+   longint last_output_cycle;
++  bit capture_labels;
++  int seen_label[longint];
++  int model_label[longint];
+ 
+   initial begin
+     latency_mode = 0;
+@@ -443,8 +447,13 @@
+     input_first_high[0] = -1;
+     input_first_high[1] = -1;
+     last_output_cycle = 0;
++    capture_labels = 0;
+   end
+ 
++  function automatic longint pixel_key(int frame_number, int line, int column);
++    return (longint'(frame_number) << 32) | (longint'(line) << 12) | longint'(column);
++  endfunction
++
+   function automatic void compare_outputs();
+     while (seen.size() > 0 && model.expected.size() > 0) begin
+       seen_t actual;
+@@ -461,6 +470,12 @@
+                               $sformatf("seen depth %0d label %0d last %0d user %0d", actual.data[9:0],
+                                         actual.data[11:10], actual.last, actual.user)});
+       else pass("output beats");
++      if (capture_labels) begin
++        longint key;
++        key = pixel_key(wanted.frame.number, wanted.line, wanted.column);
++        seen_label[key] = actual.data[11:10];
++        model_label[key] = wanted.data[11:10];
++      end
+       if (latency_mode && !wanted.frame.error_seen) begin
+         longint reference;
+         string name;
+@@ -659,12 +674,13 @@
+       ADDR_DEPTH_TOLERANCE: return 32'(settings.depth_tolerance);
+       ADDR_DISTANCE_PENALTY: return 32'(settings.distance_penalty);
+       ADDR_DEPTH_WEIGHT: return 32'(settings.depth_weight);
++      ADDR_VERSION: return RELEASE_VERSION;
+       default: return 0;
+     endcase
+   endfunction
+ 
+   function automatic bit mapped(bit [7:0] addr);
+-    return addr <= 8'h1C && addr[1:0] == 2'b00;
++    return (addr <= 8'h1C && addr[1:0] == 2'b00) || addr == ADDR_VERSION;
+   endfunction
+ 
+   // the shadow follows every write answered outside a slave reset
+@@ -1140,6 +1156,7 @@
+       "model": test_model();
+       "stalls": test_stalls();
+       "candidates": test_candidates();
++      "release_1_1": test_release_1_1();
+       default: fail("test name", {"no test called ", test_name});
+     endcase
+     finish_run();
+diff -ru a/tb/dea_tb_tests.svh b/tb/dea_tb_tests.svh
+--- a/tb/dea_tb_tests.svh
++++ b/tb/dea_tb_tests.svh
+@@ -424,7 +424,7 @@
+     string axis_names[4];
+     int failures_before;
+ 
+-    watchdog_limit = 40000;
++    watchdog_limit = 80000;
+     latency_mode = 1;
+     ready_mode = 0;
+     failures_before = failures;
+@@ -496,14 +496,17 @@
+     quiesce("outer candidates");
+     check("hand-worked costs at the outer candidates", failures == failures_before, "see the failures above");
+ 
+-    // one frame for each axis, with the distance penalty and the depth weight shared out differently
++    // one frame for each axis, with the distance penalty and the depth weight shared out differently.
++    // Row propagation fills the 3 of a ramp pixel that keeps its label from the left, which can hide
++    // k = -1 or k = +1 behind k = 0, so every axis runs twice more with the ramp pixels taking the label
++    // of the pixel before them, then of the pixel after them, along the axis.
+     failures_before = failures;
+     heights = '{17, 17, 33, 33};
+     penalties = '{0, 2, 1, 5};
+     weights = '{0, 1, 3, 0};
+     marks = '{341, 170, 341, 170};
+     axis_names = '{"horizontal", "vertical", "diagonal", "anti-diagonal"};
+-    for (int axis = 0; axis < 4; axis++) begin
++    for (int pass = 0; pass < 3; pass++) for (int axis = 0; axis < 4; axis++) begin
+       int centers;
+       case (axis)
+         0: ramps = {10, 31, 52};
+@@ -518,7 +521,9 @@
+       scene = new(64, heights[axis]);
+       centers = scene.build_candidates(random, axis, half_width, penalties[axis] + weights[axis], marks[axis],
+                                        ramps);
+-      $display("candidates: %0d edge centers with their window in the %s frame", centers, axis_names[axis]);
++      if (pass > 0) scene.label_ramps(axis, 2 * pass - 3);
++      $display("candidates: %0d edge centers with their window in the %s frame%s", centers, axis_names[axis],
++               pass == 0 ? "" : (pass == 1 ? ", ramps labelled from before" : ", ramps labelled from after"));
+       wait_sources_idle();
+       write_settings(settings);
+       queue_frame(scene, steady(minimum_blanking(64)));
+@@ -1111,6 +1116,7 @@
+ 
+     watchdog_limit = 80000;
+     check_register(ADDR_ID, "reset values");
++    check_register(ADDR_VERSION, "reset values");
+     for (int addr = 4; addr <= 8'h14; addr += 4) check_register(8'(addr), "reset values");
+     read_register(ADDR_STATUS, value);
+     check("reset values", value == 32'h2, $sformatf("STATUS 0x%08h after reset", value));
+@@ -1155,7 +1161,9 @@
+     write_register(ADDR_STATUS, 32'hFFFF_FFFF);
+     read_register(ADDR_STATUS, value);
+     check("read-only registers", value == 32'h2, $sformatf("STATUS 0x%08h after a write", value));
+-    unmapped = '{8'h20, 8'h24, 8'h40, 8'h80, 8'hFC, 8'h05, 8'h1E};
++    write_register(ADDR_VERSION, 32'hFFFF_FFFF);
++    check_register(ADDR_VERSION, "read-only registers");
++    unmapped = '{8'h28, 8'h24, 8'h40, 8'h80, 8'hFC, 8'h05, 8'h1E};
+     foreach (unmapped[i]) begin
+       write_register(unmapped[i], 32'hFFFF_FFFF);
+       read_register(unmapped[i], value);
+@@ -1259,3 +1267,232 @@
+     check("a write during a frame applies from the next frame", failures == failures_before,
+           "frames did not match the model");
+   endtask
++
++  // release 1.1: label 3 at row propagation
++  typedef struct {
++    string name;
++    int frame_number;
++    int line;
++    string wanted;
++  } label_case_t;
++
++  label_case_t label_cases[$];
++
++  // head, then fill repeated, then tail, to width labels
++  function automatic string label_line(string head, string fill, string tail, int width);
++    string line;
++    line = head;
++    while (line.len() < width - tail.len()) line = {line, fill};
++    return {line, tail};
++  endfunction
++
++  function automatic void set_line(dea_scene scene, int line, string labels);
++    for (int x = 0; x < scene.width; x++) scene.label[line * scene.width + x] = int'(labels[x]) - 48;
++  endfunction
++
++  function automatic void add_label_case(string name, int frame_number, int line, string wanted);
++    label_case_t entry;
++    entry.name = name;
++    entry.frame_number = frame_number;
++    entry.line = line;
++    entry.wanted = wanted;
++    label_cases.push_back(entry);
++  endfunction
++
++  // the model against the hand-worked labels, and the output beats against the model
++  function automatic void check_label_case(label_case_t entry);
++    string problem;
++    string first;
++    int differ;
++    differ = 0;
++    for (int x = 0; x < entry.wanted.len(); x++) begin
++      longint key;
++      int hand;
++      key = pixel_key(entry.frame_number, entry.line, x);
++      hand = int'(entry.wanted[x]) - 48;
++      problem = "";
++      if (!seen_label.exists(key)) problem = $sformatf("column %0d never left the unit", x);
++      else if (model_label[key] != hand)
++        problem = $sformatf("column %0d: the model gives label %0d, hand-worked %0d", x, model_label[key], hand);
++      else if (seen_label[key] != hand)
++        problem = $sformatf("column %0d: label %0d seen, %0d expected", x, seen_label[key], hand);
++      if (problem != "") begin
++        if (differ == 0) first = problem;
++        differ++;
++      end
++    end
++    problem = $sformatf("frame %0d line %0d, %0d of %0d columns differ", entry.frame_number, entry.line, differ,
++                        entry.wanted.len());
++    if (differ > 0) $display("label case %s: %s, first %s", entry.name, problem, first);
++    check(entry.name, differ == 0, problem);
++  endfunction
++
++  function automatic dea_scene blank_scene(int width, int height);
++    dea_scene scene;
++    scene = new(width, height);
++    scene.luma = new[width * height];
++    scene.chroma = new[width * height];
++    scene.depth = new[width * height];
++    scene.label = new[width * height];
++    foreach (scene.chroma[i]) scene.chroma[i] = 512;
++    return scene;
++  endfunction
++
++  // The first frame has a depth step between lines 10 and 11 and a luma step between lines 12 and 13, so
++  // centers 10 (k = 2, cost 1478) and 11 (k = 1, cost 1462) copy line 9 into lines 10 and 11. The second
++  // has a depth step between columns 20 and 21 and a luma step between columns 16 and 17 on every line:
++  // center 20 (k = -3, cost 1494) writes columns 18 to 20, and center 21 (k = -4, cost 1510) then writes
++  // columns 18 to 21 with the 3 of column 22.
++  task automatic queue_label_frames(int first);
++    settings_t settings;
++    dea_scene scene;
++    string column_span;
++    string line_span;
++
++    settings = reset_settings();
++    settings.width = 64;
++    settings.depth_weight = 0;
++    wait_sources_idle();
++    write_settings(settings);
++
++    scene = blank_scene(64, 20);
++    for (int y = 0; y < 20; y++)
++      for (int x = 0; x < 64; x++) begin
++        scene.depth[y * 64 + x] = y <= 10 ? 100 : 500;
++        scene.luma[y * 64 + x] = y <= 12 ? 200 : 800;
++      end
++    column_span = label_line("11110", "0", "", 64);
++    set_line(scene, 0, label_line("3310", "1", "", 64));
++    add_label_case("label 3 at column 0", first, 0, label_line("0010", "1", "", 64));
++    set_line(scene, 1, label_line("30", "0", "", 64));
++    add_label_case("label 3 at column 0", first, 1, label_line("00", "0", "", 64));
++    set_line(scene, 2, label_line("12302330231323", "0", "", 64));
++    add_label_case("label 3 after a 2", first, 2, label_line("11100000001111", "0", "", 64));
++    set_line(scene, 3, label_line("13303133303", "2", "", 64));
++    add_label_case("label 3 after a 3", first, 3, label_line("11100111100", "0", "", 64));
++    set_line(scene, 4, label_line(label_line("", "0", "1", 31), "3", "", 64));
++    add_label_case("a run of 3s to the end of a line", first, 4, label_line(label_line("", "0", "1", 31), "1", "", 64));
++    set_line(scene, 5, label_line("", "3", "", 64));
++    add_label_case("a run of 3s to the end of a line", first, 5, label_line("", "0", "", 64));
++    set_line(scene, 6, label_line("23231", "0", "", 64));
++    add_label_case("label 3 after a 2", first, 6, label_line("00001", "0", "", 64));
++    set_line(scene, 7, label_line("", "0", "13", 64));
++    add_label_case("label 3 after a 3", first, 7, label_line("", "0", "11", 64));
++    set_line(scene, 8, label_line("", "1", "", 64));
++    set_line(scene, 9, label_line("13330", "3", "", 64));
++    add_label_case("label 3 at the source of a snap", first, 9, column_span);
++    set_line(scene, 10, label_line("", "1", "", 64));
++    add_label_case("label 3 copied by the snap into a span", first, 10, column_span);
++    set_line(scene, 11, label_line("", "0", "", 64));
++    add_label_case("label 3 copied by the snap into a span", first, 11, column_span);
++    for (int y = 12; y < 19; y++) set_line(scene, y, label_line("", "0", "", 64));
++    set_line(scene, 19, label_line("", "1", "", 64));
++    add_label_case("known labels beside label 3", first, 8, label_line("", "1", "", 64));
++    add_label_case("known labels beside label 3", first, 12, label_line("", "0", "", 64));
++    add_label_case("known labels beside label 3", first, 19, label_line("", "1", "", 64));
++    queue_frame(scene, steady(0));
++
++    scene = blank_scene(64, 3);
++    line_span = label_line(label_line("0", "1", "", 23), "0", "", 64);
++    for (int y = 0; y < 3; y++) begin
++      for (int x = 0; x < 64; x++) begin
++        scene.depth[y * 64 + x] = x <= 20 ? 100 : 500;
++        scene.luma[y * 64 + x] = x <= 16 ? 200 : 800;
++      end
++      set_line(scene, y, label_line(label_line("3", "1", "00003", 23), "0", "", 64));
++      add_label_case("label 3 copied by the snap into a span", first + 1, y, line_span);
++    end
++    queue_frame(scene, steady(minimum_blanking(64)));
++  endtask
++
++  // release 1.1: the VERSION register
++  task automatic check_version(string name);
++    axi_result_t result;
++    axi_read(ADDR_VERSION, result);
++    check(name, !result.dropped && result.response == OKAY && result.data == RELEASE_VERSION,
++          $sformatf("VERSION read 0x%08h with response %0d (dropped %0d)", result.data, result.response,
++                    result.dropped));
++  endtask
++
++  task automatic check_other_registers(string name);
++    bit [31:0] value;
++    for (int addr = 0; addr <= 8'h14; addr += 4) check_register(8'(addr), name);
++    read_register(ADDR_STATUS, value);
++    check(name, value == {16'd0, 8'(model.frames_done), 6'd0, 2'b10},
++          $sformatf("STATUS 0x%08h, expected WAIT_SOF and FRAME_COUNT %0d", value, model.frames_done % 256));
++    check_error_register(name);
++  endtask
++
++  task automatic test_release_1_1();
++    bit [7:0] neighbours[9];
++    bit [31:0] version_data[5];
++    bit [3:0] version_strobes[5];
++    int first;
++
++    watchdog_limit = 40000;
++    ready_mode = 0;
++
++    // the value, then writes that change nothing with settings off their reset values and DISCARD set
++    check_version("VERSION value");
++    write_settings(random_settings(4 * random.range(16, 256)));
++    color_plan.push_back(junk_beat(0));
++    wait_cycles(40);
++    check("VERSION writes with an error flag set", model.flags[DISCARD], "no DISCARD raised");
++    version_data = '{32'hFFFF_FFFF, 32'h0000_0000, 32'h0000_001F, 32'h0000_0040, 32'h0000_FEFE};
++    version_strobes = '{4'hF, 4'hF, 4'h1, 4'h3, 4'h2};
++    foreach (version_data[i]) begin
++      axi_result_t result;
++      axi_write(ADDR_VERSION, version_data[i], version_strobes[i], result);
++      check("VERSION write answered OKAY", !result.dropped && result.response == OKAY,
++            $sformatf("write of 0x%08h answered %0d (dropped %0d)", version_data[i], result.response,
++                      result.dropped));
++      check_version("VERSION unchanged by a write");
++    end
++    check_other_registers("other registers unchanged by VERSION writes");
++
++    // one address bit away from VERSION, and 0x3C beside ERROR
++    neighbours = '{8'h24, 8'h21, 8'h22, 8'h28, 8'h30, 8'h60, 8'hA0, 8'h23, 8'h3C};
++    foreach (neighbours[i]) begin
++      axi_result_t result;
++      string name;
++      name = neighbours[i] == 8'h24 ? "SLVERR at 0x24" : "SLVERR beside VERSION";
++      axi_write(neighbours[i], 32'hFFFF_FFFF, 4'hF, result);
++      check(name, !result.dropped && result.response == SLVERR,
++            $sformatf("write to 0x%02h answered %0d (dropped %0d)", neighbours[i], result.response, result.dropped));
++      axi_read(neighbours[i], result);
++      check(name, !result.dropped && result.response == SLVERR && result.data == 0,
++            $sformatf("read of 0x%02h answered %0d with 0x%08h", neighbours[i], result.response, result.data));
++    end
++    check_version("VERSION unchanged by a write");
++    check_other_registers("other registers unchanged by writes beside VERSION");
++
++    // reads in either order with ID, held back at random
++    axi_random_delays = 1;
++    for (int n = 0; n < 6; n++) begin
++      check_version("VERSION read with delays");
++      check_register(ADDR_ID, "ID between VERSION reads");
++    end
++    axi_random_delays = 0;
++
++    // only STATUS and ERROR read 0 in a core reset, and VERSION has no reset value to lose
++    fork
++      reset_now(0, 16, 4);
++    join_none
++    while (core_reset_edge() < 3) @(posedge clk);
++    check_version("VERSION in a core reset");
++    wait_cycles(40);
++    reset_at(1, 0, 4, 4);
++    while (s_axi_awready !== 1'b1) @(posedge s_axi_aclk);
++    check_version("VERSION after a slave reset");
++    check_other_registers("reset values");
++
++    // label 3 at row propagation
++    latency_mode = 1;
++    capture_labels = 1;
++    first = model.frames_started;
++    queue_label_frames(first);
++    quiesce("label 3");
++    foreach (label_cases[i]) check_label_case(label_cases[i]);
++    check("label 3 frames ended", model.frames_done == first + 2,
++          $sformatf("%0d frames ended, expected 2", model.frames_done - first));
++  endtask
+diff -ru a/tests/cases/model_cases.txt b/tests/cases/model_cases.txt
+--- a/tests/cases/model_cases.txt
++++ b/tests/cases/model_cases.txt
+@@ -150,7 +150,7 @@
+ end
+ 
+ # center 4 (k = -1, cost 1262) writes column 4 with 0, center 5 (k = -3, cost 1071) writes columns 3 to 5
+-# with 3 and wins
++# with 3 and wins; row propagation then fills columns 3 to 6 from column 2
+ frame later_center_wins
+ half_width 3
+ size 11 1
+@@ -164,7 +164,7 @@
+ label
+ 1 1 1 1 1 0 3 0 0 0 0
+ expect
+-1 1 1 3 3 3 3 0 0 0 0
++1 1 1 1 1 1 1 0 0 0 0
+ end
+ 
+ # center 0 has no valid candidate; center 1 cannot take k < 0 and takes k = 3 (cost 1263) against
+@@ -221,7 +221,7 @@
+ 1 1 1 1 1 1 1 0 0 0 0 0
+ end
+ 
+-# no edge can reach threshold 8191; unknown labels take the output label on their left
++# no edge can reach threshold 8191; unknown labels (2 and 3) take the output label on their left
+ frame propagation
+ half_width 2
+ size 8 2
+@@ -239,10 +239,42 @@
+ 2 2 1 2 0 2 3 2
+ 0 2 2 1 1 2 0 2
+ expect
+-0 0 1 1 0 0 3 3
++0 0 1 1 0 0 0 0
+ 0 0 0 1 1 1 0 0
+ end
+ 
++# label 3 at column 0 after a line that ends in 1, after a 2, after a 3, and in runs to the end of a line
++frame propagation_three
++half_width 2
++size 8 4
++settings 8191 16 16 64
++depth
++0 0 0 0 0 0 0 0
++0 0 0 0 0 0 0 0
++0 0 0 0 0 0 0 0
++0 0 0 0 0 0 0 0
++luma
++0 0 0 0 0 0 0 0
++0 0 0 0 0 0 0 0
++0 0 0 0 0 0 0 0
++0 0 0 0 0 0 0 0
++chroma
++0 0 0 0 0 0 0 0
++0 0 0 0 0 0 0 0
++0 0 0 0 0 0 0 0
++0 0 0 0 0 0 0 0
++label
++3 3 1 2 3 0 3 1
++3 0 2 3 1 3 3 3
++1 3 3 3 3 3 3 3
++3 3 3 3 3 3 3 3
++expect
++0 0 1 1 1 0 0 1
++0 0 0 0 1 1 1 1
++1 1 1 1 1 1 1 1
++0 0 0 0 0 0 0 0
++end
++
+ # edge centers lie on x + y = 10 and 11 and take k = 2 (costs 1342 and 1406); only rows and columns 3 to 8 are checked, out of reach of the border centers
+ frame diagonal
+ half_width 3
+@@ -629,7 +661,8 @@
+ flags 8
+ end
+ 
+-# pixels ahead of the first start of frame are discarded, on each stream alone
++# pixels ahead of the first start of frame are discarded, on each stream alone; the label 3 of the
++# last pixel takes the 1 on its left
+ stream discard_to_sof
+ half_width 2
+ settings 4 8191 16 16 64
+@@ -650,7 +683,7 @@
+ 40 0 0 1
+ 41 1 0 0
+ 42 1 0 0
+-43 3 1 2
++43 1 1 2
+ flags 16
+ end
+ 

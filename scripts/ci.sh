@@ -24,6 +24,11 @@ run() {
 run bench signoff run signoff/dea.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 run candidates-refusal make candidates-broken
 
+# release 1.1: the patch applied to a copy, and the same checks of its sources
+# and testbench by the ECO's configuration
+run eco-source make eco-source
+run eco-bench signoff run signoff/dea_eco_base.toml --only lock,design,bench --out build/signoff-ci-eco
+
 # synthesis and the flow through placement, which stops on an unconstrained
 # endpoint, a constraint that matches nothing, a misplaced macro or an
 # unconnected supply

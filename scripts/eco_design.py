@@ -23,8 +23,9 @@ def main():
     bench = design["bench"]
     for key in ("files", "inc"):
         bench[key] = [moved(path) for path in bench[key]]
-    # the bench opens its data files by their paths from the root, which are
-    # the release's own, so they stay where they are
+    # the patched bench opens its case file in the copy by a plusarg, so the
+    # data it reads are the copy's too
+    bench["data"] = [moved(path) for path in bench["data"]]
     design["model"] = moved(design["model"])
     for path in design["files"] + bench["files"] + [design["model"]] + bench["data"]:
         if not os.path.isfile(path):
