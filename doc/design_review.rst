@@ -6,8 +6,9 @@ other document at hand, and its sizes, budgets, clocking, power plan and
 hazards were worked through with concrete cases. Each row below is a fault
 that such a case showed, the fix that the plan or the specification now
 carries, and the test or run that covers it. Rows S1 to S5 came from a second
-reading of the plan against the requirements, and rows C1 to C6 from a reading
-of the first signed-off layout, its constraints and its run records.
+reading of the plan against the requirements, rows C1 to C6 from a reading
+of the first signed-off layout, its constraints and its run records, and rows
+E1 to E3 from working cases through the release 1.1 change and its ECO.
 
 Bench runs are named by their ``+test`` plusarg. Checks inside a run are named
 after the review row.
@@ -213,5 +214,38 @@ after the review row.
        stops on any other netlist, and each revision's final netlist, with
        its scan chains and buffers, is proved against the frozen netlist with
        ``scan_en`` at 0.
-     - ``make eqcheck-frozen`` and its refusal of two swapped inputs, for both
+     - ``make frozen-equivalence`` and its refusal of two swapped inputs, for both
        revisions, in ``make signoff`` (runs/).
+   * - E1
+     - Under release 1.1 the ramp pixels of the ``candidates`` frames carry
+       label 3, which the output now fills from the left, so on every axis a
+       move to ``k`` = -1 or +1 gives the same output as ``k`` = 0. A snap
+       unit that dropped the span of ``k`` = +1 passed on three axes, and one
+       that dropped ``k`` = -1 passed on the vertical axis.
+     - medium
+     - The run repeats each axis with the ramp pixels labelled like the
+       pixel before them, then like the pixel after them.
+     - ``candidates`` run of the patched bench; both hand edits of the snap
+       unit fail it on every axis.
+   * - E2
+     - A functional ECO that copies the changed cones from the new synthesis
+       can leave gates of the old cones, or remove gates that other logic
+       still reads, without any check of the layout noticing.
+     - high
+     - The stage removes only gates that lose every load, found by a query
+       of the layout from the old nets of the changed registers, and stops
+       unless they are exactly the gates that the logic difference of the two
+       syntheses predicts. The ECO netlist is proved against the synthesis
+       of the patched RTL, and no other release 1.0 cell may move or go.
+     - ``equiv``, ``rtl`` and ``frozen`` of the ECO's sign-off, and
+       ``make frozen-equivalence RELEASE=1.1`` (runs/eco.rst).
+   * - E3
+     - Software that reads 0x20 on release 1.0 gets SLVERR and 0, so a driver
+       that took a read of 0 as release 1.0 would also take a bus fault as
+       one.
+     - low
+     - The interface specification states that OKAY with 0x00000101 marks
+       release 1.1 and SLVERR marks release 1.0.
+     - ``registers`` run of the 1.0 bench (SLVERR at unlisted addresses) and
+       ``release_1_1`` run of the patched bench (VERSION value, OKAY, SLVERR
+       at 0x24).

@@ -24,9 +24,9 @@ Size
 window (``2 HW + 1`` rows and candidates), the row SRAMs (``2 HW``) and the
 latency bound (``2 HW`` lines plus 48 clocks). It is 8, the planned value,
 with 7 to 10 accepted. The requirements estimate about 50,000 cells, but at
-``HW`` = 8 synthesis gives 43,286 cells (6,895 um2), 13% fewer. The planned
-size is therefore 43,286 cells at synthesis, and the outline below is derived
-from that netlist's cell area. The counts at 8 and 9 and the choice are
+``HW`` = 8 synthesis gives 43,544 cells (the sixteen SRAMs, 72 clock gates and
+a tie cell included), 13% fewer. The planned size is therefore 43,544 cells at
+synthesis, and the outline below is derived from that netlist's cell area. The counts at 8 and 9 and the choice are
 recorded in runs/.
 
 .. list-table::

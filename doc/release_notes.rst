@@ -18,7 +18,8 @@ frozen netlist. Both pass the whole sign-off command.
    * - Frozen netlist
      - synthesis of that RTL with the constraints of commit c528e64, SHA-256
        ``e3292b0a7844e7f9adc46921cfa9bc26a64f36a94cf45d76016c988f64e63ae3``
-       (43,286 cells, 16,657 registers)
+       (43,544 cells, 16,657 registers; release 1.0 gave 43,286, a figure that no
+       report of the netlist gives)
    * - Figures
      - whole sign-off runs at commit 354a9e6, repeated from a clean clone by
        ``make signoff`` at commit fb56d8f with the same figures
@@ -114,7 +115,7 @@ Open
   of extraction rules.
 - The DRC deck draws about a fifth of the windows in a run. Base passed two
   draws, narrow one.
-- ``HALF_WIDTH`` stays 8, which keeps the sixteen SRAMs, for 43,286 cells at
+- ``HALF_WIDTH`` stays 8, which keeps the sixteen SRAMs, for 43,544 cells at
   synthesis and 52,795 placed in the base revision.
 - The sign-off command's ``frozen`` check cannot follow scan stitched during
   layout, so the checksum and the proofs against the frozen netlist stand in

@@ -15,9 +15,14 @@ the synthesis script has changed since.
    * - SHA-256 of ``build/synth/dea.v``
      - ``e3292b0a7844e7f9adc46921cfa9bc26a64f36a94cf45d76016c988f64e63ae3``
    * - Cells, of them registers
-     - 43,286, 16,657
-   * - Cell area
-     - 28,906.6 um2
+     - 43,544, 16,657
+   * - Cell area, the SRAMs included
+     - 28,910.4 um2
+
+The cell count and area are those of the synthesis report of this netlist
+(``build/synth/results.txt``), and 43,544 is also the count of instances in
+the file. Release 1.0 gave 43,286 cells and 28,906.6 um2 here, figures that no
+report of this netlist gives, and they are corrected.
 
 Synthesis wrote the same file at 8 and at 4 threads. ``flow/frozen_netlist.sha256``
 holds the checksum, and the floorplan stage of either revision stops unless
@@ -26,10 +31,10 @@ holds the checksum, and the floorplan stage of either revision stops unless
 Proofs
 ------
 
-``make eqcheck-frozen`` proves a revision's final netlist, with its scan
+``make frozen-equivalence`` proves a revision's final netlist, with its scan
 chains, clock trees, repair and ECO buffers, against the frozen netlist, with
 ``scan_en`` held at 0 and ``scan_out`` taken off both, register by register.
-``make eqcheck-frozen-broken`` swaps ``color_tdata[0]`` and ``color_tdata[1]``
+``make frozen-equivalence-broken`` swaps ``color_tdata[0]`` and ``color_tdata[1]``
 in a copy of the final netlist and requires the proof to fail. Both were run
 on the final netlists of the layouts of the second sign-off runs:
 
@@ -37,8 +42,8 @@ on the final netlists of the layouts of the second sign-off runs:
    :header-rows: 1
 
    * - Revision
-     - ``eqcheck-frozen``
-     - ``eqcheck-frozen-broken``
+     - ``frozen-equivalence``
+     - ``frozen-equivalence-broken``
    * - Base
      - EQUIVALENT (exit 0), 16 SRAMs compared at their pins
      - NOT-EQUIVALENT (exit 1)
