@@ -180,6 +180,22 @@ $(RESULTS)/patch.tcl: $(call stamp,scripts/eco_diff.py $(SYNTH_DIR)/dea.v $(ECO_
 	python3 scripts/eco_diff.py $(SYNTH_DIR)/dea.v $(ECO_SYNTH_DIR)/dea.v $(FIRST_RESULTS)/final.v \
 		$@ $(RESULTS)/patch.txt $(RESULTS)/libraries.txt $(ECO_LEFS)
 
+# the stage must stop on a patch whose predicted removals leave out one of
+# the gates that the layout query finds without a load
+ECO_BROKEN = $(RESULTS)/functional_eco_broken
+
+.PHONY: functional-eco-broken
+functional-eco-broken: $(RESULTS)/patch.tcl $(FIRST_RESULTS)/6_eco.odb
+	rm -rf $(ECO_BROKEN)
+	mkdir -p $(ECO_BROKEN)/logs
+	awk '/^set eco_expected_removed/ { print; getline; next } { print }' $(RESULTS)/patch.tcl > $(ECO_BROKEN)/patch.tcl
+	if cmp -s $(RESULTS)/patch.tcl $(ECO_BROKEN)/patch.tcl; then \
+		echo "functional-eco-broken: no predicted removal found" >&2; exit 1; fi
+	if $(FLOW_ENV) RESULTS=$(ECO_BROKEN) START=$(FIRST_RESULTS) PATCH=$(ECO_BROKEN)/patch.tcl \
+		$(ROUTER) flow/8_functional_eco.tcl > $(ECO_BROKEN)/logs/8_functional_eco.log 2>&1; then \
+		echo "the functional ECO ran on a patch with a removal left out" >&2; exit 1; fi
+	grep -h "^Error: .*the layout query removed" $(ECO_BROKEN)/logs/8_functional_eco.log | cut -c1-160
+
 $(RESULTS)/8_functional_eco.odb: FLOW_ENV += START=$(FIRST_RESULTS) PATCH=$(RESULTS)/patch.tcl
 $(RESULTS)/8_functional_eco.odb: $(call stamp,flow/8_functional_eco.tcl $(FLOW_COMMON) $(RESULTS)/patch.tcl \
 		$(FIRST_RESULTS)/6_eco.odb)

@@ -79,6 +79,11 @@ for release in "${releases[@]}"; do
     done
 done
 run power-refusal make power-broken
+if [ "${built[1.1/base]}" -eq 1 ]; then
+    run functional-eco-refusal make functional-eco-broken VARIANT=base RELEASE=1.1
+else
+    skip functional-eco-refusal 1.1/base
+fi
 for release in "${releases[@]}"; do
     for variant in "${variants[@]}"; do
         key=$release/$variant
