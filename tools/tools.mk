@@ -6,6 +6,10 @@ EQUIV = eqcheck
 
 SYNTHESIZE = $(SYNTH) tools/synth.tcl
 
+# the summary line of a synthesis log: cells, registers, area and the
+# estimated margin on the clock
+SYNTH_SUMMARY = grep -h "FLOW-040"
+
 # libraries of the equivalence check: the slow corner and the row memory
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 EQUIV_LIBS = $(foreach vt,LVT RVT SLVT,$(wildcard $(foreach kind,AO INVBUF OA SIMPLE,$(LIB_DIR)/asap7sc7p5t_$(kind)_$(vt)_SS_nldm_*.lib.gz)) \
