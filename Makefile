@@ -72,7 +72,7 @@ $(SYNTH_DIR)/dea.v: $(call stamp,$(RTL_FILES) $(SYNTH_DIR)/rtl.f tools/synth.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_DIR=$(SYNTH_DIR) HALF_WIDTH=$(HALF_WIDTH) THREADS=$(THREADS) \
 		RTL_LIST=$(SYNTH_DIR)/rtl.f $(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 \
 		|| { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
-	grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
+	$(SYNTH_SUMMARY) $(SYNTH_DIR)/synth.log
 
 # release 1.1: the patch of eco/ applied to a copy of the release 1.0 rtl,
 # model and bench, and its synthesis with the same script and settings
@@ -100,7 +100,7 @@ $(ECO_SYNTH_DIR)/dea.v: $(call stamp,$(ECO_SYNTH_DIR)/rtl.f tools/synth.tcl cons
 	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR) HALF_WIDTH=$(HALF_WIDTH) THREADS=$(THREADS) \
 		RTL_LIST=$(ECO_SYNTH_DIR)/rtl.f $(SYNTHESIZE) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
 		|| { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
-	grep -h "FLOW-040" $(ECO_SYNTH_DIR)/synth.log
+	$(SYNTH_SUMMARY) $(ECO_SYNTH_DIR)/synth.log
 
 # layout stages, each from the database of the one before
 FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS=$(RESULTS) VARIANT=$(VARIANT) THREADS=$(THREADS) \
