@@ -166,8 +166,9 @@ below are pin centers in microns, measured on the die of each revision.
 The narrow revision keeps every north, south and west pin at the same
 position and layer, and the two pin order files agree on those edges. Its east
 pins keep their order and their heights on the new edge. The scan pins lie
-within the narrow outline in both revisions. The views check of the narrow
-revision holds its pin order to the base revision's.
+within the narrow outline in both revisions. The sign-off configuration of
+the narrow revision holds its pins to the base layout: every north, south and
+west pin shape equal, and every edge in the same order.
 
 Routing layers and reserved bands
 ---------------------------------
@@ -271,7 +272,12 @@ Views
 Each revision is delivered with the files below. ``make views`` writes them
 for the base revision and ``make views VARIANT=narrow`` for the narrow one,
 from the routed database, and then checks them against the final DEF and GDS
-with ``scripts/check_views.tcl``. ``make check-views-broken`` shows that
+with ``scripts/check_views.tcl``. With ``RELEASE=1.1`` the same targets write
+and check those of release 1.1 from the database of the functional ECO, in
+``build/eco/VARIANT/views``. Release 1.1 keeps every pin, the outline, the
+clock trees and every other cell of release 1.0 in place, so its views
+differ from those of release 1.0 only in the cells and wires of the change
+and the timing through them. ``make check-views-broken`` shows that
 check failing on views with a wrong abstract size, a port missing from a
 model and a pin listed twice.
 

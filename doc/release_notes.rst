@@ -1,6 +1,106 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 treats label 3, which the depth engine's higher-resolution
+stereo mode gives a pixel without a depth match, as unknown at row
+propagation, like label 2, and adds the read-only ``VERSION`` register at
+0x20, which reads 0x00000101 (interface specification, Releases). Software
+tells the releases apart by a read of 0x20: OKAY with 0x00000101 is release
+1.1, SLVERR is release 1.0. Nothing else changes at the ports or in their
+timing.
+
+The change is a functional ECO on each revision's routed release 1.0
+database. Release 1.0 stays as it was and make still builds and signs it off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Figures
+     - ``make signoff`` in a clean clone of commit eee8f46, and
+       ``--release`` runs of the same layouts (runs/release.rst)
+   * - RTL
+     - release 1.0 with ``eco/release_1.1.patch``, synthesized to 43,516
+       cells, SHA-256
+       ``edfabd762e6921beabbc07f507210af1855d01358730fdb15fbd21539babcb24``
+   * - Logic difference
+     - 6 registers with a new function, 18 gates added
+   * - Base revision
+     - SIGNOFF PASS (29 checks), and PASS with the release bars (30); 20 cells
+       added, 16 removed, none moved, 89 nets rerouted
+   * - Narrow revision
+     - SIGNOFF PASS (29 checks), and PASS with the release bars (30); 21 cells
+       added, 15 removed, none moved, 90 nets rerouted
+   * - Release 1.0, rebuilt in the same run
+     - SIGNOFF PASS for both revisions, with unchanged figures
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Base 1.1 (1.0)
+     - Narrow 1.1 (1.0)
+   * - Setup slack at 1.125 GHz, SS, with 40 ps between the clock pins
+     - >= 0
+     - +48.2 ps (+49.0 ps)
+     - +29.3 ps (+29.5 ps)
+   * - Hold slack, every corner
+     - >= 0
+     - +7.8 ps (+7.5 ps)
+     - +8.5 ps (+8.5 ps)
+   * - Die area
+     - at most 76,000 um2
+     - 74,754 um2
+     - 68,584 um2
+   * - Utilization
+     - about 44% and 48%
+     - 43.9%
+     - 47.9%
+   * - Static IR drop (estimate)
+     - 2% per rail
+     - 0.93%
+     - 0.80%
+   * - Power on the workload (estimate)
+     - 
+     - 137.4 mW
+     - 137.1 mW
+   * - Placed cells
+     - 
+     - 52,799 (52,795)
+     - 52,132 (52,126)
+   * - Line and branch coverage, mutants caught
+     - 90%, 26 of 30 and 14 of 20
+     - 99.7%, 99.7%, 30 of 30 and 20 of 20
+     - same RTL
+
+Also in this release:
+
+- The narrow revision has its own sign-off configuration, whose ``frozen``
+  table holds its pins to the base layout.
+- The targets that prove a final netlist against its release's synthesized
+  netlist are named ``frozen-equivalence`` and ``frozen-equivalence-broken``.
+- The planned size is stated as the 43,544 cells of the frozen netlist, from
+  which the outline is derived. Release 1.0 gave 43,286.
+- DRC was drawn six times on base and thirteen times on narrow, with no
+  violation (runs/eco.rst).
+
+Open in release 1.1:
+
+- The sign-off ``rtl`` check rests 3 of 52,254 compare points on random
+  cycles. ``equiv`` proves the ECO netlist against the synthesis in full.
+- Paths through the SRAMs, power and IR drop rest on the SRAMs'
+  typical-only views and stated power, and are estimates.
+- DRC covers the windows that the draws reach, 44.9% of base in six draws
+  and 60.1% of narrow in thirteen, and one added cell of narrow lies in a
+  window that no draw reached (runs/eco.rst).
+- The testbench has no line of label 3 wider than 64 pixels and no
+  ``VERSION`` read in the cycle of a write to it.
+
 Release 1.0
 -----------
 

@@ -45,21 +45,16 @@ on the final netlists of the layouts of the second sign-off runs:
      - ``frozen-equivalence``
      - ``frozen-equivalence-broken``
    * - Base
-     - EQUIVALENT (exit 0), 16 SRAMs compared at their pins
-     - NOT-EQUIVALENT (exit 1)
+     - proved equivalent, 16 SRAMs compared at their pins
+     - refused, not equivalent (exit 1)
    * - Narrow
-     - EQUIVALENT (exit 0), 16 SRAMs compared at their pins
-     - NOT-EQUIVALENT (exit 1)
+     - proved equivalent, 16 SRAMs compared at their pins
+     - refused, not equivalent (exit 1)
 
-The verdict line of each pass::
-
-   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of
-   mode strict, register by register, assuming inputs held at constants:
-   scan_en=0; control_rule: off (glitches on clocks and resets are not looked
-   for); boxes, compared at their pins alone: 16
-
-With two clocks the proof runs with ``control_rule`` off, so it does not look
-for glitches on the clocks and resets.
+Each proof holds ``scan_en`` at 0 and compares the 16 SRAMs at their pins.
+With two clocks it runs without the check of glitches on the clocks and
+resets. The checker's own verdict line is quoted in tools/README.rst,
+section Equivalence.
 
 The sign-off command's ``frozen`` check was tried with the frozen netlist as
 its start and ``keep = ["ports", "logic"]`` (run ``so-frozen-base``). It

@@ -1,8 +1,123 @@
-Release 1.0 runs
-================
+Release runs
+============
 
-Rebuild from a clean clone
---------------------------
+Release 1.1: rebuild from a clean clone
+---------------------------------------
+
+``make signoff`` was run once in a fresh clone of commit eee8f46, beside the
+lock folder and with an empty build folder. It synthesized the frozen netlist
+and built both revisions of release 1.0 to GDS and views, applied the patch
+of release 1.1 to a copy, synthesized it and built both revisions of release
+1.1 by the functional ECO, and then ran the whole sign-off command on all
+four with ``--record`` and the project's own checks, in 81 min 33 s (a DRC
+draw ran beside it for most of that time)::
+
+   == build 1.0/base
+   == build 1.0/narrow
+   == build 1.1/base
+   == build 1.1/narrow
+   == signoff 1.0/base
+   SIGNOFF PASS dea-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   == signoff 1.0/narrow
+   SIGNOFF PASS dea-narrow: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   == signoff 1.1/base
+   SIGNOFF PASS dea-eco-base: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   == signoff 1.1/narrow
+   SIGNOFF PASS dea-eco-narrow: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   == four-state 1.0
+   == power 1.0/base
+   == power 1.0/narrow
+   == four-state 1.1
+   == power 1.1/base
+   == power 1.1/narrow
+   == power-refusal
+   == functional-eco-refusal
+   == frozen-equivalence 1.0/base
+   ...
+   == check-floorplan 1.1/narrow
+   signoff: 36 passed, 0 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Done after
+   * - Synthesis, the frozen netlist again
+     - 7 s
+   * - Release 1.0, base to GDS
+     - 2 min 39 s
+   * - Release 1.0, both revisions with their views checked
+     - 5 min 05 s
+   * - Synthesis of the patched RTL
+     - 5 min 57 s
+   * - Release 1.1, base to GDS
+     - 7 min 03 s
+   * - Release 1.1, both revisions with their views checked
+     - 8 min 59 s
+   * - Sign-off of release 1.0, base and narrow
+     - 26 min 02 s, 41 min 45 s
+   * - Sign-off of release 1.1, base and narrow
+     - 53 min 08 s, 69 min 44 s
+   * - The own checks
+     - 81 min 33 s
+
+The synthesized netlist had the frozen checksum, and every final DEF of the
+clone equals the workspace's byte for byte. The figures of both release 1.0
+runs equal those of runs/signoff_base.rst and runs/signoff_narrow.rst, and
+the command recorded the two release 1.1 runs into runs/signoff.csv, whose
+release 1.0 rows it left unchanged. The figures are compared in runs/eco.rst.
+
+The own checks gave the same results on all four layouts, except for the
+cell counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Four-state simulation of the 1.0 and of the patched RTL
+     - no control output unknown after reset, 256 beats out
+   * - Each final netlist against its release's synthesized netlist
+     - proved equivalent, register by register, with ``scan_en`` at 0; the
+       copy with two inputs swapped refused (exit 1)
+   * - Scan shift
+     - 32 chains of 118 to 534 flops shifted 1,070 cycles intact
+   * - SLVT share
+     - 3.9% of 52,795 and of 52,799 cells (base 1.0, 1.1), 4.0% of 52,126 and
+       of 52,132 cells (narrow 1.0, 1.1)
+   * - Floorplan and scan targets
+     - all met, longest chain 534 flops, 2.6% over the even share
+   * - Functional ECO on a patch with a predicted removal left out
+     - the stage stopped: the layout query removed a gate the patch did not
+       name
+   * - Power by group
+     - 89.45 and 89.11 mW of Liberty power in release 1.0, 89.45 and 89.11 mW
+       in release 1.1 (doc/power.rst)
+
+Release 1.1: release bars
+-------------------------
+
+``signoff run signoff/dea_eco_base.toml --release`` and the same of
+``signoff/dea_eco_narrow.toml`` were run from the workspace on the release
+1.1 layouts of commit eee8f46, equal to the clone's, with the lock compared,
+signoff/pending empty and runs/signoff.csv as the clean-clone run recorded
+it::
+
+   PASS  frozen       7 of 7 items passed, 192 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS dea-eco-base: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+   PASS  frozen       7 of 7 items passed, 205 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS dea-eco-narrow: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The runs took 15 min 30 s and 17 min 18 s, with DRC draws beside them
+(runs ``so-release-eco-base`` and ``so-release-eco-narrow``).
+
+Release 1.0: rebuild from a clean clone
+---------------------------------------
 
 ``make signoff`` was run in a fresh clone of commit fb56d8f with no build
 folder. Its flow inputs are those of commit 354a9e6, at which the whole
@@ -18,17 +133,18 @@ then the project's own checks, in 27 min 34 s::
    == signoff narrow
    SIGNOFF PASS dea-narrow: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
    == four-state
-   == eqcheck-frozen base
-   == eqcheck-frozen-broken base
+   == (the proof against the frozen netlist and its refusal) base
    == scan-shift base
    == check-vt base
    == check-floorplan base
-   == eqcheck-frozen narrow
-   == eqcheck-frozen-broken narrow
+   == (the proof against the frozen netlist and its refusal) narrow
    == scan-shift narrow
    == check-vt narrow
    == check-floorplan narrow
    signoff: 15 passed, 0 failed
+
+The two proof steps then had targets named after the equivalence checker;
+they are now ``frozen-equivalence`` and ``frozen-equivalence-broken``.
 
 .. list-table::
    :header-rows: 1
@@ -76,17 +192,14 @@ Every figure that the command recorded equals that of the runs of commit
      - 508,470 um
      - 494,660 um
 
-The own checks gave, for base and narrow in turn::
+The own checks gave, for base and narrow in turn (the proof equivalent, its
+refusal not equivalent)::
 
-   Verdict: EQUIVALENT (exit 0): ... mode strict, register by register, ... scan_en=0
-   Verdict: NOT-EQUIVALENT (exit 1)
    scan shift: 32 chains of 118 to 534 flops shifted 1070 cycles intact
    vt: SLVT is 3.9% of 52795 cells, within 25%
    pass  longest chain 534 flops, 2.6% over the even share of 520.5, target 5%
    all floorplan and scan targets met
 
-   Verdict: EQUIVALENT (exit 0): ... mode strict, register by register, ... scan_en=0
-   Verdict: NOT-EQUIVALENT (exit 1)
    scan shift: 32 chains of 118 to 534 flops shifted 1070 cycles intact
    vt: SLVT is 4.0% of 52126 cells, within 25%
    pass  longest chain 534 flops, 2.6% over the even share of 520.5, target 5%
@@ -96,8 +209,8 @@ The power report (``make power``) joined ``make signoff`` after this run, at
 commit 55afd7d. It was run on the sign-off folder of the base run of commit
 354a9e6, and its figures are in doc/power.rst.
 
-Release bars
-------------
+Release 1.0: release bars
+-------------------------
 
 ``signoff run signoff/dea.toml --release`` was run on each revision's layouts
 of commit 354a9e6 from the workspace, where the lock is compared, with

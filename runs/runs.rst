@@ -4,7 +4,7 @@ Runs
 Every run that decided something, in order. Timing is at the slow corner for
 setup and the worse of the slow and fast corners for hold, in ``func``.
 Records: synthesis_half_width, first_placement, first_route, signoff_base,
-signoff_narrow, mutant_survivors, closure, frozen_netlist, release.
+signoff_narrow, mutant_survivors, closure, frozen_netlist, release, eco.
 
 .. list-table::
    :header-rows: 1
@@ -134,4 +134,42 @@ signoff_narrow, mutant_survivors, closure, frozen_netlist, release.
      - 0
      - 0
      - 8,971, 8,962
+     - release
+   * - Functional ECO of release 1.1 on base, first trial, hold buffers left
+       off the site grid
+     - detailed route, stopped
+     - 
+     - 
+     - 
+     - 0
+     - 38 router violations
+     - 
+     - eco
+   * - Release 1.1 base, functional ECO (eee8f46)
+     - SIGNOFF PASS
+     - +48.2 ps
+     - 0
+     - +7.8 ps
+     - 0
+     - 0, six draws
+     - 8,972
+     - eco
+   * - Release 1.1 narrow, functional ECO (eee8f46)
+     - SIGNOFF PASS
+     - +29.3 ps
+     - 0
+     - +8.5 ps
+     - 0
+     - 0, thirteen draws
+     - 8,962
+     - eco
+   * - Both releases of both revisions from a clean clone, ``make signoff``
+       (eee8f46)
+     - SIGNOFF PASS, all four
+     - +49.0, +29.5, +48.2, +29.3 ps
+     - 0
+     - +7.5, +8.5, +7.8, +8.5 ps
+     - 0
+     - 0
+     - 8,971, 8,962, 8,972, 8,962
      - release

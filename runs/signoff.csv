@@ -13,6 +13,34 @@ dea-base,setup_slack_ns,0.048953
 dea-base,synth_cells,43528
 dea-base,timed_endpoints,71344
 dea-base,wire_length_um,508465
+dea-eco-base,bench_cycles,82036
+dea-eco-base,bench_pixels_per_clock,1
+dea-eco-base,cell_area_um2,8971.98
+dea-eco-base,core_area_um2,72319.6
+dea-eco-base,die_area_um2,74754.1
+dea-eco-base,excepted_endpoints,0
+dea-eco-base,exceptions,2
+dea-eco-base,hold_slack_ns,0.007826
+dea-eco-base,period_ns,0.88889
+dea-eco-base,power_mw,137.447
+dea-eco-base,setup_slack_ns,0.048232
+dea-eco-base,synth_cells,43500
+dea-eco-base,timed_endpoints,71344
+dea-eco-base,wire_length_um,508832
+dea-eco-narrow,bench_cycles,82036
+dea-eco-narrow,bench_pixels_per_clock,1
+dea-eco-narrow,cell_area_um2,8962.46
+dea-eco-narrow,core_area_um2,66278.3
+dea-eco-narrow,die_area_um2,68584.3
+dea-eco-narrow,excepted_endpoints,0
+dea-eco-narrow,exceptions,2
+dea-eco-narrow,hold_slack_ns,0.008456
+dea-eco-narrow,period_ns,0.88889
+dea-eco-narrow,power_mw,137.112
+dea-eco-narrow,setup_slack_ns,0.029302
+dea-eco-narrow,synth_cells,43500
+dea-eco-narrow,timed_endpoints,71344
+dea-eco-narrow,wire_length_um,495027
 dea-narrow,bench_cycles,82036
 dea-narrow,bench_pixels_per_clock,1
 dea-narrow,cell_area_um2,8961.84
