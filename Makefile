@@ -331,7 +331,8 @@ signoff:
 
 # constraints and taps of the placed design, by the sign-off command
 early: $(RESULTS)/4_detail_place.odb
-	signoff run signoff/dea.toml -D variant=$(VARIANT) --early $(RESULTS)/4_detail_place.def
+	signoff run $(if $(filter narrow,$(VARIANT)),signoff/dea_narrow.toml,signoff/dea.toml) \
+		--early $(RESULTS)/4_detail_place.def
 
 # floorplan and scan targets, of the placed layout unless CHECK_LAYOUT=final
 CHECK_LAYOUT ?= 4_detail_place
