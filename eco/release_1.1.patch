@@ -258,7 +258,115 @@ diff -ru a/tb/dea_tb_tests.svh b/tb/dea_tb_tests.svh
        wait_sources_idle();
        write_settings(settings);
        queue_frame(scene, steady(minimum_blanking(64)));
-@@ -1111,6 +1116,7 @@
+@@ -880,20 +885,40 @@
+   endtask
+ 
+   task automatic hammer_reads();
+-    bit [7:0] addresses[8];
++    bit [7:0] addresses[9];
++    int version_reads;
++    int version_in_core_reset;
++    int version_in_slave_reset;
++    int version_after_slave_reset;
+     addresses = '{ADDR_ID, ADDR_STRIPE_WIDTH, ADDR_EDGE_THRESHOLD, ADDR_DEPTH_TOLERANCE, ADDR_DISTANCE_PENALTY,
+-                  ADDR_DEPTH_WEIGHT, ADDR_STATUS, ADDR_ERROR};
++                  ADDR_DEPTH_WEIGHT, ADDR_STATUS, ADDR_ERROR, ADDR_VERSION};
++    version_reads = 0;
++    version_in_core_reset = 0;
++    version_in_slave_reset = 0;
++    version_after_slave_reset = 0;
+     hammer_running = 1;
+     while (hammer_on) begin
+       axi_command_t command;
+       axi_result_t result;
+       settings_t after;
+-      command = new_command(0, addresses[random.range(0, 7)], 0, 0);
++      command = new_command(0, addresses[random.range(0, 8)], 0, 0);
+       command.address_delay = 0;
+       command.response_delay = 0;
+       read_queue.push_back(command);
+       wait_read(command.id, result);
+       after = shadow;
++
++      // VERSION has a single value, so every answered read is checked, in a reset of either domain too
++      if (command.addr == ADDR_VERSION && !result.dropped) begin
++        check("VERSION around resets", result.response == OKAY && result.data == RELEASE_VERSION,
++              $sformatf("VERSION read 0x%08h with response %0d, taken at core reset edge %0d and slave edge %0d",
++                        result.data, result.response, result.core_edge, result.accept_reset_edge));
++        version_reads++;
++        if (result.core_edge >= 0) version_in_core_reset++;
++        if (result.accept_reset_edge >= 0) version_in_slave_reset++;
++        if (slave_release_cycle > slave_reset_cycle && result.address_cycle - slave_release_cycle <= 10)
++          version_after_slave_reset++;
++      end
+       if (result.dropped || command.addr == ADDR_STATUS || command.addr == ADDR_ERROR) continue;
+       if (result.accept_reset_edge >= 0 || slave_reset_cycle > result.address_cycle) continue;
+       check("register values around resets", result.response == OKAY
+@@ -905,6 +930,9 @@
+         check("R6 first access after a slave reset", result.data == register_value(command.addr, reset_settings()),
+               $sformatf("0x%02h read 0x%08h right after the reset", command.addr, result.data));
+     end
++    $display("resets: %0d VERSION reads answered beside the traffic, %0d taken in a core reset, %0d in a slave %s",
++             version_reads, version_in_core_reset, version_in_slave_reset,
++             $sformatf("reset, %0d right after a slave reset", version_after_slave_reset));
+     hammer_running = 0;
+   endtask
+ 
+@@ -1087,6 +1115,53 @@
+           clear_errors(5'h1F);
+         end
+ 
++    // a VERSION read offered in each cycle from just before a reset until after its release
++    begin
++      int in_core_reset;
++      int in_slave_reset;
++      int after_slave_release;
++      int dropped;
++      in_core_reset = 0;
++      in_slave_reset = 0;
++      after_slave_release = 0;
++      dropped = 0;
++      for (int kind = 0; kind < 3; kind++)
++        for (int offset = -2; offset < 22; offset++) begin
++          axi_command_t command;
++          axi_result_t result;
++          longint reset_cycle;
++          wait_for_parity(0);
++          reset_cycle = cycle + 8;
++          command = new_command(0, ADDR_VERSION, 0, 0);
++          command.not_before = reset_cycle + offset;
++          read_queue.push_back(command);
++          while (cycle < reset_cycle) @(posedge clk);
++          fork
++            reset_now(kind, 8, 4);
++          join_none
++          wait_read(command.id, result);
++          wait_cycles(30);
++          check("VERSION read in each cycle of a reset", result.dropped ? kind != 0
++                : result.response == OKAY && result.data == RELEASE_VERSION,
++                $sformatf("reset kind %0d, offset %0d: VERSION read 0x%08h with response %0d (dropped %0d)", kind,
++                          offset, result.data, result.response, result.dropped));
++          if (result.dropped) dropped++;
++          else begin
++            if (result.core_edge >= 2) in_core_reset++;
++            if (result.accept_reset_edge >= 0) in_slave_reset++;
++            if (kind != 0 && slave_release_cycle > reset_cycle && result.address_cycle >= slave_release_cycle)
++              after_slave_release++;
++          end
++          if (kind != 0) restore_settings(settings);
++        end
++      $display("resets: VERSION reads taken from core reset edge 2 %0d, in a slave reset %0d, after a slave %s",
++               in_core_reset, in_slave_reset, $sformatf("release %0d, dropped %0d", after_slave_release, dropped));
++      check("VERSION reads taken in a core reset and after a slave reset",
++            in_core_reset > 0 && after_slave_release > 0,
++            $sformatf("%0d reads taken from core reset edge 2, %0d after a slave release", in_core_reset,
++                      after_slave_release));
++    end
++
+     // an access in the first cycle after a core reset
+     begin
+       axi_command_t command;
+@@ -1111,6 +1186,7 @@
  
      watchdog_limit = 80000;
      check_register(ADDR_ID, "reset values");
@@ -266,7 +374,7 @@ diff -ru a/tb/dea_tb_tests.svh b/tb/dea_tb_tests.svh
      for (int addr = 4; addr <= 8'h14; addr += 4) check_register(8'(addr), "reset values");
      read_register(ADDR_STATUS, value);
      check("reset values", value == 32'h2, $sformatf("STATUS 0x%08h after reset", value));
-@@ -1155,7 +1161,9 @@
+@@ -1155,7 +1231,9 @@
      write_register(ADDR_STATUS, 32'hFFFF_FFFF);
      read_register(ADDR_STATUS, value);
      check("read-only registers", value == 32'h2, $sformatf("STATUS 0x%08h after a write", value));
@@ -277,7 +385,7 @@ diff -ru a/tb/dea_tb_tests.svh b/tb/dea_tb_tests.svh
      foreach (unmapped[i]) begin
        write_register(unmapped[i], 32'hFFFF_FFFF);
        read_register(unmapped[i], value);
-@@ -1259,3 +1267,232 @@
+@@ -1259,3 +1337,380 @@
      check("a write during a frame applies from the next frame", failures == failures_before,
            "frames did not match the model");
    endtask
@@ -419,6 +527,80 @@ diff -ru a/tb/dea_tb_tests.svh b/tb/dea_tb_tests.svh
 +    queue_frame(scene, steady(minimum_blanking(64)));
 +  endtask
 +
++  function automatic string repeat_label(string label, int count);
++    string line;
++    line = "";
++    repeat (count) line = {line, label};
++    return line;
++  endfunction
++
++  // The first frame is the snap of the second frame of queue_label_frames moved 180 columns to the right on a
++  // stripe of 256, so centers 200 and 201 write columns 198 to 201 with the 3 of column 202. The second frame
++  // has the widest stripe and flat depth and luma, so no center is an edge and every label reaches row
++  // propagation as it was sent.
++  task automatic queue_wide_label_frames(int first);
++    localparam int WIDTH = 1024;
++    settings_t settings;
++    dea_scene scene;
++    string lines[6];
++    string wanted[6];
++    string names[6];
++
++    settings = reset_settings();
++    settings.width = 256;
++    settings.depth_weight = 0;
++    wait_sources_idle();
++    write_settings(settings);
++
++    scene = blank_scene(256, 3);
++    for (int y = 0; y < 3; y++) begin
++      for (int x = 0; x < 256; x++) begin
++        scene.depth[y * 256 + x] = x <= 200 ? 100 : 500;
++        scene.luma[y * 256 + x] = x <= 196 ? 200 : 800;
++      end
++      set_line(scene, y, {"3", repeat_label("1", 197), "00003", repeat_label("0", 53)});
++      add_label_case("label 3 copied by the snap into a span past column 64", first, y,
++                     {"0", repeat_label("1", 202), repeat_label("0", 53)});
++    end
++    queue_frame(scene, steady(minimum_blanking(64)));
++
++    settings = reset_settings();
++    settings.width = WIDTH;
++    wait_sources_idle();
++    write_settings(settings);
++
++    lines[0] = {repeat_label("0", 100), "1", repeat_label("3", 923)};
++    wanted[0] = {repeat_label("0", 100), repeat_label("1", 924)};
++    names[0] = "a run of 3s to the end of a wide line";
++    lines[1] = repeat_label("3", WIDTH);
++    wanted[1] = repeat_label("0", WIDTH);
++    names[1] = "a wide line of 3s";
++    lines[2] = {repeat_label("1", 300), "2", repeat_label("3", 723)};
++    wanted[2] = repeat_label("1", WIDTH);
++    names[2] = "3s after a 2 on a wide line";
++    lines[3] = {"2", repeat_label("3", 1023)};
++    wanted[3] = repeat_label("0", WIDTH);
++    names[3] = "3s after a 2 on a wide line";
++    lines[4] = {repeat_label("3", 700), "1", repeat_label("3", 323)};
++    wanted[4] = {repeat_label("0", 700), repeat_label("1", 324)};
++    names[4] = "3s broken by a known label past column 64";
++    lines[5] = {repeat_label("3", 65), "1", repeat_label("3", 445), "01", repeat_label("3", 487), "0",
++                repeat_label("3", 23)};
++    wanted[5] = {repeat_label("0", 65), repeat_label("1", 446), "0", repeat_label("1", 488), repeat_label("0", 24)};
++    names[5] = "3s broken by a known label past column 64";
++
++    scene = blank_scene(WIDTH, 6);
++    foreach (scene.depth[i]) begin
++      scene.depth[i] = 300;
++      scene.luma[i] = 200;
++    end
++    foreach (lines[y]) begin
++      set_line(scene, y, lines[y]);
++      add_label_case(names[y], first + 1, y, wanted[y]);
++    end
++    queue_frame(scene, steady(minimum_blanking(256)));
++  endtask
++
 +  // release 1.1: the VERSION register
 +  task automatic check_version(string name);
 +    axi_result_t result;
@@ -437,13 +619,64 @@ diff -ru a/tb/dea_tb_tests.svh b/tb/dea_tb_tests.svh
 +    check_error_register(name);
 +  endtask
 +
++  // The readys toggle while their channel is idle, so a read and a write offered at a falling edge on which
++  // all three readys are low are taken together on the next rising edge but one. A read answered at once
++  // shifts arready by one cycle against awready and wready, which brings them into step.
++  task automatic axi_read_write(bit [7:0] read_addr, bit [7:0] write_addr, bit [31:0] data, bit [3:0] strb,
++                                output axi_result_t read_result, output axi_result_t write_result);
++    int tries;
++    while (read_busy || write_busy || read_queue.size() > 0 || write_queue.size() > 0) @(negedge s_axi_aclk);
++    tries = 0;
++    forever begin
++      @(negedge s_axi_aclk);
++      if ((s_axi_awready === 1'b0 && s_axi_wready === 1'b0 && s_axi_arready === 1'b0) || tries == 8) break;
++      if (s_axi_arready !== s_axi_awready) axi_read(ADDR_ID, read_result);
++      tries++;
++    end
++
++    fork
++      axi_read(read_addr, read_result);
++      axi_write(write_addr, data, strb, write_result);
++    join
++  endtask
++
++  function automatic bit [31:0] expected_read(bit [7:0] addr);
++    return addr == ADDR_ERROR ? 32'(model.flags) : register_value(addr, shadow);
++  endfunction
++
++  // the read may return the value before or after the write
++  task automatic check_read_write(string name, bit [7:0] read_addr, bit [7:0] write_addr, bit [31:0] data,
++                                  bit [3:0] strb);
++    axi_result_t read_result;
++    axi_result_t write_result;
++    bit [31:0] old_value;
++    bit [31:0] new_value;
++
++    old_value = expected_read(read_addr);
++    axi_read_write(read_addr, write_addr, data, strb, read_result, write_result);
++    new_value = expected_read(read_addr);
++
++    check("read and write taken on one edge", !read_result.dropped && !write_result.dropped
++          && read_result.address_cycle == write_result.address_cycle
++          && write_result.data_cycle == write_result.address_cycle,
++          $sformatf("read of 0x%02h taken at cycle %0d, write to 0x%02h at cycles %0d and %0d", read_addr,
++                    read_result.address_cycle, write_addr, write_result.address_cycle, write_result.data_cycle));
++    check(name, write_result.response == (mapped(write_addr) ? OKAY : SLVERR),
++          $sformatf("write of 0x%08h to 0x%02h answered %0d", data, write_addr, write_result.response));
++    check(name, read_result.response == OKAY && (read_result.data == old_value || read_result.data == new_value),
++          $sformatf("0x%02h read 0x%08h with response %0d beside a write to 0x%02h, expected 0x%08h or 0x%08h",
++                    read_addr, read_result.data, read_result.response, write_addr, old_value, new_value));
++    check_version("registers after a read and a write on one edge");
++    check_other_registers("registers after a read and a write on one edge");
++  endtask
++
 +  task automatic test_release_1_1();
 +    bit [7:0] neighbours[9];
 +    bit [31:0] version_data[5];
 +    bit [3:0] version_strobes[5];
 +    int first;
 +
-+    watchdog_limit = 40000;
++    watchdog_limit = 60000;
 +    ready_mode = 0;
 +
 +    // the value, then writes that change nothing with settings off their reset values and DISCARD set
@@ -488,6 +721,28 @@ diff -ru a/tb/dea_tb_tests.svh b/tb/dea_tb_tests.svh
 +    end
 +    axi_random_delays = 0;
 +
++    // a read and a write on one edge
++    check_read_write("VERSION read in the cycle of a VERSION write", ADDR_VERSION, ADDR_VERSION, 32'hFFFF_FFFF,
++                     4'hF);
++    check_read_write("VERSION read in the cycle of a VERSION write", ADDR_VERSION, ADDR_VERSION, 32'h0000_0000,
++                     4'hF);
++    check_read_write("VERSION read in the cycle of a VERSION write", ADDR_VERSION, ADDR_VERSION, 32'h0000_FEFE,
++                     4'h3);
++    check_read_write("VERSION read in the cycle of a write to another register", ADDR_VERSION,
++                     ADDR_EDGE_THRESHOLD, 32'(random.range(64, 1600)), 4'hF);
++    check_read_write("VERSION read in the cycle of a write to another register", ADDR_VERSION, ADDR_STRIPE_WIDTH,
++                     32'(4 * random.range(16, 256)), 4'hF);
++    check_read_write("VERSION read in the cycle of a write to another register", ADDR_VERSION, ADDR_DEPTH_WEIGHT,
++                     32'(random.range(1, 255)), 4'h1);
++    check_read_write("read of another register in the cycle of a VERSION write", ADDR_ID, ADDR_VERSION,
++                     32'hFFFF_FFFF, 4'hF);
++    check_read_write("read of another register in the cycle of a VERSION write", ADDR_EDGE_THRESHOLD,
++                     ADDR_VERSION, 32'h0000_1FFF, 4'h3);
++    check_read_write("read of another register in the cycle of a VERSION write", ADDR_DEPTH_TOLERANCE,
++                     ADDR_VERSION, 32'h0000_0000, 4'hF);
++    check_read_write("read of another register in the cycle of a VERSION write", ADDR_ERROR, ADDR_VERSION,
++                     32'h0000_001F, 4'hF);
++
 +    // only STATUS and ERROR read 0 in a core reset, and VERSION has no reset value to lose
 +    fork
 +      reset_now(0, 16, 4);
@@ -505,10 +760,11 @@ diff -ru a/tb/dea_tb_tests.svh b/tb/dea_tb_tests.svh
 +    capture_labels = 1;
 +    first = model.frames_started;
 +    queue_label_frames(first);
++    queue_wide_label_frames(first + 2);
 +    quiesce("label 3");
 +    foreach (label_cases[i]) check_label_case(label_cases[i]);
-+    check("label 3 frames ended", model.frames_done == first + 2,
-+          $sformatf("%0d frames ended, expected 2", model.frames_done - first));
++    check("label 3 frames ended", model.frames_done == first + 4,
++          $sformatf("%0d frames ended, expected 4", model.frames_done - first));
 +  endtask
 diff -ru a/tests/cases/model_cases.txt b/tests/cases/model_cases.txt
 --- a/tests/cases/model_cases.txt

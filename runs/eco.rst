@@ -252,13 +252,69 @@ expected label 3 to pass), and adds the run ``release_1_1``: label 3 at
 column 0, after a 2, after a 3, a run of 3s to the end of a line, label 3 at
 the source of a snap and copied by the snap into a span, and ``VERSION`` read,
 written, beside other registers, at 0x24 and the addresses next to it, in a
-core reset and after a slave reset. Each label case is checked twice, the
-model against hand-worked labels and the design against the model. The
-``candidates`` run repeats each axis twice more (review row E1).
+core reset and after a slave reset. The ``candidates`` run repeats each axis
+twice more (review row E1).
+
+Two frames of ``release_1_1`` put label 3 on wide stripes. On a stripe of 256
+the snap of the 64-pixel frame, moved 180 columns to the right, copies a 3
+into columns 198 to 201. On a stripe of 1,024, the widest that
+``STRIPE_WIDTH`` allows, depth and luma are flat, so no center is an edge and
+row propagation sees the labels as sent. Its six lines hold a known label
+followed by 3s to the end of the line, a whole line of 3s after a line that
+ends in 1, 3s after a 2 at column 300 and at column 0, and 3s broken by known
+labels at columns 65, 511, 512, 700 and 1,000. Each of the 23 label cases is
+checked twice, the model against hand-worked labels and the design against
+the model.
+
+Ten pairs in ``release_1_1`` offer a read and a write together, and the
+bench checks that the slave takes the read address, the write address and the
+write data on one edge. While a channel is idle its readys toggle, so the
+bench offers the pair after a falling edge on which all three readys are low,
+and first realigns ``arready`` with a read when it is out of step with
+``awready``. The pairs are a ``VERSION`` read with a ``VERSION`` write (three
+data and strobe patterns), a ``VERSION`` read with a write to
+``EDGE_THRESHOLD``, ``STRIPE_WIDTH`` or ``DEPTH_WEIGHT``, and a read of
+``ID``, ``EDGE_THRESHOLD``, ``DEPTH_TOLERANCE`` or ``ERROR`` with a
+``VERSION`` write. The specification leaves the order of a read and a write
+in one cycle free, so the read may return the value before or after the
+write. For ``VERSION`` both are 0x00000101. Both responses must be OKAY, and
+every register is read back after each pair.
+
+In the ``resets`` run ``VERSION`` is one of the nine addresses of the
+background reads, and every answered read of it must be OKAY with
+0x00000101, in a reset of either domain too. Since those reads rarely fall in
+a reset, the run also offers a ``VERSION`` read in each cycle from two cycles
+before a core, slave or joint reset until after its release, 72 reads in all.
+A slave reset may drop such a read, and any other must be answered OKAY with
+0x00000101. At least one read must be taken from edge 2 of a core reset and
+one after a slave release.
 
 With the RTL hunks left out of the patch, so that the 1.1 bench runs on the
-1.0 RTL, ``release_1_1`` fails in all 14 label cases and all 6 ``VERSION``
-checks (``VERSION value: VERSION read 0x00000000 with response 2``).
+1.0 RTL, the simulator's run of ``+test=release_1_1 +seed=10`` fails all 23
+label cases, all six earlier ``VERSION`` checks and all ten pairs of a read
+and a write (``VERSION read in the cycle of a VERSION write: write of
+0xffffffff to 0x20 answered 2``). Its run of ``+test=resets +seed=6`` fails all 132 background
+``VERSION`` reads and 64 of the 72 reads around resets. The other 8 were
+dropped by a slave reset, as allowed. Four checks that the 1.0 RTL cannot
+fail were each shown failing once with a temporary change that was not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Temporary change
+     - Check that failed
+   * - The read of a pair expected to return the written data
+     - The three checks of a read and a write in one cycle, 10 of 20 items
+   * - The read of a pair offered one cycle after the write
+     - ``read and write taken on one edge``, 10 of 10
+   * - The reads around resets stopped before the reset
+     - ``VERSION reads taken in a core reset and after a slave reset``
+   * - A model that keeps label 3 from column 64 on
+     - The 9 wide label cases, the model against the hand-worked labels
+
+The figures below come from ``signoff run signoff/dea_eco_base.toml --only
+design,bench`` and from the same command with ``--only coverage,mutants``,
+both on this patch.
 
 .. list-table::
    :header-rows: 1
@@ -266,15 +322,28 @@ checks (``VERSION value: VERSION read 0x00000000 with response 2``).
    * - Check of the patched sources
      - Result
    * - ``design``, ``bench``
-     - 14 of 14, 15 of 15 (11 runs, 3.5 s of simulation)
+     - 14 of 14, 15 of 15 (11 runs, 5.0 s of simulation)
    * - Coverage, lines and branches
      - 99.7%, 99.7% (``dea_window.v`` lines 68 and 69 not reached)
    * - Mutants
      - 30 of 30, 20 of 20, no survivor
 
-Not covered by the bench: a line of 3s wider than 64 pixels, a ``VERSION``
-read in the cycle of a write to it, and ``VERSION`` among the background
-reads of the ``resets`` run.
+The bench still has these gaps.
+
+- The background ``VERSION`` reads of ``resets`` fell in no reset with seed
+  6, in the simulator and in the sign-off run alike. The reads offered in
+  each cycle of a reset carry that case.
+- The same-cycle ``EDGE_THRESHOLD`` case of the ``registers`` run offers the
+  read and the write together but does not check that the slave takes them
+  on one edge. All four did in the simulator's run of ``+test=registers
+  +seed=7``.
+- The pairs rely on this slave's readys, which are high for one cycle and
+  toggle while idle. A slave that held them otherwise would fail
+  ``read and write taken on one edge`` until the bench's alignment were
+  changed to match it.
+- Label 3 meets the snap on a wide stripe in one place only, columns 198 to
+  201 of the 256 stripe. No snap runs on the 1,024 stripe, nor within
+  ``HALF_WIDTH`` of a right border beyond column 64.
 
 DRC draws
 ---------
