@@ -248,4 +248,5 @@ after the review row.
        release 1.1 and SLVERR marks release 1.0.
      - ``registers`` run of the 1.0 bench (SLVERR at unlisted addresses) and
        ``release_1_1`` run of the patched bench (VERSION value, OKAY, SLVERR
-       at 0x24).
+       at 0x24, a read and a write on one edge) and ``resets`` run of the
+       patched bench (VERSION read in each cycle of a reset).

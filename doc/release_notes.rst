@@ -98,8 +98,9 @@ Open in release 1.1:
 - DRC covers the windows that the draws reach, 44.9% of base in six draws
   and 60.1% of narrow in thirteen, and one added cell of narrow lies in a
   window that no draw reached (runs/eco.rst).
-- The testbench has no line of label 3 wider than 64 pixels and no
-  ``VERSION`` read in the cycle of a write to it.
+- The testbench meets label 3 with the snap on a wide stripe in one place
+  only (columns 198 to 201 of a stripe of 256), and its pairs of a read and
+  a write on one edge rely on this slave's ready pattern (runs/eco.rst).
 
 Release 1.0
 -----------
