@@ -95,7 +95,12 @@ $(ECO_SYNTH_DIR)/rtl.f: $(call stamp,$(ECO_BUILD)/design.json)
 	@mkdir -p $(@D)
 	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_BUILD)/design.json > $@
 
-$(ECO_SYNTH_DIR)/dea.v: $(call stamp,$(ECO_SYNTH_DIR)/rtl.f tools/synth.tcl constraints/func.sdc) \
+# the patched rtl files come with the copy, and their content decides
+# whether the patched design is synthesized again
+ECO_RTL_FILES = $(addprefix $(ECO_COPY)/,$(RTL_FILES))
+$(ECO_RTL_FILES): $(ECO_BUILD)/design.json ;
+
+$(ECO_SYNTH_DIR)/dea.v: $(call stamp,$(ECO_RTL_FILES) $(ECO_SYNTH_DIR)/rtl.f tools/synth.tcl constraints/func.sdc) \
 		$(SYNTH_DIR)/settings
 	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR) HALF_WIDTH=$(HALF_WIDTH) THREADS=$(THREADS) \
 		RTL_LIST=$(ECO_SYNTH_DIR)/rtl.f $(SYNTHESIZE) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
