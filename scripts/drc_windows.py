@@ -6,7 +6,10 @@ and writes each as a GDS clip. A window is named here by the centre of its
 cell shapes (layer 1), rounded to 0.1 um, which is the same in every draw.
 With --cells DEF PATTERN, it also lists which cells of the DEF whose names
 match the pattern (a regular expression) lie wholly inside a drawn clip.
-Usage: python3 scripts/drc_windows.py OUTPUT [--cells DEF PATTERN] RUN_FOLDER...
+An earlier output of this script may stand in the list of runs: its draws
+are counted again from its window centres and cell lines, since the run
+folders of a sign-off run are not kept.
+Usage: python3 scripts/drc_windows.py OUTPUT [--cells DEF PATTERN] RUN_FOLDER|EARLIER.txt...
 """
 import glob
 import json
@@ -88,6 +91,27 @@ def run_summary(run):
     return report["name"], check["status"], violations, total
 
 
+def read_earlier(path):
+    """draws of an earlier output: their summary lines, window centres and cells"""
+    summaries = {}
+    centres = {}
+    cells = {}
+    for line in open(path):
+        words = line.split()
+        if not words:
+            continue
+        match = re.match(r"#   (\S+): (.*)", line)
+        if match:
+            cells[match.group(1)] = [] if match.group(2) == "in no clip" else match.group(2).split()
+        elif words[0].endswith(":") and not line.startswith("#"):
+            centres[words[0][:-1]] = [tuple(float(value) for value in word.split(",")) for word in words[1:]]
+        elif not line.startswith("#") and len(words) == 8:
+            summaries[words[0]] = (words[1], words[2], int(words[3]), int(words[7]))
+    if not summaries or set(summaries) != set(centres):
+        sys.exit(f"drc_windows: {path} does not list the summary and the windows of every run")
+    return [(run, summaries[run], centres[run]) for run in summaries], cells
+
+
 def main():
     output = sys.argv[1]
     runs = sys.argv[2:]
@@ -101,21 +125,32 @@ def main():
              "# run, design, verdict, violations, windows drawn, new, covered so far, windows of the die"]
     windows = []
     total = None
+    draws = []
     for run in runs:
+        if run.endswith(".txt"):
+            earlier, earlier_cells = read_earlier(run)
+            if cells and set(earlier_cells) != set(cell for cell, _ in cells):
+                sys.exit(f"drc_windows: {run} lists other cells than {len(cells)} of the pattern")
+            for label, summary, centres in earlier:
+                covered = [cell for cell, found in earlier_cells.items() if label in found]
+                draws.append((label, summary, centres, covered))
+            continue
         name, status, violations, run_total = run_summary(run)
-        if total is not None and run_total != total:
-            sys.exit(f"drc_windows: {run} has {run_total} windows, the others {total}")
-        total = run_total
         boxes = window_boxes(run)
-        centres = [centre(box) for box in boxes]
-        for cell, cell_box in cells:
-            if any(box.contains(cell_box.p1) and box.contains(cell_box.p2) for box in boxes):
-                checked.setdefault(cell, []).append(os.path.basename(run.rstrip("/")))
+        covered = [cell for cell, cell_box in cells
+                   if any(box.contains(cell_box.p1) and box.contains(cell_box.p2) for box in boxes)]
+        draws.append((os.path.basename(run.rstrip("/")), (name, status, violations, run_total),
+                      [centre(box) for box in boxes], covered))
+    for label, (name, status, violations, run_total), centres, covered in draws:
+        if total is not None and run_total != total:
+            sys.exit(f"drc_windows: {label} has {run_total} windows, the others {total}")
+        total = run_total
+        for cell in covered:
+            checked.setdefault(cell, []).append(label)
         new = [point for point in centres if point not in seen]
         seen.update(centres)
-        lines.append(f"{os.path.basename(run.rstrip('/'))} {name} {status} {violations} {len(centres)} "
-                     f"{len(new)} {len(seen)} {total}")
-        windows.append((os.path.basename(run.rstrip('/')), centres))
+        lines.append(f"{label} {name} {status} {violations} {len(centres)} {len(new)} {len(seen)} {total}")
+        windows.append((label, centres))
     lines.append(f"# covered: {len(seen)} of {total} windows ({100.0 * len(seen) / total:.1f}%)")
     if cells:
         lines.append(f"# cells matching the pattern inside a drawn clip: {len(checked)} of {len(cells)}")
