@@ -15,7 +15,7 @@ It takes 82,036 clocks of ``clk`` at 0.889 ns (72.9 us) for 49,152 pixels in
 two frames, with 2,290 edge centers.
 
 Release 1.1 changes 18 gates of each revision, and its reports by group in
-the clean-clone ``make signoff`` run of commit eee8f46 (runs/release.rst)
+the clean-clone ``make signoff`` run of commit c6055de (runs/release.rst)
 equal those of release 1.0 within 0.01 mW in every group: 89.45 mW of
 Liberty power in base and 89.11 mW in narrow for both releases.
 

@@ -21,7 +21,7 @@ database. Release 1.0 stays as it was and make still builds and signs it off.
    * - Item
      - Value
    * - Figures
-     - ``make signoff`` in a clean clone of commit eee8f46, and
+     - ``make signoff`` in a clean clone of commit c6055de, and
        ``--release`` runs of the same layouts (runs/release.rst)
    * - RTL
      - release 1.0 with ``eco/release_1.1.patch``, synthesized to 43,516
@@ -86,7 +86,7 @@ Also in this release:
   netlist are named ``frozen-equivalence`` and ``frozen-equivalence-broken``.
 - The planned size is stated as the 43,544 cells of the frozen netlist, from
   which the outline is derived. Release 1.0 gave 43,286.
-- DRC was drawn six times on base and thirteen times on narrow, with no
+- DRC was drawn eight times on base and nineteen times on narrow, with no
   violation (runs/eco.rst).
 
 Open in release 1.1:
@@ -95,8 +95,8 @@ Open in release 1.1:
   cycles. ``equiv`` proves the ECO netlist against the synthesis in full.
 - Paths through the SRAMs, power and IR drop rest on the SRAMs'
   typical-only views and stated power, and are estimates.
-- DRC covers the windows that the draws reach, 44.9% of base in six draws
-  and 60.1% of narrow in thirteen, and one added cell of narrow lies in a
+- DRC covers the windows that the draws reach, 46.8% of base in eight draws
+  and 65.4% of narrow in nineteen, and one added cell of narrow lies in a
   window that no draw reached (runs/eco.rst).
 - The testbench meets label 3 with the snap on a wide stripe in one place
   only (columns 198 to 201 of a stripe of 256), and its pairs of a read and

@@ -170,7 +170,7 @@ Sign-off
 --------
 
 The four whole sign-off runs of ``make signoff`` from a clean clone at commit
-eee8f46 (runs/release.rst) give SIGNOFF PASS for both releases of both
+c6055de (runs/release.rst) give SIGNOFF PASS for both releases of both
 revisions, with the lock compared. The ECO's configurations pass 29 checks,
 ``frozen`` and its goals among them. The layouts of the clone were byte for
 byte those of the workspace, release 1.0 and 1.1 alike.
@@ -312,9 +312,10 @@ fail were each shown failing once with a temporary change that was not kept.
    * - A model that keeps label 3 from column 64 on
      - The 9 wide label cases, the model against the hand-worked labels
 
-The figures below come from ``signoff run signoff/dea_eco_base.toml --only
-design,bench`` and from the same command with ``--only coverage,mutants``,
-both on this patch.
+The figures below come from the whole sign-off run of release 1.1 base in
+the clean-clone ``make signoff`` of commit c6055de (runs/release.rst). The
+narrow run gave the same, and so did the runs with ``--only design,bench`` and
+``--only coverage,mutants`` on the same patch before it.
 
 .. list-table::
    :header-rows: 1
@@ -322,7 +323,7 @@ both on this patch.
    * - Check of the patched sources
      - Result
    * - ``design``, ``bench``
-     - 14 of 14, 15 of 15 (11 runs, 5.0 s of simulation)
+     - 14 of 14, 15 of 15 (11 runs, 7.9 s of simulation)
    * - Coverage, lines and branches
      - 99.7%, 99.7% (``dea_window.v`` lines 68 and 69 not reached)
    * - Mutants
@@ -349,11 +350,15 @@ DRC draws
 ---------
 
 Each release 1.1 layout was drawn with ``signoff run ... --only drc --seed N``,
-each seed with its own ``--out``: seeds 1 to 6 on base and 1 to 13 on narrow,
-with more draws on narrow to try to reach every added cell.
-``scripts/drc_windows.py`` lists the windows of each draw by their centres in
-runs/drc_windows_base.txt and runs/drc_windows_narrow.txt, and which added
-cells lie inside a drawn window.
+each seed with its own ``--out``: seeds 1 to 6 on base and 1 to 17 on narrow,
+with more draws on narrow to try to reach every added cell. The whole runs
+draw too: those of the clean-clone ``make signoff`` of commit c6055de added
+windows of their own, and the ``--release`` runs drew the same windows as
+those. The run folders of seeds 1 to 13 and of the base seeds were on a
+machine that is no longer there, so ``scripts/drc_windows.py`` counts them
+from the earlier lists and adds the later runs. It lists the windows of each
+draw by their centres in runs/drc_windows_base.txt and
+runs/drc_windows_narrow.txt, and which added cells lie inside a drawn window.
 
 .. list-table::
    :header-rows: 1
@@ -365,21 +370,20 @@ cells lie inside a drawn window.
      - Violations
      - Added cells inside a drawn window
    * - Base
-     - 6
+     - 8
      - 156 of 777
-     - 349 (44.9%)
+     - 364 (46.8%)
      - 0
      - 20 of 20
    * - Narrow
-     - 13
+     - 19
      - 143 of 714
-     - 429 (60.1%)
+     - 467 (65.4%)
      - 0
      - 20 of 21
 
 The draws overlap more with each seed (new windows fell from 156 to 16 in
-base and from 143 to about 10 in narrow), so a few windows more cost a draw
-each. No draw found a violation, so there was nothing to fix, in release 1.1
+base and from 143 to 7 in narrow), so a few windows more cost a draw each. No draw found a violation, so there was nothing to fix, in release 1.1
 or in release 1.0. ``eco_cell_0`` of narrow, at (188.9, 27.5) um, lies in a
 window that no draw reached, and its DRC rests on the router's own check
 (0 violations) alone. In the whole runs' draw the markers of the rules that
@@ -419,5 +423,5 @@ Open
   against the release 1.1 synthesis in full.
 - Paths through the SRAMs, power and IR drop rest on the SRAMs'
   typical-only views, and are estimates.
-- DRC has covered 44.9% of the base windows and 60.1% of the narrow ones,
+- DRC has covered 46.8% of the base windows and 65.4% of the narrow ones,
   and one added cell of narrow lies in a window no draw reached.

@@ -4,13 +4,14 @@ Release runs
 Release 1.1: rebuild from a clean clone
 ---------------------------------------
 
-``make signoff`` was run once in a fresh clone of commit eee8f46, beside the
-lock folder and with an empty build folder. It synthesized the frozen netlist
-and built both revisions of release 1.0 to GDS and views, applied the patch
-of release 1.1 to a copy, synthesized it and built both revisions of release
-1.1 by the functional ECO, and then ran the whole sign-off command on all
-four with ``--record`` and the project's own checks, in 81 min 33 s (a DRC
-draw ran beside it for most of that time)::
+``make signoff`` was run in a fresh clone of commit c6055de, beside the lock
+folder and with an empty build folder. It synthesized the frozen netlist and
+built both revisions of release 1.0 to GDS and views, applied the patch of
+release 1.1 to a copy, synthesized it and built both revisions of release 1.1
+by the functional ECO, and then ran the whole sign-off command on all four
+with ``--record`` and the project's own checks, in 135 min 59 s. DRC draws
+with other seeds ran beside it for most of the sign-off runs, which took 21
+to 32 min each::
 
    == build 1.0/base
    == build 1.0/narrow
@@ -45,21 +46,28 @@ draw ran beside it for most of that time)::
    * - Synthesis, the frozen netlist again
      - 7 s
    * - Release 1.0, base to GDS
-     - 2 min 39 s
+     - 2 min 05 s
    * - Release 1.0, both revisions with their views checked
-     - 5 min 05 s
+     - 9 min 43 s
    * - Synthesis of the patched RTL
-     - 5 min 57 s
+     - 11 min 30 s
    * - Release 1.1, base to GDS
-     - 7 min 03 s
+     - 12 min 31 s
    * - Release 1.1, both revisions with their views checked
-     - 8 min 59 s
+     - 17 min 18 s
    * - Sign-off of release 1.0, base and narrow
-     - 26 min 02 s, 41 min 45 s
+     - 48 min 49 s, 69 min 45 s
    * - Sign-off of release 1.1, base and narrow
-     - 53 min 08 s, 69 min 44 s
+     - 91 min 49 s, 114 min 31 s
    * - The own checks
-     - 81 min 33 s
+     - 135 min 59 s
+
+Commit c6055de differs from the earlier clean-clone run of commit eee8f46
+(81 min 33 s, the same 36 steps passed) by the patched testbench, whose run
+``release_1_1`` now also puts label 3 on stripes of 256 and 1,024 and pairs a
+read with a write on one edge, and whose ``resets`` run reads ``VERSION``
+around resets (runs/eco.rst). Every figure of the earlier run came out the
+same, including the bench's workload of 82,036 clocks.
 
 The synthesized netlist had the frozen checksum, and every final DEF of the
 clone equals the workspace's byte for byte. The figures of both release 1.0
@@ -98,23 +106,24 @@ Release 1.1: release bars
 -------------------------
 
 ``signoff run signoff/dea_eco_base.toml --release`` and the same of
-``signoff/dea_eco_narrow.toml`` were run from the workspace on the release
-1.1 layouts of commit eee8f46, equal to the clone's, with the lock compared,
-signoff/pending empty and runs/signoff.csv as the clean-clone run recorded
-it::
+``signoff/dea_eco_narrow.toml`` were run one after the other from the
+workspace on the release 1.1 layouts of commit c6055de, equal to the clone's,
+with the lock compared, signoff/pending empty and runs/signoff.csv as the
+clean-clone run recorded it (unchanged from the run of eee8f46)::
 
-   PASS  frozen       7 of 7 items passed, 192 s
+   PASS  frozen       7 of 7 items passed, 459 s
    PASS  goals        7 of 7 items passed, 0 s
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF PASS dea-eco-base: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-   PASS  frozen       7 of 7 items passed, 205 s
+   PASS  frozen       7 of 7 items passed, 384 s
    PASS  goals        7 of 7 items passed, 0 s
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF PASS dea-eco-narrow: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The runs took 15 min 30 s and 17 min 18 s, with DRC draws beside them
-(runs ``so-release-eco-base`` and ``so-release-eco-narrow``).
+The runs took 42 min 14 s, with DRC draws beside it, and 24 min 08 s alone
+(runs ``so-release-eco-base`` and ``so-release-eco-narrow``). Their figures
+equal those of the clean-clone runs.
 
 Release 1.0: rebuild from a clean clone
 ---------------------------------------

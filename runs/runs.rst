@@ -145,26 +145,26 @@ signoff_narrow, mutant_survivors, closure, frozen_netlist, release, eco.
      - 38 router violations
      - 
      - eco
-   * - Release 1.1 base, functional ECO (eee8f46)
+   * - Release 1.1 base, functional ECO (c6055de)
      - SIGNOFF PASS
      - +48.2 ps
      - 0
      - +7.8 ps
      - 0
-     - 0, six draws
+     - 0, eight draws
      - 8,972
      - eco
-   * - Release 1.1 narrow, functional ECO (eee8f46)
+   * - Release 1.1 narrow, functional ECO (c6055de)
      - SIGNOFF PASS
      - +29.3 ps
      - 0
      - +8.5 ps
      - 0
-     - 0, thirteen draws
+     - 0, nineteen draws
      - 8,962
      - eco
    * - Both releases of both revisions from a clean clone, ``make signoff``
-       (eee8f46)
+       (c6055de)
      - SIGNOFF PASS, all four
      - +49.0, +29.5, +48.2, +29.3 ps
      - 0
