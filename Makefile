@@ -32,6 +32,42 @@ RELEASE_SYNTH = $(SYNTH_DIR)/dea.v
 ROUTED = 6_eco
 endif
 
+# speed grade: 1g125 is the 1.125 GHz part of releases 1.0 and 1.1; 1g25 is
+# release 1.1's function at 1.25 GHz, synthesized again into a frozen netlist
+# of its own and laid out afresh in release 1.1's outlines. Its periods and
+# port budgets are the variables of its sign-off mode, which the synthesis
+# and the flow get in their environment
+GRADE ?= 1g125
+ifeq ($(filter 1g125 1g25,$(GRADE)),)
+$(error GRADE must be 1g125 or 1g25)
+endif
+GRADE_BUILD = $(BUILD)/1g25
+GRADE_SYNTH_DIR = $(GRADE_BUILD)/synth
+GRADE_MODES = signoff/dea_1g25.modes.toml
+GRADE_FROZEN_SUM = flow/frozen_netlist_1g25.sha256
+GRADE_VARS := $(shell python3 -c 'import sys, tomllib; modes = tomllib.load(open(sys.argv[1], "rb"))["mode"]; \
+	print(" ".join(f"{k}={v}" for k, v in [m for m in modes if m["name"] == "func"][0]["vars"].items()))' $(GRADE_MODES))
+ifeq ($(GRADE_VARS),)
+$(error no variables of the func mode in $(GRADE_MODES))
+endif
+ifeq ($(GRADE),1g25)
+ifneq ($(RELEASE),1.1)
+$(error the 1g25 grade is release 1.1: give RELEASE=1.1)
+endif
+RESULTS = $(GRADE_BUILD)/$(VARIANT)
+RELEASE_SYNTH = $(GRADE_SYNTH_DIR)/dea.v
+ROUTED = 6_eco
+FROZEN_SUM = $(GRADE_FROZEN_SUM)
+GRADE_ENV = $(GRADE_VARS)
+# the outline of each revision is its release 1.1 layout's
+OUTLINE_LAYOUTS = $(ECO_BUILD)/base/final.def $(ECO_BUILD)/narrow/final.def
+else
+# both revisions of releases 1.0 and 1.1 start from the frozen netlist alone
+FROZEN_SUM = flow/frozen_netlist.sha256
+GRADE_ENV =
+OUTLINE_LAYOUTS =
+endif
+
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 include tools/tools.mk
@@ -58,7 +94,11 @@ $(SYNTH_DIR)/settings: FORCE
 
 $(RESULTS)/settings: FORCE
 	@mkdir -p $(@D)
-	@echo "VARIANT=$(VARIANT)" | cmp -s - $@ || echo "VARIANT=$(VARIANT)" > $@
+	@echo "VARIANT=$(VARIANT) $(GRADE_ENV)" | cmp -s - $@ || echo "VARIANT=$(VARIANT) $(GRADE_ENV)" > $@
+
+$(GRADE_SYNTH_DIR)/settings: FORCE
+	@mkdir -p $(@D)
+	@echo "HALF_WIDTH=$(HALF_WIDTH) $(GRADE_VARS)" | cmp -s - $@ || echo "HALF_WIDTH=$(HALF_WIDTH) $(GRADE_VARS)" > $@
 
 # synthesis
 synth: $(SYNTH_DIR)/dea.v
@@ -107,8 +147,26 @@ $(ECO_SYNTH_DIR)/dea.v: $(call stamp,$(ECO_RTL_FILES) $(ECO_SYNTH_DIR)/rtl.f too
 		|| { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
 	$(SYNTH_SUMMARY) $(ECO_SYNTH_DIR)/synth.log
 
+# the 1.25 GHz grade: the patched rtl of release 1.1 synthesized with the
+# grade's periods and budgets, and its design description, the patched
+# copy's with only the two clocks changed
+.PHONY: grade-source grade-synth
+grade-source: $(GRADE_BUILD)/design.json
+grade-synth: $(GRADE_SYNTH_DIR)/dea.v
+
+$(GRADE_BUILD)/design.json: $(call stamp,$(ECO_BUILD)/design.json scripts/grade_design.py $(GRADE_MODES))
+	@mkdir -p $(@D)
+	python3 scripts/grade_design.py $(ECO_BUILD)/design.json $(GRADE_MODES) $@
+
+$(GRADE_SYNTH_DIR)/dea.v: $(call stamp,$(ECO_RTL_FILES) $(ECO_SYNTH_DIR)/rtl.f tools/synth.tcl constraints/func.sdc) \
+		$(GRADE_SYNTH_DIR)/settings
+	$(GRADE_VARS) PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_DIR=$(GRADE_SYNTH_DIR) HALF_WIDTH=$(HALF_WIDTH) THREADS=$(THREADS) \
+		RTL_LIST=$(ECO_SYNTH_DIR)/rtl.f $(SYNTHESIZE) > $(GRADE_SYNTH_DIR)/synth.log 2>&1 \
+		|| { tail -20 $(GRADE_SYNTH_DIR)/synth.log; exit 1; }
+	$(SYNTH_SUMMARY) $(GRADE_SYNTH_DIR)/synth.log
+
 # layout stages, each from the database of the one before
-FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS=$(RESULTS) VARIANT=$(VARIANT) THREADS=$(THREADS) \
+FLOW_ENV = $(GRADE_ENV) OUTLINE="$(OUTLINE_LAYOUTS)" PLATFORM_DIR=$(PLATFORM_DIR) RESULTS=$(RESULTS) VARIANT=$(VARIANT) THREADS=$(THREADS) \
 	NETLIST=$(RELEASE_SYNTH) ROUTED=$(ROUTED)
 FLOW_COMMON = flow/common.tcl flow/config.tcl constraints/func.sdc
 
@@ -122,13 +180,10 @@ floorplan: $(RESULTS)/1_floorplan.odb
 global-place: $(RESULTS)/2_global_place.odb
 place: $(RESULTS)/4_detail_place.odb
 
-# both revisions start from the frozen netlist alone
-FROZEN_SUM = flow/frozen_netlist.sha256
-
-$(RESULTS)/1_floorplan.odb: $(call stamp,flow/1_floorplan.tcl $(FLOW_COMMON) $(SYNTH_DIR)/dea.v $(FROZEN_SUM)) \
-		$(RESULTS)/settings
-	@echo "$$(cat $(FROZEN_SUM))  $(SYNTH_DIR)/dea.v" | sha256sum --check --status \
-		|| { echo "$(SYNTH_DIR)/dea.v is not the frozen netlist of $(FROZEN_SUM)" >&2; exit 1; }
+$(RESULTS)/1_floorplan.odb: $(call stamp,flow/1_floorplan.tcl $(FLOW_COMMON) $(RELEASE_SYNTH) $(FROZEN_SUM) \
+		$(OUTLINE_LAYOUTS)) $(RESULTS)/settings
+	@echo "$$(cat $(FROZEN_SUM))  $(RELEASE_SYNTH)" | sha256sum --check --status \
+		|| { echo "$(RELEASE_SYNTH) is not the frozen netlist of $(FROZEN_SUM)" >&2; exit 1; }
 	$(call run_stage,1_floorplan)
 	grep -h "^outline\|^banks\|^bands\|^scan\|^utilization" $(RESULTS)/logs/1_floorplan.log
 
@@ -165,7 +220,7 @@ $(RESULTS)/6_eco.odb: $(call stamp,flow/6_eco.tcl $(FLOW_COMMON) $(RESULTS)/6_ro
 # functional ECO of release 1.1 on the routed database of release 1.0:
 # the logic difference of the two syntheses against the layout's netlist,
 # then the stage that applies it
-ifeq ($(RELEASE),1.1)
+ifeq ($(RELEASE)/$(GRADE),1.1/1g125)
 ECO_LIBRARIES = $(wildcard $(foreach kind,AO INVBUF OA SIMPLE,$(LIB_DIR)/asap7sc7p5t_$(kind)_LVT_SS_nldm_*.lib.gz)) \
 	$(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 ECO_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -206,6 +261,12 @@ $(RESULTS)/8_functional_eco.odb: $(call stamp,flow/8_functional_eco.tcl $(FLOW_C
 		$(FIRST_RESULTS)/6_eco.odb)
 	$(call run_stage,8_functional_eco)
 	grep -h "^functional ECO\|^route:\|^worst slack\|^tns" $(RESULTS)/logs/8_functional_eco.log
+endif
+
+# the grade's outlines come from release 1.1's layouts
+ifeq ($(GRADE),1g25)
+$(OUTLINE_LAYOUTS):
+	$(MAKE) final VARIANT=$(notdir $(@D)) RELEASE=1.1 GRADE=1g125
 endif
 
 # hand-off views: netlist and DEF by the router, the GDS by KLayout from the
@@ -295,7 +356,10 @@ check-views-broken: views
 
 # power by group and the saving of the cost stage gates, from the activity
 # and parasitics of a sign-off run
-ifeq ($(RELEASE),1.1)
+ifeq ($(GRADE),1g25)
+POWER_RUN ?= $(BUILD)/signoff/dea-1g25-$(VARIANT)
+POWER_DIR = $(GRADE_BUILD)/power/$(VARIANT)
+else ifeq ($(RELEASE),1.1)
 POWER_RUN ?= $(BUILD)/signoff/dea-eco-$(VARIANT)
 POWER_DIR = $(ECO_BUILD)/power/$(VARIANT)
 else
@@ -335,14 +399,20 @@ signoff:
 	bash scripts/signoff.sh
 
 # constraints and taps of the placed design, by the sign-off command
+ifeq ($(GRADE),1g25)
+EARLY_CONFIG = $(if $(filter narrow,$(VARIANT)),signoff/dea_1g25_narrow.toml,signoff/dea_1g25.toml)
+else
+EARLY_CONFIG = $(if $(filter narrow,$(VARIANT)),signoff/dea_narrow.toml,signoff/dea.toml)
+endif
+
 early: $(RESULTS)/4_detail_place.odb
-	signoff run $(if $(filter narrow,$(VARIANT)),signoff/dea_narrow.toml,signoff/dea.toml) \
-		--early $(RESULTS)/4_detail_place.def
+	signoff run $(EARLY_CONFIG) --early $(RESULTS)/4_detail_place.def
 
 # floorplan and scan targets, of the placed layout unless CHECK_LAYOUT=final
 CHECK_LAYOUT ?= 4_detail_place
 CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) VARIANT=$(VARIANT) NETLIST=$(RELEASE_SYNTH) \
-	BASE_LAYOUT=$(dir $(RESULTS))base/$(CHECK_LAYOUT).def
+	BASE_LAYOUT=$(dir $(RESULTS))base/$(CHECK_LAYOUT).def \
+	SLOT_LAYOUT=$(if $(filter 1g25,$(GRADE)),$(ECO_BUILD)/$(VARIANT)/final.def)
 
 check-floorplan: $(if $(filter final,$(CHECK_LAYOUT)),$(RESULTS)/final.def,$(RESULTS)/$(CHECK_LAYOUT).odb)
 	$(CHECK_ENV) LAYOUT=$(RESULTS)/$(CHECK_LAYOUT).def $(VIEWER) scripts/check_floorplan.tcl
@@ -365,6 +435,17 @@ check-scan-balance-test: $(RESULTS)/4_detail_place.odb
 	grep -q "^FAIL  clk: " $(RESULTS)/logs/check_unbalanced.log
 	grep -q "^FAIL  longest chain" $(RESULTS)/logs/check_unbalanced.log
 	grep -h "^FAIL" $(RESULTS)/logs/check_unbalanced.log
+
+# worst setup slack of each class of paths, in the placed layout with ideal
+# clocks and in the routed one with its tree and extracted wires
+.PHONY: path-classes
+path-classes: $(RESULTS)/4_detail_place.odb $(RESULTS)/$(ROUTED).odb
+	@mkdir -p $(RESULTS)/logs
+	for stage in 4_detail_place $(ROUTED); do \
+		STAGE=$$stage $(FLOW_ENV) $(ROUTER) flow/path_classes.tcl > $(RESULTS)/logs/path_classes_$$stage.log 2>&1 \
+			|| { tail -20 $(RESULTS)/logs/path_classes_$$stage.log; exit 1; }; \
+		grep -h "^path classes\|^class" $(RESULTS)/logs/path_classes_$$stage.log; \
+	done
 
 # picture of the placed design
 picture: $(RESULTS)/placed.png

@@ -63,6 +63,44 @@ foreach variant {base narrow} {
     set width($variant) [expr {($needed + [tap_estimate $width($variant)]) / $utilization($variant) / $height}]
     set width($variant) [snap $width($variant) $site_width]
 }
+
+# a speed grade keeps the slots of release 1.1: OUTLINE names its base and
+# narrow layouts, whose die areas give the height and both widths in place
+# of the figures from the cell area, so banks, spine, pins and bands follow
+# from the same numbers as in that release
+if {[info exists ::env(OUTLINE)] && [llength $::env(OUTLINE)]} {
+    if {[llength $::env(OUTLINE)] != 2} {
+        error "OUTLINE names [llength $::env(OUTLINE)] layouts, not the base and the narrow one"
+    }
+    foreach variant {base narrow} layout $::env(OUTLINE) {
+        set units {}
+        set die {}
+        set file [open $layout]
+        while {[gets $file line] >= 0} {
+            regexp {^UNITS DISTANCE MICRONS (\d+) ;} $line -> units
+            if {[regexp {^DIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;} $line -> die_x die_y]} {
+                set die [list $die_x $die_y]
+                break
+            }
+        }
+        close $file
+        if {$units eq "" || $die eq ""} {
+            error "$layout has no units or no rectangular die area at the origin"
+        }
+        set width($variant) [expr {[lindex $die 0] / double($units) - 2 * $core_margin}]
+        set slot_height($variant) [expr {[lindex $die 1] / double($units) - 2 * $core_margin}]
+    }
+    if {abs($slot_height(base) - $slot_height(narrow)) > 1e-6} {
+        error "the two slots differ in height: $slot_height(base) and $slot_height(narrow) um"
+    }
+    set rows [expr {round($slot_height(base) / $row_height)}]
+    if {abs($rows * $row_height - $slot_height(base)) > 1e-6 || $rows % 16} {
+        error "the slot's core height $slot_height(base) um is not a whole number of sixteen rows"
+    }
+    set height [expr {$rows * $row_height}]
+    puts [format "outline: the slots of %s" [join $::env(OUTLINE) " and "]]
+}
+
 set variant $::env(VARIANT)
 set core_width $width($variant)
 

@@ -74,9 +74,29 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set planned [expr {100 * ($target_growth * $synthesized + $taps + $macros) / $core_area}]
-result [expr {$synthesized > 0 && abs($planned - $target_utilization) <= $tolerance}] \
-    [format "utilization %.2f%% planned, target %.1f%% +- %.1f (%.2f%% as placed)" \
-        $planned $target_utilization $tolerance [expr {100 * ($cells + $taps + $macros) / $core_area}]]
+if {[info exists ::env(SLOT_LAYOUT)] && $::env(SLOT_LAYOUT) ne ""} {
+    # a speed grade holds the slot of release 1.1, whose layout SLOT_LAYOUT
+    # names, and states the utilization that the slot gives its cells
+    set slot {}
+    set file [open $::env(SLOT_LAYOUT)]
+    while {[gets $file line] >= 0} {
+        if {[regexp {^DIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;} $line -> slot_x slot_y]} {
+            set slot [list $slot_x $slot_y]
+            break
+        }
+    }
+    close $file
+    result [expr {[llength $slot] == 2 && [$die xMin] == 0 && [$die yMin] == 0 && [$die xMax] == [lindex $slot 0]
+        && [$die yMax] == [lindex $slot 1]}] \
+        [format "die %.3f x %.3f um, the slot of %s is %s" [microns [$die dx]] [microns [$die dy]] \
+            $::env(SLOT_LAYOUT) [lmap value $slot { microns $value }]]
+    puts [format "note  utilization %.2f%% planned, %.2f%% as placed (the 1.125 GHz part's target %.1f%%)" \
+        $planned [expr {100 * ($cells + $taps + $macros) / $core_area}] $target_utilization]
+} else {
+    result [expr {$synthesized > 0 && abs($planned - $target_utilization) <= $tolerance}] \
+        [format "utilization %.2f%% planned, target %.1f%% +- %.1f (%.2f%% as placed)" \
+            $planned $target_utilization $tolerance [expr {100 * ($cells + $taps + $macros) / $core_area}]]
+}
 if {$variant eq "base"} {
     set aspect [expr {double([$core dx]) / [$core dy]}]
     result [expr {abs($aspect - 1.8) < 0.05}] [format "base core aspect %.3f" $aspect]

@@ -14,8 +14,12 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 CHECK_NETLIST ?= build/$(VARIANT)/4_detail_place.v
 CHECK_RESULTS = $(CHECK_BUILD)/$(VARIANT)
 
-# release 1.1 checks its patched rtl and keeps its results apart
-ifeq ($(RELEASE),1.1)
+# release 1.1 and the 1.25 GHz grade check the patched rtl and keep their
+# results apart
+ifeq ($(GRADE),1g25)
+CHECK_BUILD = build/1g25/checks
+CHECK_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("build/eco/design.json"))["files"]))')
+else ifeq ($(RELEASE),1.1)
 CHECK_BUILD = build/eco/checks
 CHECK_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("build/eco/design.json"))["files"]))')
 else

@@ -29,6 +29,11 @@ run candidates-refusal make candidates-broken
 run eco-source make eco-source
 run eco-bench signoff run signoff/dea_eco_base.toml --only lock,design,bench --out build/signoff-ci-eco
 
+# the 1.25 GHz grade: its design description (release 1.1 with both clocks
+# at the grade's periods) and the locked bench of release 1.1 at 0.8 ns
+run grade-source make grade-source GRADE=1g25 RELEASE=1.1
+run grade-bench signoff run signoff/dea_1g25.toml --only lock,design,bench --out build/signoff-ci-grade
+
 # synthesis and the flow through placement, which stops on an unconstrained
 # endpoint, a constraint that matches nothing, a misplaced macro or an
 # unconnected supply

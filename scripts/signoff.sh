@@ -3,6 +3,19 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
 
+# Every level from a clean checkout: releases 1.0 and 1.1 of the 1.125 GHz
+# part and the 1.25 GHz grade, both revisions each. The grade gets the whole
+# sign-off. Releases 1.0 and 1.1 are rebuilt and their final layouts compared
+# with the SHA-256 sums recorded at their release (runs/release_layouts.sha256),
+# and their constraints and slack are judged again under the configurations
+# as they stand; SIGNOFF_RELEASES=all gives them whole sign-off runs as well,
+# which takes this past three hours.
+scope=${SIGNOFF_RELEASES:-grade}
+case $scope in
+    grade | all) ;;
+    *) echo "SIGNOFF_RELEASES must be grade or all, not $scope" >&2; exit 2 ;;
+esac
+
 passed=0
 failed=0
 failures=()
@@ -28,73 +41,126 @@ skip() {
     failures+=("$1")
 }
 
-# release 1.0 of both revisions from the frozen netlist, then release 1.1 of
-# each by the functional ECO on its routed release 1.0 database
+# make's settings of each level
+declare -A level_args
+level_args[1.0]="RELEASE=1.0"
+level_args[1.1]="RELEASE=1.1"
+level_args[1g25]="RELEASE=1.1 GRADE=1g25"
+declare -A level_build
+level_build[1.0]=build
+level_build[1.1]=build/eco
+level_build[1g25]=build/1g25
+
 variants=(base narrow)
-releases=(1.0 1.1)
+levels=(1.0 1.1 1g25)
 declare -A built
-for release in "${releases[@]}"; do
+
+# the netlists that both revisions of a level share come first, so that the
+# two revisions can then be built side by side
+run "synthesis 1.0" make synth
+run "synthesis 1.1" make eco-synth
+run "synthesis 1g25" make grade-source grade-synth ${level_args[1g25]}
+
+# release 1.0 of both revisions from the frozen netlist, release 1.1 of each
+# by the functional ECO on its routed release 1.0 database, and the grade
+# from its own frozen netlist in the outlines of release 1.1
+mkdir -p build/logs
+for level in "${levels[@]}"; do
+    declare -A pids=()
     for variant in "${variants[@]}"; do
-        key=$release/$variant
+        key=$level/$variant
         built[$key]=0
-        if [ "$release" = 1.1 ] && [ "${built[1.0/$variant]}" -eq 0 ]; then
-            skip "build $key" "1.0/$variant"
+        needs=
+        if [ "$level" = 1.1 ] && [ "${built[1.0/$variant]}" -eq 0 ]; then
+            needs=1.0/$variant
+        elif [ "$level" = 1g25 ] && { [ "${built[1.1/base]}" -eq 0 ] || [ "${built[1.1/narrow]}" -eq 0 ]; }; then
+            needs="1.1/base or 1.1/narrow"
+        fi
+        if [ -n "$needs" ]; then
+            skip "build $key" "$needs"
             continue
         fi
-        if run "build $key" make final views VARIANT="$variant" RELEASE="$release"; then
+        make final views VARIANT="$variant" ${level_args[$level]} > "build/logs/build_${level}_$variant.log" 2>&1 &
+        pids[$variant]=$!
+    done
+    for variant in "${!pids[@]}"; do
+        key=$level/$variant
+        wait "${pids[$variant]}"
+        status=$?
+        echo "== build $key"
+        grep -h "^outline\|^worst slack\|^tns\|^functional ECO\|^hold ECO\|^all \|^FAIL\|^pass" \
+            "build/logs/build_${level}_$variant.log"
+        if [ "$status" -eq 0 ]; then
+            passed=$((passed + 1))
             built[$key]=1
+        else
+            tail -20 "build/logs/build_${level}_$variant.log"
+            failed=$((failed + 1))
+            failures+=("build $key")
         fi
     done
+    unset pids
 done
 
-# the sign-off command on each, into its own default folder; the narrow
-# revision's pins are held to the base layout, so it needs that too
+# releases 1.0 and 1.1 stand as released: their final layouts are the ones
+# whose sums were recorded at their release
+run "release layouts" sha256sum --check runs/release_layouts.sha256
+
+# the sign-off command on each, into its own folder
 declare -A config
 config[1.0/base]=signoff/dea.toml
 config[1.0/narrow]=signoff/dea_narrow.toml
 config[1.1/base]=signoff/dea_eco_base.toml
 config[1.1/narrow]=signoff/dea_eco_narrow.toml
-for release in "${releases[@]}"; do
+config[1g25/base]=signoff/dea_1g25.toml
+config[1g25/narrow]=signoff/dea_1g25_narrow.toml
+for level in "${levels[@]}"; do
     for variant in "${variants[@]}"; do
-        key=$release/$variant
-        if [ "${built[$key]}" -eq 1 ] && [ "${built[1.0/base]}" -eq 1 ]; then
+        key=$level/$variant
+        if [ "${built[$key]}" -ne 1 ]; then
+            skip "signoff $key" "$key"
+        elif [ "$level" = 1g25 ] || [ "$scope" = all ]; then
             run "signoff $key" signoff run "${config[$key]}" --record
         else
-            skip "signoff $key" "$key or 1.0/base"
+            run "signoff sdc,slack $key" signoff run "${config[$key]}" --only sdc,slack \
+                --out "build/signoff-constraints/$level-$variant"
         fi
     done
 done
 
-# the project's own checks on the rtl of each release and on the final
+# the project's own checks on the rtl of each level and on the final
 # netlists and layouts, and the power report of each whole run
-for release in "${releases[@]}"; do
-    run "four-state $release" make four-state RELEASE="$release"
+for level in "${levels[@]}"; do
+    run "four-state $level" make four-state ${level_args[$level]}
     for variant in "${variants[@]}"; do
-        key=$release/$variant
+        key=$level/$variant
+        if [ "$level" != 1g25 ] && [ "$scope" != all ]; then
+            continue
+        fi
         if [ "${built[$key]}" -eq 1 ]; then
-            run "power $key" make power VARIANT="$variant" RELEASE="$release"
+            run "power $key" make power VARIANT="$variant" ${level_args[$level]}
         else
             skip "power $key" "$key"
         fi
     done
 done
-run power-refusal make power-broken
+if [ "${built[1g25/base]}" -eq 1 ]; then
+    run power-refusal make power-broken ${level_args[1g25]}
+else
+    skip power-refusal 1g25/base
+fi
 if [ "${built[1.1/base]}" -eq 1 ]; then
     run functional-eco-refusal make functional-eco-broken VARIANT=base RELEASE=1.1
 else
     skip functional-eco-refusal 1.1/base
 fi
-for release in "${releases[@]}"; do
+for level in "${levels[@]}"; do
     for variant in "${variants[@]}"; do
-        key=$release/$variant
-        if [ "$release" = 1.1 ]; then
-            netlist=build/eco/$variant/final.v
-        else
-            netlist=build/$variant/final.v
-        fi
+        key=$level/$variant
+        netlist=${level_build[$level]}/$variant/final.v
         for check in frozen-equivalence frozen-equivalence-broken scan-shift check-vt check-floorplan; do
             if [ "${built[$key]}" -eq 1 ]; then
-                run "$check $key" make "$check" VARIANT="$variant" RELEASE="$release" \
+                run "$check $key" make "$check" VARIANT="$variant" ${level_args[$level]} \
                     CHECK_NETLIST="$netlist" CHECK_LAYOUT=final
             else
                 skip "$check $key" "$key"

@@ -1,16 +1,9 @@
-# what every configuration of the block shares: modes, macro, scan and
-# the listed structure; the specification's limits are included beside it
+# what every configuration of the block shares: macro, scan and the listed
+# structure; the specification's limits and the modes of the speed grade
+# are included beside it
 
 # both clocks come from one source, and s_axi_aclk rises with every other clk edge
 related_clocks = [["clk", "s_axi_aclk"]]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"

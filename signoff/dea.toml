@@ -1,5 +1,5 @@
 # release 1.0, base revision
-include = ["signoff/dea.limits.toml", "signoff/dea.common.toml"]
+include = ["signoff/dea.limits.toml", "signoff/dea.common.toml", "signoff/dea.modes.toml"]
 name = "dea-base"
 design = "design.json"
 

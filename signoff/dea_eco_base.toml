@@ -1,6 +1,6 @@
 # release 1.1, base revision: the functional ECO on the routed layout of
 # release 1.0, proved against the resynthesized patched rtl
-include = ["signoff/dea.limits.toml", "signoff/dea.common.toml", "signoff/dea_eco.goals.toml"]
+include = ["signoff/dea.limits.toml", "signoff/dea.common.toml", "signoff/dea.modes.toml", "signoff/dea_eco.goals.toml"]
 name = "dea-eco-base"
 design = "build/eco/design.json"
 

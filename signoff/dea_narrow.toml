@@ -1,6 +1,6 @@
 # release 1.0, narrow revision: the same netlist in an outline 29.75 um
 # narrower, whose pins are held to the base revision's layout
-include = ["signoff/dea.limits.toml", "signoff/dea.common.toml"]
+include = ["signoff/dea.limits.toml", "signoff/dea.common.toml", "signoff/dea.modes.toml"]
 name = "dea-narrow"
 design = "design.json"
 
