@@ -325,6 +325,16 @@ $(VIEWS)/dea_%.sdc: $(call stamp,flow/constraints.tcl $(FLOW_COMMON) constraints
 	MODE=$* $(FLOW_ENV) $(ROUTER) flow/constraints.tcl > $(RESULTS)/logs/constraints_$*.log 2>&1 \
 		|| { tail -40 $(RESULTS)/logs/constraints_$*.log; exit 1; }
 
+# mean insertion delay of each clock at its registers, for the integration
+# notes, one session a corner
+.PHONY: insertion-delays
+insertion-delays: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/dea_$(corner).spef)
+	for corner in $(VIEW_CORNERS); do \
+		CORNER=$$corner $(FLOW_ENV) $(ROUTER) flow/insertion_delays.tcl > $(RESULTS)/logs/insertion_delays_$$corner.log 2>&1 \
+			|| { tail -20 $(RESULTS)/logs/insertion_delays_$$corner.log; exit 1; }; \
+		grep -h "^insertion delay" $(RESULTS)/logs/insertion_delays_$$corner.log; \
+	done
+
 # the check must fail on broken views: color_tvalid as an output in the
 # abstract, the fast model and the pin order, a wrong abstract size, a band
 # closed in the abstract, a port missing from the fast model, a pin listed
@@ -424,6 +434,17 @@ check-floorplan-test: $(RESULTS)/4_detail_place.odb
 		> $(RESULTS)/logs/check_turned.log 2>&1; then \
 		echo "check-floorplan passed a turned memory" >&2; exit 1; \
 	else grep -h "^FAIL" $(RESULTS)/logs/check_turned.log; fi
+
+# the grade's check must fail when the slot is the other revision's
+OTHER_VARIANT = $(if $(filter base,$(VARIANT)),narrow,base)
+
+.PHONY: check-floorplan-slot-broken
+check-floorplan-slot-broken: $(RESULTS)/final.def
+	@mkdir -p $(RESULTS)/logs
+	if $(CHECK_ENV) SLOT_LAYOUT=$(ECO_BUILD)/$(OTHER_VARIANT)/final.def LAYOUT=$(RESULTS)/final.def \
+		$(VIEWER) scripts/check_floorplan.tcl > $(RESULTS)/logs/check_other_slot.log 2>&1; then \
+		echo "check-floorplan passed a layout against the slot of the $(OTHER_VARIANT) revision" >&2; exit 1; fi
+	grep -h "^FAIL  die" $(RESULTS)/logs/check_other_slot.log
 
 # the check must fail on a layout with 100 flops moved from chain 0 to chain 1
 check-scan-balance-test: $(RESULTS)/4_detail_place.odb

@@ -58,6 +58,14 @@ while {[gets $netlist line] >= 0} {
     }
 }
 close $netlist
+proc is_fill {name} {
+    foreach pattern $::fill_cells {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
 set taps 0.0
 set macros 0.0
 set cells 0.0
@@ -68,6 +76,9 @@ foreach inst [$block getInsts] {
         set macros [expr {$macros + $area}]
     } elseif {[$master getType] eq "CORE_WELLTAP"} {
         set taps [expr {$taps + $area}]
+    } elseif {[is_fill [$master getName]]} {
+        # fill and decap cells of the final layout take no part in the utilization
+        continue
     } else {
         set cells [expr {$cells + $area}]
     }

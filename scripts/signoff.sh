@@ -169,6 +169,15 @@ for level in "${levels[@]}"; do
     done
 done
 
+# the grade's floorplan check must refuse the other revision's slot
+for variant in "${variants[@]}"; do
+    if [ "${built[1g25/$variant]}" -eq 1 ]; then
+        run "slot-refusal 1g25/$variant" make check-floorplan-slot-broken VARIANT="$variant" ${level_args[1g25]}
+    else
+        skip "slot-refusal 1g25/$variant" "1g25/$variant"
+    fi
+done
+
 for name in "${failures[@]}"; do
     echo "failed: $name"
 done
