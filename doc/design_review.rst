@@ -7,8 +7,11 @@ hazards were worked through with concrete cases. Each row below is a fault
 that such a case showed, the fix that the plan or the specification now
 carries, and the test or run that covers it. Rows S1 to S5 came from a second
 reading of the plan against the requirements, rows C1 to C6 from a reading
-of the first signed-off layout, its constraints and its run records, and rows
-E1 to E3 from working cases through the release 1.1 change and its ECO.
+of the first signed-off layout, its constraints and its run records, rows
+E1 to E3 from working cases through the release 1.1 change and its ECO, and
+rows G1 to G4 from working the 1.25 GHz speed grade through the sign-off
+configurations, the design description, the latency derivation and the
+outline.
 
 Bench runs are named by their ``+test`` plusarg. Checks inside a run are named
 after the review row.
@@ -250,3 +253,62 @@ after the review row.
        ``release_1_1`` run of the patched bench (VERSION value, OKAY, SLVERR
        at 0x24, a read and a write on one edge) and ``resets`` run of the
        patched bench (VERSION read in each cycle of a reset).
+   * - G1
+     - The grade's sign-off would read the 1.125 GHz constraints: the
+       configuration that every release shared defined ``func`` with ``clk``
+       at 888.89 ps, included configurations only add up, so the grade's
+       ``sdc`` check fails at 0.8 ns, and moving that constraint file to
+       0.8 ns would retime releases 1.0 and 1.1 to about -41 and -60 ps (the
+       flow's timer read the release 1.1 layouts at -31.1 and -59.0 ps with
+       the grade's constraints).
+     - high
+     - The modes left the shared configuration: ``signoff/dea.modes.toml``
+       serves releases 1.0 and 1.1, ``signoff/dea_1g25.modes.toml`` the grade.
+       The functional constraints take both periods and the port budgets
+       from the mode's variables, whose defaults are the 1.125 GHz part's;
+       synthesis and the flow get the grade's variables from the same file.
+     - Whole sign-off of both grade configurations (``sdc`` and ``slack`` at
+       0.8 ns); ``--only sdc,slack`` of the four release configurations in
+       ``make signoff`` with their slack as recorded; the release 1.0
+       synthesis byte-identical to the frozen netlist and the four release
+       layouts byte-identical to the sums recorded at their release
+       (runs/grade_1g25.rst).
+   * - G2
+     - The bench, gate-level simulation and the power workload would run at
+       1.125 GHz and pass, since the sign-off command takes the period from
+       the design description's first clock and both descriptions gave
+       0.88889 ns; power would read 137 mW and nothing would flag it.
+     - medium
+     - ``scripts/grade_design.py`` writes the grade's description from the
+       patched copy's (locked description and release 1.1 patch) with only the
+       two clocks changed, as period and target, taken from the grade's mode
+       variables.
+     - ``--only lock,design,bench`` of ``signoff/dea_1g25.toml`` in CI; the
+       grade's whole sign-off (``period_ns`` 0.8, gate-level runs and power at
+       0.8 ns) against the part's power (doc/power.rst).
+   * - G3
+     - The latency headroom was overstated as 10 clocks from the bench's worst
+       of 38. The microarchitecture's bound is 42 clocks with ``L`` at 11 and
+       ``D`` at 8; a second register in ``L`` moves ``D`` to 9 (46 clocks),
+       and ``L`` at 17 makes ``D`` 10 (50 clocks, over 48).
+     - medium
+     - Headroom is counted against the derivation: ``L`` at most 16, and with
+       ``D`` at 9 at most two more stages elsewhere. The grade adds no
+       register, which the microarchitecture states.
+     - The bench's latency check on every pixel at 0.8 ns in the grade's
+       sign-off; the derivation in the microarchitecture.
+   * - G4
+     - A fixed outline cannot take an unbounded netlist: release 1.1's
+       floorplan check holds narrow to 48 +/- 0.5% planned utilization, which
+       about 4% more standard-cell area already breaks, and a 10% faster
+       clock with pipelining can grow it more.
+     - medium
+     - The floorplan stage takes each revision's outline from its release 1.1
+       layout, the sign-off configurations hold outline, pins and pin order to
+       that layout by ``[frozen]``, the grade's floorplan check holds the
+       die to the slot and states utilization beside 44% and 48%, and the
+       first synthesis at 0.8 ns is read against the 10% area budget.
+     - ``frozen`` of the grade's sign-off; ``make check-floorplan`` of the
+       grade and its refusal of the other revision's slot
+       (``make check-floorplan-slot-broken``); the first synthesis record
+       (runs/grade_1g25.rst) and utilization in the README.

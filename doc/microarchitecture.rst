@@ -47,6 +47,14 @@ SRAM read, the channel register, the crossing to the spine, the output buffer
 and the output register. The 3 are the word realignment after a pause between
 lines.
 
+The 1.25 GHz speed grade adds no register: its netlist is the release 1.1
+RTL synthesized at 0.8 ns, so ``L`` stays 11, ``D`` 8 and the bound 42 clocks
+against 48. Headroom for a later grade is counted against this derivation,
+not against the bench's worst latency: one more register in ``L`` is free
+(``L`` = 12 keeps ``D`` at 8), a second moves ``D`` to 9 (46 clocks), ``L``
+can reach 16 at most (``L`` = 17 gives ``D`` = 10 and 50 clocks), and with
+``D`` at 9 only two more stages fit in the input, crossing or output path.
+
 Step
 ----
 

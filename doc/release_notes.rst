@@ -91,8 +91,9 @@ Also in this release:
 
 Open in release 1.1:
 
-- The sign-off ``rtl`` check rests 3 of 52,254 compare points on random
-  cycles. ``equiv`` proves the ECO netlist against the synthesis in full.
+- The sign-off ``rtl`` check rests 3 (base) and 4 (narrow) of 52,254
+  compare points on random cycles, in the clean-clone runs of c6055de and
+  2d73ab5. ``equiv`` proves the ECO netlist against the synthesis in full.
 - Paths through the SRAMs, power and IR drop rest on the SRAMs'
   typical-only views and stated power, and are estimates.
 - DRC covers the windows that the draws reach, 46.8% of base in eight draws

@@ -237,9 +237,13 @@ byte those of the workspace, release 1.0 and 1.1 alike.
 Setup at the changed registers stays far from the worst path of the design,
 which is the same path in both releases. The sign-off ``equiv`` check proves
 each ECO netlist against the synthesis of the patched RTL (6 of 6 items), and
-``rtl`` against the patched RTL, with 3 of 52,254 compare points on random
-cycles (``u_cost.cost[0].key[7]``, ``u_cost.cost[16].key[10]``,
-``u_cost.cost[16].key[8]``). ``make frozen-equivalence RELEASE=1.1`` proves
+``rtl`` against the patched RTL. ``rtl`` leaves some compare points to
+random cycles, and their number differs between the revisions: in the
+clean-clone run of c6055de, 3 of 52,254 in base (``u_cost.cost[0].key[7]``,
+``u_cost.cost[16].key[10]``, ``u_cost.cost[16].key[8]``) and 4 in narrow
+(``u_cost.cost[0].key[7]``, ``u_cost.cost[16].key[10]``,
+``u_cost.cost[16].key[7]`` and one more), against 5 and 5 in release 1.0 in
+the same run. A later clean-clone run of 2d73ab5 gave the same four counts. ``make frozen-equivalence RELEASE=1.1`` proves
 each ECO netlist against the same synthesis, register by register, in
 ``make signoff``.
 
@@ -418,9 +422,10 @@ is derived, 13% under the requirements' estimate of about 50,000.
 Open
 ----
 
-- The sign-off ``rtl`` check rests 3 of 52,254 compare points of release 1.1
-  on random cycles (5 in release 1.0); ``equiv`` proves the ECO netlist
-  against the release 1.1 synthesis in full.
+- The sign-off ``rtl`` check rests 3 (base) and 4 (narrow) of 52,254
+  compare points of release 1.1 on random cycles, and 5 and 5 in release
+  1.0, in the clean-clone runs of c6055de and of 2d73ab5; ``equiv`` proves
+  the ECO netlist against the release 1.1 synthesis in full.
 - Paths through the SRAMs, power and IR drop rest on the SRAMs'
   typical-only views, and are estimates.
 - DRC has covered 46.8% of the base windows and 65.4% of the narrow ones,

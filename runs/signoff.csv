@@ -1,4 +1,18 @@
 name,figure,value
+dea-1g25-base,bench_cycles,82036
+dea-1g25-base,bench_pixels_per_clock,1
+dea-1g25-base,cell_area_um2,9017.82
+dea-1g25-base,core_area_um2,72319.6
+dea-1g25-base,die_area_um2,74754.1
+dea-1g25-base,excepted_endpoints,0
+dea-1g25-base,exceptions,2
+dea-1g25-base,hold_slack_ns,0.0076
+dea-1g25-base,period_ns,0.8
+dea-1g25-base,power_mw,147.235
+dea-1g25-base,setup_slack_ns,0.01556
+dea-1g25-base,synth_cells,43781
+dea-1g25-base,timed_endpoints,71344
+dea-1g25-base,wire_length_um,502176
 dea-base,bench_cycles,82036
 dea-base,bench_pixels_per_clock,1
 dea-base,cell_area_um2,8971.42
