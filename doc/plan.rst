@@ -274,3 +274,55 @@ form a mesh with the block's supply pins on M9. M7 carries no straps, only the
 via stacks from M6 to M8, placed between the reserved bands. Static IR drop
 must stay within 2% of the supply on each rail with every SRAM at 3 mW, the
 block's share of the drop budget when the SoC's own drop is added on top.
+
+Speed grade 1.25 GHz
+--------------------
+
+After release 1.1 the block gets a faster speed grade of the same function,
+``dea_1g25``, in the same SoC slots. Releases 1.0 and 1.1 of the 1.125 GHz
+part stay as they are and keep rebuilding.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Grade
+   * - Function
+     - Release 1.1 exactly; ``VERSION`` reads 0x00000101. The locked bench of
+       release 1.1 judges it, every run, at 0.8 ns.
+   * - Clocks
+     - ``clk`` 0.8 ns, ``s_axi_aclk`` 1.6 ns (divide by two, synchronous),
+       scan shift 10 ns; uncertainty 27 ps setup and 8 ps hold, 5% OCV.
+   * - Port budgets
+     - The shares of the period that the 1.125 GHz budgets give, rounded up:
+       color inputs, ``out_tready`` and ``rst_n`` 45% (360 ps), depth inputs
+       50.1% (400.8 ps), stream outputs and readys 40% (320 ps), register
+       slave 50.1% of 1.6 ns (801.6 ps); shift 4 ns.
+   * - Modes
+     - ``func`` and ``shift``, from the same constraint files, whose
+       ``func`` takes the periods and budgets from the variables of the
+       grade's mode (``signoff/dea_1g25.modes.toml``). Each level names its
+       own modes; the 1.125 GHz part's are in ``signoff/dea.modes.toml``.
+   * - Netlist
+     - One frozen grade netlist for both revisions, the release 1.1 RTL
+       synthesized at 0.8 ns. A grade RTL patch, applied after the release
+       1.1 patch, only where a path report calls for it; none was needed.
+   * - Outline and pins
+     - Each revision's release 1.1 outline, pins and pin order, read from
+       its release 1.1 layout; placement, macros and the clock tree may
+       change. The floorplan check holds the die to the slot and states the
+       utilization, which is what the slot gives the grade's cells, beside
+       the 44% and 48% of the 1.125 GHz part.
+   * - Area budget
+     - Standard-cell area at most 10% over release 1.1's placed 8,972 um2.
+   * - Unchanged
+     - One pixel per clock; latency within ``2 HW`` lines + 48 clocks;
+       ``HALF_WIDTH`` 8 and sixteen SRAMs; full scan in 32 chains; clock
+       gating; SLVT at most 25% of cells; signals on M2 to M7 with a third of
+       M7 reserved; M8 and M9 for power; static IR drop within 2% at 3 mW per
+       SRAM; die area at most 76,000 um2.
+
+Levers against a miss, in order of cost: placement and floorplan, the clock
+tree's arrival at port registers, Vt, sizing, synthesis settings, then RTL.
+Registers added for the grade count against the latency derivation of the
+microarchitecture (42 of 48 clocks), not against the bench's worst.

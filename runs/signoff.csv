@@ -13,6 +13,20 @@ dea-1g25-base,setup_slack_ns,0.01556
 dea-1g25-base,synth_cells,43781
 dea-1g25-base,timed_endpoints,71344
 dea-1g25-base,wire_length_um,502176
+dea-1g25-narrow,bench_cycles,82036
+dea-1g25-narrow,bench_pixels_per_clock,1
+dea-1g25-narrow,cell_area_um2,8920.55
+dea-1g25-narrow,core_area_um2,66278.3
+dea-1g25-narrow,die_area_um2,68584.3
+dea-1g25-narrow,excepted_endpoints,0
+dea-1g25-narrow,exceptions,2
+dea-1g25-narrow,hold_slack_ns,0.006965
+dea-1g25-narrow,period_ns,0.8
+dea-1g25-narrow,power_mw,146.316
+dea-1g25-narrow,setup_slack_ns,0.016289
+dea-1g25-narrow,synth_cells,43781
+dea-1g25-narrow,timed_endpoints,71344
+dea-1g25-narrow,wire_length_um,501907
 dea-base,bench_cycles,82036
 dea-base,bench_pixels_per_clock,1
 dea-base,cell_area_um2,8971.42

@@ -1,0 +1,241 @@
+Speed grade 1.25 GHz
+====================
+
+The grade is release 1.1's function at ``clk`` 0.8 ns and ``s_axi_aclk``
+1.6 ns, synthesized again into a frozen netlist of its own and laid out
+afresh in each revision's release 1.1 outline, with the grade's limits
+(``signoff/dea_1g25.limits.toml``). Timing is at the slow corner for setup
+and the worse of the slow and fast corners for hold, in ``func``, with 5% OCV
+and 27 ps of setup uncertainty, as for the 1.125 GHz part.
+
+Settings
+--------
+
+- Modes: ``signoff/dea_1g25.modes.toml`` gives ``func`` the variables
+  ``CLK_PERIOD_PS`` 800, ``AXI_PERIOD_PS`` 1600, ``STREAM_INPUT_PS`` 360
+  (45% of 800, color inputs, ``out_tready``, ``rst_n``, scan inputs),
+  ``DEPTH_INPUT_PS`` 400.8 (50.1%), ``STREAM_OUTPUT_PS`` 320 (40%) and
+  ``AXI_BUDGET_PS`` 801.6 (50.1% of 1,600). ``constraints/func.sdc`` reads
+  them, with the 1.125 GHz part's figures as defaults. Make passes the same
+  variables to synthesis and to every layout stage.
+- Releases 1.0 and 1.1 keep their figures: after the constraint file took
+  the variables, the release 1.0 synthesis gave the frozen netlist again
+  (SHA-256 ``e3292b0a...3e3``), and ``make final views`` rebuilt all four
+  release layouts byte-identical to the sums recorded at their release
+  (``runs/release_layouts.sha256``, from the clean-clone run of c6055de).
+- Design description: ``build/1g25/design.json``, written by
+  ``scripts/grade_design.py`` from the patched copy's description with only
+  the two clocks changed (0.8 and 1.6 ns, as period and target).
+- Outline: the floorplan stage reads the die areas of the two release 1.1
+  final layouts (``OUTLINE``), so height, both widths, banks, spine, pins and
+  bands come from the same figures as in release 1.1: base 360.504 x
+  207.360 um, narrow 330.750 x 207.360 um.
+
+Release 1.1 at 0.8 ns, before any work
+--------------------------------------
+
+The release 1.1 layouts, read by the flow's timer (``flow/path_classes.tcl``
+with the grade's variables, extracted wires, propagated clocks), worst setup
+slack of each class:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Base
+     - Narrow
+   * - Stream inputs to registers
+     - +1.7 ps (``depth_tvalid`` to the depth input word)
+     - -21.4 ps (same path)
+   * - Registers to stream outputs
+     - +165.5 ps
+     - +222.2 ps
+   * - Register slave ports
+     - +527.9 ps
+     - +539.0 ps
+   * - Register slave registers
+     - +859.9 ps
+     - +856.3 ps
+   * - Crossings ``clk`` to ``s_axi_aclk``, and back
+     - +104.2 ps, +259.8 ps
+     - +203.5 ps, +306.5 ps
+   * - Window select into the cost unit
+     - -31.1 ps
+     - -58.3 ps
+   * - Row SRAM read data into the channel registers
+     - +351.3 ps
+     - +276.7 ps
+   * - Clock gate enables
+     - +62.3 ps
+     - +145.4 ps
+   * - All paths
+     - -31.1 ps (window select to cost)
+     - -59.0 ps (``u_input.depth_weight`` to a cost key)
+
+So the 1.125 GHz netlist misses 0.8 ns in the window-to-cost logic of both
+revisions and at the depth input port of narrow, as the plan expected.
+
+First synthesis at 0.8 ns
+-------------------------
+
+``make grade-synth GRADE=1g25 RELEASE=1.1``, the project's synthesis script
+on the release 1.1 RTL with the grade's constraints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 at 0.889 ns
+     - Grade at 0.8 ns
+   * - Cells
+     - 43,516
+     - 43,797 (+0.6%)
+   * - Registers
+     - 16,657
+     - 16,657
+   * - Standard-cell area (total less the sixteen SRAMs, 22,471.7 um2)
+     - 6,442.2 um2
+     - 6,466.6 um2 (+0.4%)
+   * - Synthesis estimate of the clock
+     - met with 3 ps to spare
+     - met with 2 ps to spare
+   * - Latest path by the estimate
+     - ``u_window.select_color[55]`` to ``u_cost.gradient[31]``
+     - ``u_input.depth_weight[3]`` to ``u_cost.cost[3].key[12]``
+
+The area grows far less than the 10% budget, so the layout went ahead.
+SHA-256 of the netlist, frozen in ``flow/frozen_netlist_1g25.sha256``:
+``7470495dfb00f24a4c2563a2a03ffa06ea1c159fff9e94ce37b735f2a5d00ad2``.
+
+First layout
+------------
+
+The first layout of each revision, with the flow of releases 1.0 and 1.1
+unchanged (same placement density, port-register regions, clock tree,
+repairs and hold ECO), met 0.8 ns, and it is the grade's layout: no fix was
+needed, so none of the levers of the plan (placement of the port registers
+on the early side of the clock window, Vt, sizing, synthesis settings, RTL)
+was used, and the grade has no RTL patch of its own. Flow figures (``make
+final views GRADE=1g25 RELEASE=1.1``, 8 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Base
+     - Narrow
+   * - Placement (ideal clocks)
+     - +11.8 ps setup, +11.0 ps hold
+     - +24.4 ps, +8.1 ps
+   * - Clock tree, repaired
+     - +23.3 ps, +9.9 ps
+     - +0.5 ps, +10.0 ps
+   * - Global route: overflow of the first routes, at the end
+     - 25,339 tracks, 1 track
+     - 32,241 tracks, 2 tracks
+   * - Routed and extracted, after the hold ECO (no buffer needed)
+     - +12.7 ps, +8.6 ps
+     - +12.8 ps, +8.2 ps
+   * - Router violations, signal wiring on M1
+     - 0, 0
+     - 0, 0
+
+The layout pictures (``build/1g25/VARIANT/routed.png``) show the same
+arrangement as release 1.1: the logic gathers in the spine and in the strips
+between the SRAM rows, with the port regions of the west and east edges
+nearly empty.
+
+Worst setup slack by class in the grade's layouts (``make path-classes
+GRADE=1g25 RELEASE=1.1``), placed with ideal clocks and routed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Base placed
+     - Base routed
+     - Narrow placed
+     - Narrow routed
+   * - Stream inputs to registers
+     - +142.9 ps
+     - +16.5 ps (``depth_tvalid``)
+     - +170.8 ps
+     - +10.0 ps (``depth_tvalid``)
+   * - Registers to stream outputs
+     - +317.7 ps
+     - +233.6 ps
+     - +291.1 ps
+     - +203.8 ps
+   * - Register slave ports
+     - +619.8 ps
+     - +538.5 ps
+     - +588.2 ps
+     - +514.3 ps
+   * - Register slave registers
+     - +1,028.6 ps
+     - +936.6 ps
+     - +958.9 ps
+     - +836.9 ps
+   * - Crossings ``clk`` to ``s_axi_aclk``
+     - +379.7 ps
+     - +259.1 ps
+     - +401.6 ps
+     - +211.1 ps
+   * - Crossings ``s_axi_aclk`` to ``clk``
+     - +522.0 ps
+     - +203.7 ps
+     - +522.7 ps
+     - +304.7 ps
+   * - Window select into the cost unit
+     - +59.1 ps
+     - +60.1 ps
+     - +57.1 ps
+     - +15.3 ps
+   * - Row SRAM read data into the channel registers
+     - +467.0 ps
+     - +394.8 ps
+     - +467.0 ps
+     - +400.7 ps
+   * - Clock gate enables
+     - +400.5 ps
+     - +200.0 ps
+     - +432.7 ps
+     - +188.9 ps
+   * - All paths
+     - +43.1 ps
+     - +12.7 ps
+     - +57.1 ps
+     - +10.0 ps
+
+Scan shift, at 10 ns, is far from any limit: the sign-off ``slack`` check of
+base reads +5.60 ns setup in ``shift`` at the slow corner.
+
+The placed classes of the input port paths lie far from the routed ones
+because placement times with ideal clocks, while the routed layout has the
+tree's insertion delay on the capturing register and the port budget counts
+from the mean arrival. The worst routed path of both revisions is the one
+that the plan named first, ``depth_tvalid`` into the depth input word; the
+sign-off clocks check keeps the port registers within 17.3 ps (base, slow
+corner) of the mean arrival, inside the 40 ps allowed.
+
+Sign-off
+--------
+
+Whole sign-off of the base configuration with ``--record``
+(``signoff run signoff/dea_1g25.toml --record``, workspace, commit 463493a's
+layout, built again at ff039da with the same DEF): SIGNOFF PASS, 29 checks::
+
+   figures: bench_pixels_per_clock=1 bench_cycles=82036 synth_cells=43781 die_area_um2=74754
+   core_area_um2=72320 cell_area_um2=9017.8 wire_length_um=5.0218e+05 power_mw=147.24
+   period_ns=0.8 setup_slack_ns=0.01556 hold_slack_ns=0.0076 timed_endpoints=71344
+   exceptions=2 excepted_endpoints=0
+   SIGNOFF PASS dea-1g25-base: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+- setup +15.6 ps, ``depth_tvalid`` to ``u_input.depth_pin_word[14]``; hold
+  +7.6 ps at the fast corner, ``s_axi_awvalid`` to
+  ``u_registers.address_held``.
+- ``rtl`` proved every compare point (16,657 of 16,657 registers' next
+  states), with no point left to random cycles in this run.
+- IR drop 0.89% (``VDD``) and 1.10% (``VSS``), estimates.
+- Standard-cell area 9,017.8 um2, 0.5% over release 1.1's 8,972 um2 and
+  within the 10% budget (9,869 um2).
