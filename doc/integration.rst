@@ -354,3 +354,105 @@ positions.
 
 The netlist leaves out the tap, fill and decap cells, which the GDS and the
 DEF contain.
+
+Speed grade 1.25 GHz
+--------------------
+
+The grade ``dea_1g25`` has the ports, pins, pin order, outline, supply
+pins, bands, scan chains and behaviour of release 1.1 in each revision, at
+``clk`` 0.8 ns and ``s_axi_aclk`` 1.6 ns. ``make final views GRADE=1g25
+RELEASE=1.1`` (``VARIANT=narrow`` for the other revision) writes its views,
+the same files as above, in ``build/1g25/VARIANT/views`` and checks them
+against its final DEF and GDS. Its cells, clock trees and wires are new, so
+every figure below is the grade's own, measured on the layouts that the
+clean-clone ``make signoff`` run signed off (runs/grade_1g25.rst).
+
+Port budgets of the grade, counted from the mean clock arrival at the
+block's registers, as before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside the block (input delay or output delay, max)
+     - Worst setup slack inside, base / narrow
+   * - ``depth_t*`` inputs
+     - 400.8 ps (50.1% of 0.8 ns)
+     - +15.6 / +16.3 ps (``depth_tvalid`` into the depth input word)
+   * - ``color_t*`` inputs, ``out_tready``, ``rst_n``
+     - 360 ps (45%)
+     - more than the depth inputs' (``depth_tvalid`` is the worst stream
+       input of both revisions)
+   * - ``color_tready``, ``depth_tready``, ``out_t*`` outputs
+     - 320 ps (40%)
+     - +233.6 / +203.8 ps (flow's timer)
+   * - ``s_axi_*`` inputs and outputs
+     - 801.6 ps (50.1% of 1.6 ns)
+     - +538.5 / +514.3 ps (flow's timer)
+   * - Every port, ``shift``
+     - 4 ns
+     - more than +5.6 ns
+
+The slack of the depth inputs is the sign-off command's figure; the other
+rows are the flow's timer on the same layouts (``make path-classes``), and
+the input delays' ``-min`` stay 0. Mean insertion delays at the registers of
+each clock (``make insertion-delays``, one session a corner, with the
+parasitics of the views):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Revision
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk``
+     - base
+     - 276.9 ps
+     - 205.8 ps
+     - 166.0 ps
+   * - ``s_axi_aclk``
+     - base
+     - 286.0 ps
+     - 208.1 ps
+     - 162.3 ps
+   * - ``clk``
+     - narrow
+     - 282.8 ps
+     - 210.0 ps
+     - 169.1 ps
+   * - ``s_axi_aclk``
+     - narrow
+     - 302.6 ps
+     - 220.6 ps
+     - 172.2 ps
+
+The same method gives 294.0, 218.1 and 175.5 ps for ``clk`` of release 1.1
+base, so the grade's trees are about 17 ps shorter at the slow corner. As in
+the part, the Liberty models carry these delays in their arcs. The 40 ps
+rule between the two clock pins is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (measured)
+     - Base
+     - Narrow
+   * - Static IR drop, ``VDD``
+     - 0.89% (6.2 mV)
+     - 0.76% (5.4 mV)
+   * - Static IR drop, ``VSS``
+     - 1.10% (7.7 mV)
+     - 0.82% (5.7 mV)
+   * - Power on the workload bench at 0.8 ns, typical corner
+     - 147.2 mW
+     - 146.3 mW
+   * - Of which the SRAMs, from their Liberty view and the 3 mW each of the
+       limits
+     - 106.5 mW
+     - 106.3 mW
+
+Scan: 16,657 flops in 32 chains, 31 of the ``clk`` domain of 533 or 534 and
+one of 118 for ``s_axi_aclk``, as in the part; the chains are stitched anew
+on the grade's placement.

@@ -117,6 +117,61 @@ row SRAM. The sum over the groups equals the power item's sum over its cells
 in internal, switching and leakage power, and the clock trees' 10.299 mW equal
 its clock figure.
 
+Speed grade 1.25 GHz
+--------------------
+
+The grade's reports by group come from its whole sign-off runs
+(``build/signoff/dea-1g25-base`` and ``dea-1g25-narrow``, ``make power
+GRADE=1g25 RELEASE=1.1``), on the same workload at 0.8 ns (82,036 clocks,
+65.6 us). The 1.125 GHz figures are release 1.1's, which equal release 1.0's
+above within 0.01 mW in every group (base 89.45 mW, narrow 89.11 mW).
+
+.. list-table:: Power on the workload, TT (mW)
+   :header-rows: 1
+
+   * - Group
+     - Base, 1.125 GHz
+     - Base, 1.25 GHz
+     - Narrow, 1.25 GHz
+   * - Row SRAMs
+     - 53.386
+     - 58.495
+     - 58.329
+   * - Clock trees
+     - 10.299
+     - 12.189 (1,246 cells)
+     - 11.418 (1,134 cells)
+   * - Window (``u_window``)
+     - 18.304
+     - 20.212
+     - 20.315
+   * - Cost unit (``u_cost``)
+     - 0.139
+     - 0.171
+     - 0.144
+   * - Rest
+     - 7.318
+     - 8.168
+     - 8.110
+   * - All (Liberty)
+     - 89.446
+     - 99.235
+     - 98.316
+   * - Sign-off power item (with 3 mW per SRAM)
+     - 137.4
+     - 147.2
+     - 146.3
+
+Dynamic power follows the clock: 11% more clocks a second give 10.9% (base)
+and 10.3% (narrow) more Liberty power. The grade's clock trees are new trees
+on a new placement and take 12.19 and 11.42 mW, against 10.30 mW in the base
+revision at 1.125 GHz. The
+cost unit's gates are closed on 97.2% of the clocks as before, and gating
+saves 1.75 mW (base) and 1.72 mW (narrow), 90.2% and 91.4% of the cost unit
+with its gated clocks. The 3 mW per SRAM that the limits add does not scale
+with the clock, so the sign-off total grows 7.1% (base, 137.4 to 147.2 mW)
+and 6.7% (narrow, 137.1 to 146.3 mW).
+
 Leakage at the sign-off corner
 ------------------------------
 

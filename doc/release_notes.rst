@@ -1,6 +1,53 @@
 Release notes
 =============
 
+Speed grade 1.25 GHz
+--------------------
+
+The grade ``dea_1g25`` is release 1.1's function at ``clk`` 0.8 ns and
+``s_axi_aclk`` 1.6 ns, for the depth engine's higher-resolution stereo mode.
+Ports, pins, pin order, outline, registers and behaviour are release 1.1's
+in each revision; ``VERSION`` reads 0x00000101. The release 1.1 RTL was
+synthesized again at 0.8 ns into a netlist frozen for both revisions, and
+each revision was laid out afresh in its release 1.1 outline. It met 0.8 ns
+on the first layout, with the flow of the 1.125 GHz part, so the grade has
+no RTL change and no register more than release 1.1. Releases 1.0 and 1.1
+stay as they were: make rebuilds their layouts byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Figures
+     - ``make signoff`` in a clean clone of the grade's commit, and
+       ``--release`` runs of the same layouts (runs/grade_1g25.rst)
+   * - Netlist
+     - release 1.1 RTL at 0.8 ns, 43,797 cells, SHA-256
+       ``7470495dfb00f24a4c2563a2a03ffa06ea1c159fff9e94ce37b735f2a5d00ad2``
+   * - Base revision
+     - SIGNOFF PASS (29 checks) with the grade's limits; setup +15.6 ps,
+       hold +7.6 ps; 52,299 cells placed, SLVT 7.4%; utilization 44.0%;
+       147.2 mW on the workload; IR drop 1.10% (estimates)
+   * - Narrow revision
+     - SIGNOFF PASS (29 checks); setup +16.3 ps, hold +7.0 ps; 51,897 cells,
+       SLVT 2.9%; utilization 47.9%; 146.3 mW; IR drop 0.82%
+   * - Constraints
+     - The 1.125 GHz part's shares of the period: color inputs 360 ps,
+       depth inputs 400.8 ps, stream outputs 320 ps, register slave
+       801.6 ps of 1.6 ns; 27 ps setup and 8 ps hold uncertainty, 5% OCV
+   * - Views
+     - ``build/1g25/VARIANT/views`` (integration notes, Speed grade 1.25 GHz)
+
+Open in the grade:
+
+- Setup margins are thin beside the part's (+15.6 and +16.3 ps against
+  +48.2 and +29.3 ps), on the depth input port path in both revisions. No
+  lever of the plan was needed to pass, and none was used.
+- Paths through the SRAMs, power and IR drop rest on the SRAMs'
+  typical-only views and stated power, and are estimates.
+- DRC covers the windows that the draws reach (runs/grade_1g25.rst).
+
 Release 1.1
 -----------
 

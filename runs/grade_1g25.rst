@@ -221,9 +221,11 @@ corner) of the mean arrival, inside the 40 ps allowed.
 Sign-off
 --------
 
-Whole sign-off of the base configuration with ``--record``
-(``signoff run signoff/dea_1g25.toml --record``, workspace, commit 463493a's
-layout, built again at ff039da with the same DEF): SIGNOFF PASS, 29 checks::
+Whole sign-off of both configurations with ``--record``, in the workspace
+on the layouts that the clean-clone run below built again byte for byte
+(final DEF SHA-256 ``7015f11c...2263`` base, ``2ae34696...1d464`` narrow).
+Base, ``signoff run signoff/dea_1g25.toml --record``: SIGNOFF PASS, 29
+checks::
 
    figures: bench_pixels_per_clock=1 bench_cycles=82036 synth_cells=43781 die_area_um2=74754
    core_area_um2=72320 cell_area_um2=9017.8 wire_length_um=5.0218e+05 power_mw=147.24
@@ -239,3 +241,69 @@ layout, built again at ff039da with the same DEF): SIGNOFF PASS, 29 checks::
 - IR drop 0.89% (``VDD``) and 1.10% (``VSS``), estimates.
 - Standard-cell area 9,017.8 um2, 0.5% over release 1.1's 8,972 um2 and
   within the 10% budget (9,869 um2).
+
+Narrow, ``signoff run signoff/dea_1g25_narrow.toml --record``: SIGNOFF PASS,
+29 checks::
+
+   figures: bench_pixels_per_clock=1 bench_cycles=82036 synth_cells=43781 die_area_um2=68584
+   core_area_um2=66278 cell_area_um2=8920.6 wire_length_um=5.0191e+05 power_mw=146.32
+   period_ns=0.8 setup_slack_ns=0.016289 hold_slack_ns=0.006965 timed_endpoints=71344
+   exceptions=2 excepted_endpoints=0
+   SIGNOFF PASS dea-1g25-narrow: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+- setup +16.3 ps, ``depth_tvalid`` to ``u_input.depth_pin_word[5]``; hold
+  +7.0 ps at the fast corner, on a scan input inside ``u_window``
+  (``window_row[1].pixels[124]`` to ``window_row[2].label_register.labels[54]``
+  ``SI``).
+- ``rtl`` proved every compare point.
+- IR drop 0.76% (``VDD``) and 0.82% (``VSS``), estimates.
+- Standard-cell area 8,920.6 um2.
+
+Both: ``sdc`` 21 of 21 at 0.8 ns and 1.6 ns (``period_ns`` 0.8), ``clocks``
+with the port registers within 17.3 ps (base) and 14.9 ps (narrow) of the
+mean arrival at the slow corner, ``frozen`` with 0 changes of outline, pins
+and pin order against the release 1.1 layouts, bench 15 of 15 and gate-level
+22 of 22 at 0.8 ns, coverage 99.7% of lines and branches, mutants 30 of 30
+and 20 of 20, ``goals`` (one pixel per clock, die area).
+
+Own checks
+----------
+
+On the final netlists and layouts (``make ... GRADE=1g25 RELEASE=1.1``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Base
+     - Narrow
+   * - ``frozen-equivalence`` (final netlist against the grade's netlist,
+       register by register, ``scan_en`` at 0) and its refusal of two
+       swapped inputs
+     - equivalent; not equivalent on the swap (exit 1)
+     - same
+   * - ``scan-shift``
+     - 32 chains of 118 to 534 flops shifted 1,070 cycles intact
+     - same
+   * - ``check-vt``
+     - SLVT 7.4% of 52,299 cells
+     - SLVT 2.9% of 51,897 cells
+   * - ``check-floorplan`` (die equal to the release 1.1 slot, scan targets)
+     - met; utilization 43.98% planned, 44.01% as placed
+     - met; 47.97% planned, 47.85% as placed
+   * - ``check-floorplan-slot-broken`` (the other revision's slot must fail)
+     - ``FAIL  die`` as required
+     - ``FAIL  die`` as required
+   * - ``four-state`` (release 1.1 RTL, as the grade's)
+     - no control output unknown after reset
+     - same RTL
+   * - ``insertion-delays``, ``clk`` slow / typical / fast
+     - 276.9 / 205.8 / 166.0 ps
+     - 282.8 / 210.0 / 169.1 ps
+   * - ``power``, Liberty power by group (doc/power.rst)
+     - 99.235 mW (1.125 GHz base 89.446 mW)
+     - 98.316 mW (1.125 GHz narrow 89.11 mW)
+
+The grade's views are written and checked by ``make views`` in the build of
+each revision (12 views, every check of ``scripts/check_views.tcl`` passed).
+

@@ -4,7 +4,8 @@ Runs
 Every run that decided something, in order. Timing is at the slow corner for
 setup and the worse of the slow and fast corners for hold, in ``func``.
 Records: synthesis_half_width, first_placement, first_route, signoff_base,
-signoff_narrow, mutant_survivors, closure, frozen_netlist, release, eco.
+signoff_narrow, mutant_survivors, closure, frozen_netlist, release, eco,
+grade_1g25.
 
 .. list-table::
    :header-rows: 1
@@ -173,3 +174,41 @@ signoff_narrow, mutant_survivors, closure, frozen_netlist, release, eco.
      - 0
      - 8,971, 8,962, 8,972, 8,962
      - release
+   * - Release 1.1 layouts read at 0.8 ns with the grade's constraints, by
+       the flow's timer
+     - routed (release 1.1)
+     - -31.1 ps base, -59.0 ps narrow
+     - 
+     - 
+     - 
+     - 
+     - 8,972, 8,962
+     - grade_1g25
+   * - Grade synthesis at 0.8 ns
+     - synthesis
+     - +2 ps (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 6,467 (synthesis)
+     - grade_1g25
+   * - Grade base, first layout, kept
+     - SIGNOFF PASS
+     - +15.6 ps
+     - 0
+     - +7.6 ps
+     - 1 track at global route, 0 after routing
+     - 0, whole run and seeds
+     - 9,018
+     - grade_1g25
+   * - Grade narrow, first layout, kept
+     - SIGNOFF PASS
+     - +16.3 ps
+     - 0
+     - +7.0 ps
+     - 2 tracks at global route, 0 after routing
+     - 0, whole run and seeds
+     - 8,921
+     - grade_1g25
+
