@@ -307,3 +307,33 @@ On the final netlists and layouts (``make ... GRADE=1g25 RELEASE=1.1``):
 The grade's views are written and checked by ``make views`` in the build of
 each revision (12 views, every check of ``scripts/check_views.tcl`` passed).
 
+DRC draws
+---------
+
+The deck checks a random draw of about a fifth of the die's windows in each
+run. Each grade layout had four draws with their own seed (``signoff run
+CONFIG --only drc --seed N --out build/so-1g25-VARIANT-drcN``, N = 1 to 4)
+and the draw of the whole runs, which is the same in the ``--record``, the
+``--release`` and the clean-clone runs (the ``--release`` run of base drew no
+new window). ``scripts/drc_windows.py`` lists the windows of each draw in
+runs/drc_windows_1g25_base.txt and runs/drc_windows_1g25_narrow.txt:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Draws
+     - Violations
+     - Windows covered
+   * - Base
+     - seeds 1 to 4, whole run (and the ``--release`` run, no new window)
+     - 0 in each
+     - 326 of 777 (42.0%); new windows per draw 156, 81, 40, 29, 20
+   * - Narrow
+     - seeds 1 to 4, whole run
+     - 0 in each
+     - 315 of 714 (44.1%); new windows per draw 143, 76, 46, 30, 20
+
+With no marker, there was nothing to fix. The windows left out rest on the
+router's own check (0 violations) and on the sign-off ``routing`` check.
+
