@@ -31,6 +31,38 @@ Settings
   bands come from the same figures as in release 1.1: base 360.504 x
   207.360 um, narrow 330.750 x 207.360 um.
 
+Releases 1.0 and 1.1 under the new configurations
+-------------------------------------------------
+
+In the clean-clone ``make signoff`` run of 5e9841f, ``signoff run CONFIG
+--only sdc,slack`` of the four release configurations, which now take their
+modes from ``signoff/dea.modes.toml``, passed both checks, with every slack
+equal to runs/signoff.csv as recorded at release 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - ``sdc``, ``slack``
+     - Setup, hold (ns)
+     - Recorded
+   * - ``dea-base``
+     - pass, pass
+     - 0.048953, 0.007475
+     - 0.048953, 0.007475
+   * - ``dea-narrow``
+     - pass, pass
+     - 0.029534, 0.008456
+     - 0.029534, 0.008456
+   * - ``dea-eco-base``
+     - pass, pass
+     - 0.048232, 0.007826
+     - 0.048232, 0.007826
+   * - ``dea-eco-narrow``
+     - pass, pass
+     - 0.029302, 0.008456
+     - 0.029302, 0.008456
+
 Release 1.1 at 0.8 ns, before any work
 --------------------------------------
 
