@@ -298,6 +298,19 @@ and pin order against the release 1.1 layouts, bench 15 of 15 and gate-level
 22 of 22 at 0.8 ns, coverage 99.7% of lines and branches, mutants 30 of 30
 and 20 of 20, ``goals`` (one pixel per clock, die area).
 
+Release bars
+------------
+
+``signoff run CONFIG --release --out build/so-release-1g25-VARIANT`` on the
+same layouts, with the lock beside and the records of both configurations
+committed::
+
+   SIGNOFF PASS dea-1g25-base: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS dea-1g25-narrow: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``record`` passed 16 of 16 items in each (every main figure within 2% of
+runs/signoff.csv), ``frozen`` 3 of 3 and ``goals`` 2 of 2; nothing is open.
+
 Own checks
 ----------
 
