@@ -46,8 +46,8 @@ Open in the grade:
   lever of the plan was needed to pass, and none was used.
 - Paths through the SRAMs, power and IR drop rest on the SRAMs'
   typical-only views and stated power, and are estimates.
-- DRC covers the windows that the draws reach: five draws on each revision,
-  42.0% of base and 44.1% of narrow, with no violation.
+- DRC covers the windows that the draws reach: six draws on each revision,
+  44.9% of base and 48.2% of narrow, with no violation.
 
 Release 1.1
 -----------

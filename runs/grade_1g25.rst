@@ -356,8 +356,8 @@ DRC draws
 ---------
 
 The deck checks a random draw of about a fifth of the die's windows in each
-run. Each grade layout had four draws with their own seed (``signoff run
-CONFIG --only drc --seed N --out build/so-1g25-VARIANT-drcN``, N = 1 to 4)
+run. Each grade layout had five draws with their own seed (``signoff run
+CONFIG --only drc --seed N --out build/so-1g25-VARIANT-drcN``, N = 1 to 5)
 and the draw of the whole runs, which is the same in the ``--record``, the
 ``--release`` and the clean-clone runs (the ``--release`` run of base drew no
 new window). ``scripts/drc_windows.py`` lists the windows of each draw in
@@ -371,14 +371,44 @@ runs/drc_windows_1g25_base.txt and runs/drc_windows_1g25_narrow.txt:
      - Violations
      - Windows covered
    * - Base
-     - seeds 1 to 4, whole run (and the ``--release`` run, no new window)
+     - seeds 1 to 5, whole run (and the ``--release`` run, no new window)
      - 0 in each
-     - 326 of 777 (42.0%); new windows per draw 156, 81, 40, 29, 20
+     - 349 of 777 (44.9%); new windows per draw 156, 81, 40, 29, 27, 16
    * - Narrow
-     - seeds 1 to 4, whole run
+     - seeds 1 to 5, whole run (and the ``--release`` run, no new window)
      - 0 in each
-     - 315 of 714 (44.1%); new windows per draw 143, 76, 46, 30, 20
+     - 344 of 714 (48.2%); new windows per draw 143, 76, 46, 30, 36, 13
 
 With no marker, there was nothing to fix. The windows left out rest on the
 router's own check (0 violations) and on the sign-off ``routing`` check.
+
+Clean-clone ``make signoff``
+----------------------------
+
+``make signoff`` was run in a fresh clone of commit 5e9841f, beside the lock
+folder, with an empty build folder, in 9,549 s (159 min 9 s), with the
+``--release`` runs and DRC draws of the workspace running beside it for most
+of that time. It synthesized the three netlists (release 1.0, the patched
+release 1.1, the grade at 0.8 ns), built releases 1.0, 1.1 and the grade of
+both revisions to GDS and checked views, compared the four release layouts
+with runs/release_layouts.sha256 (all OK), ran ``--only sdc,slack`` of the
+four release configurations (figures equal to the record, above), the whole
+sign-off of both grade revisions with ``--record`` and the project's own
+checks::
+
+   == build 1.0/base ... == build 1g25/narrow          (6 builds)
+   == release layouts                                   build/base/final.def: OK ... build/eco/narrow/final.def: OK
+   == signoff sdc,slack 1.0/base ... 1.1/narrow         (4 runs, sdc and slack pass)
+   == signoff 1g25/base
+   SIGNOFF PASS dea-1g25-base: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   == signoff 1g25/narrow
+   SIGNOFF PASS dea-1g25-narrow: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   == four-state 1.0, 1.1, 1g25; power 1g25/base, 1g25/narrow; power-refusal; functional-eco-refusal
+   == frozen-equivalence, frozen-equivalence-broken, scan-shift, check-vt, check-floorplan (each of six layouts)
+   == slot-refusal 1g25/base, 1g25/narrow
+   signoff: 55 passed, 0 failed
+
+The grade's final DEFs of the clone equal the workspace's (SHA-256
+``7015f11c...2263`` base, ``2ae34696...1d464`` narrow), and its sign-off
+figures equal the workspace runs above in every figure.
 
