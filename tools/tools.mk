@@ -99,3 +99,9 @@ frozen-equivalence-broken: $(RESULTS)/final.v $(RELEASE_SYNTH)
 	cd $(FROZEN_BROKEN_DIR) && $(EQUIV) --config job.yaml > check.log 2>&1; \
 		status=$$?; grep Verdict check.log; \
 		if [ $$status -ne 1 ]; then echo "the frozen-netlist proof gave exit $$status on swapped inputs" >&2; exit 1; fi
+
+# the new logic of a metal ECO mapped onto the spare gates: every cell of the
+# low threshold libraries but theirs is barred
+SPARE_MAP_LIBS = $(wildcard $(foreach kind,AO INVBUF OA SIMPLE,$(LIB_DIR)/asap7sc7p5t_$(kind)_RVT_SS_nldm_*.lib.gz))
+SPARE_MAP = $(SYNTH) --top eco_patch $(addprefix --lib ,$(SPARE_MAP_LIBS)) \
+	$$(sed 's/^/--dont-use /' $(PATCH_DIR)/dont_use.txt) -o $(PATCH_DIR)/mapped.v $(PATCH_DIR)/patch_logic.v
