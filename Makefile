@@ -11,8 +11,8 @@ endif
 # release 1.0 is the frozen netlist's layout; release 1.1 is the functional
 # ECO on it, from the patched rtl, in a folder of its own
 RELEASE ?= 1.0
-ifeq ($(filter 1.0 1.1,$(RELEASE)),)
-$(error RELEASE must be 1.0 or 1.1)
+ifeq ($(filter 1.0 1.1 1.2,$(RELEASE)),)
+$(error RELEASE must be 1.0, 1.1 or 1.2)
 endif
 
 BUILD = build
@@ -50,18 +50,39 @@ GRADE_VARS := $(shell python3 -c 'import sys, tomllib; modes = tomllib.load(open
 ifeq ($(GRADE_VARS),)
 $(error no variables of the func mode in $(GRADE_MODES))
 endif
+# the grade's spare base (SPARES=1) is its frozen netlist laid out afresh
+# with spare cells, and release 1.2 the metal-only ECO on that layout
+SPARES ?= 0
+ifeq ($(filter 0 1,$(SPARES)),)
+$(error SPARES must be 0 or 1)
+endif
+SPARE_BUILD = $(GRADE_BUILD)/spare
+METAL_BUILD = $(GRADE_BUILD)/metal
+METAL_SYNTH_DIR = $(METAL_BUILD)/synth
 ifeq ($(GRADE),1g25)
-ifneq ($(RELEASE),1.1)
-$(error the 1g25 grade is release 1.1: give RELEASE=1.1)
+ifeq ($(filter 1.1 1.2,$(RELEASE)),)
+$(error the 1g25 grade is release 1.1 or 1.2: give RELEASE=1.1 or RELEASE=1.2)
 endif
 RESULTS = $(GRADE_BUILD)/$(VARIANT)
 RELEASE_SYNTH = $(GRADE_SYNTH_DIR)/dea.v
 ROUTED = 6_eco
 FROZEN_SUM = $(GRADE_FROZEN_SUM)
 GRADE_ENV = $(GRADE_VARS)
+ifeq ($(SPARES),1)
+RESULTS = $(SPARE_BUILD)/$(VARIANT)
+GRADE_ENV = $(GRADE_VARS) SPARES=1
+endif
+ifeq ($(RELEASE),1.2)
+RESULTS = $(METAL_BUILD)/$(VARIANT)
+RELEASE_SYNTH = $(METAL_SYNTH_DIR)/dea.v
+ROUTED = 8_metal_eco
+endif
 # the outline of each revision is its release 1.1 layout's
 OUTLINE_LAYOUTS = $(ECO_BUILD)/base/final.def $(ECO_BUILD)/narrow/final.def
 else
+ifeq ($(RELEASE),1.2)
+$(error release 1.2 is of the 1g25 grade: give GRADE=1g25)
+endif
 # both revisions of releases 1.0 and 1.1 start from the frozen netlist alone
 FROZEN_SUM = flow/frozen_netlist.sha256
 GRADE_ENV =
@@ -165,6 +186,41 @@ $(GRADE_SYNTH_DIR)/dea.v: $(call stamp,$(ECO_RTL_FILES) $(ECO_SYNTH_DIR)/rtl.f t
 		|| { tail -20 $(GRADE_SYNTH_DIR)/synth.log; exit 1; }
 	$(SYNTH_SUMMARY) $(GRADE_SYNTH_DIR)/synth.log
 
+# release 1.2 of the grade: both patches applied to a copy, in order, and
+# the copy's description with the grade's clocks; its synthesis at 0.8 ns
+METAL_COPY = $(METAL_BUILD)/source
+METAL_PATCH = eco/release_1.2.patch
+METAL_COPIED = $(ECO_COPIED) doc/interface.rst
+
+.PHONY: metal-source metal-synth
+metal-source: $(METAL_BUILD)/design.json
+metal-synth: $(METAL_SYNTH_DIR)/dea.v
+
+$(METAL_BUILD)/design.json: $(call stamp,$(ECO_PATCH) $(METAL_PATCH) $(METAL_COPIED) scripts/eco_design.py \
+		scripts/grade_design.py $(GRADE_MODES))
+	rm -rf $(METAL_COPY)
+	mkdir -p $(METAL_COPY)
+	cp -r --parents $(METAL_COPIED) $(METAL_COPY)/
+	patch -p1 -d $(METAL_COPY) --no-backup-if-mismatch --forward --quiet < $(ECO_PATCH)
+	patch -p1 -d $(METAL_COPY) --no-backup-if-mismatch --forward --quiet < $(METAL_PATCH)
+	python3 scripts/eco_design.py $(METAL_COPY) $(METAL_BUILD)/patched.json
+	python3 scripts/grade_design.py $(METAL_BUILD)/patched.json $(GRADE_MODES) $@
+
+$(METAL_SYNTH_DIR)/rtl.f: $(call stamp,$(METAL_BUILD)/design.json)
+	@mkdir -p $(@D)
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(METAL_BUILD)/design.json > $@
+
+METAL_RTL_FILES = $(addprefix $(METAL_COPY)/,$(RTL_FILES))
+$(METAL_RTL_FILES): $(METAL_BUILD)/design.json ;
+
+$(METAL_SYNTH_DIR)/dea.v: $(call stamp,$(METAL_RTL_FILES) $(METAL_SYNTH_DIR)/rtl.f tools/synth.tcl constraints/func.sdc) \
+		$(GRADE_SYNTH_DIR)/settings
+	@mkdir -p $(@D)
+	$(GRADE_VARS) PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_DIR=$(METAL_SYNTH_DIR) HALF_WIDTH=$(HALF_WIDTH) THREADS=$(THREADS) \
+		RTL_LIST=$(METAL_SYNTH_DIR)/rtl.f $(SYNTHESIZE) > $(METAL_SYNTH_DIR)/synth.log 2>&1 \
+		|| { tail -20 $(METAL_SYNTH_DIR)/synth.log; exit 1; }
+	$(SYNTH_SUMMARY) $(METAL_SYNTH_DIR)/synth.log
+
 # layout stages, each from the database of the one before
 FLOW_ENV = $(GRADE_ENV) OUTLINE="$(OUTLINE_LAYOUTS)" PLATFORM_DIR=$(PLATFORM_DIR) RESULTS=$(RESULTS) VARIANT=$(VARIANT) THREADS=$(THREADS) \
 	NETLIST=$(RELEASE_SYNTH) ROUTED=$(ROUTED)
@@ -190,7 +246,19 @@ $(RESULTS)/1_floorplan.odb: $(call stamp,flow/1_floorplan.tcl $(FLOW_COMMON) $(R
 $(RESULTS)/2_global_place.odb: $(call stamp,flow/2_global_place.tcl $(FLOW_COMMON) $(RESULTS)/1_floorplan.odb)
 	$(call run_stage,2_global_place)
 
-$(RESULTS)/3_scan_chains.odb: $(call stamp,flow/3_scan_chains.tcl $(FLOW_COMMON) $(RESULTS)/2_global_place.odb)
+# the spare base takes its spare groups after global placement, so that the
+# chains are stitched through the spare flops
+ifeq ($(GRADE)/$(SPARES),1g25/1)
+SCAN_START = $(RESULTS)/2_spares.odb
+else
+SCAN_START = $(RESULTS)/2_global_place.odb
+endif
+
+$(RESULTS)/2_spares.odb: $(call stamp,flow/2_spares.tcl flow/spare_groups.py $(FLOW_COMMON) $(RESULTS)/2_global_place.odb)
+	$(call run_stage,2_spares)
+	grep -h "^spare" $(RESULTS)/logs/2_spares.log
+
+$(RESULTS)/3_scan_chains.odb: $(call stamp,flow/3_scan_chains.tcl $(FLOW_COMMON) $(SCAN_START))
 	$(call run_stage,3_scan_chains)
 	grep -h "^scan" $(RESULTS)/logs/3_scan_chains.log
 
@@ -210,16 +278,34 @@ $(RESULTS)/6_route.odb: $(call stamp,flow/6_route.tcl $(FLOW_COMMON) $(RESULTS)/
 	$(call run_stage,6_route)
 	grep -h "^global routes\|^extracted\|^route:\|^worst slack\|^tns\|^Design area" $(RESULTS)/logs/6_route.log
 
+# setup recovery of the spare base, ahead of its hold ECO
+ifeq ($(GRADE)/$(SPARES),1g25/1)
+HOLD_START = $(RESULTS)/6_recover.odb
+else
+HOLD_START = $(RESULTS)/6_route.odb
+endif
+
+$(RESULTS)/6_recover.odb: $(call stamp,flow/6_recover.tcl $(FLOW_COMMON) $(RESULTS)/6_route.odb)
+	$(call run_stage,6_recover)
+	grep -h "^recover\|^extracted\|^worst slack\|^tns" $(RESULTS)/logs/6_recover.log
+
 # hold ECO on the extracted wires of the routed layout
 eco: $(RESULTS)/6_eco.odb
 
-$(RESULTS)/6_eco.odb: $(call stamp,flow/6_eco.tcl $(FLOW_COMMON) $(RESULTS)/6_route.odb)
+$(RESULTS)/6_eco.odb: $(call stamp,flow/6_eco.tcl $(FLOW_COMMON) $(HOLD_START))
 	$(call run_stage,6_eco)
 	grep -h "^extracted\|^hold ECO\|^route:\|^worst slack\|^tns" $(RESULTS)/logs/6_eco.log
 
 # functional ECO of release 1.1 on the routed database of release 1.0:
 # the logic difference of the two syntheses against the layout's netlist,
 # then the stage that applies it
+ifneq ($(filter 1.1/1g125 1.2/1g25,$(RELEASE)/$(GRADE)),)
+ECO_LIBRARIES = $(wildcard $(foreach kind,AO INVBUF OA SIMPLE,$(LIB_DIR)/asap7sc7p5t_$(kind)_LVT_SS_nldm_*.lib.gz)) \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+ECO_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram_256x128.lef
+endif
+
 ifeq ($(RELEASE)/$(GRADE),1.1/1g125)
 ECO_LIBRARIES = $(wildcard $(foreach kind,AO INVBUF OA SIMPLE,$(LIB_DIR)/asap7sc7p5t_$(kind)_LVT_SS_nldm_*.lib.gz)) \
 	$(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
@@ -261,6 +347,39 @@ $(RESULTS)/8_functional_eco.odb: $(call stamp,flow/8_functional_eco.tcl $(FLOW_C
 		$(FIRST_RESULTS)/6_eco.odb)
 	$(call run_stage,8_functional_eco)
 	grep -h "^functional ECO\|^route:\|^worst slack\|^tns" $(RESULTS)/logs/8_functional_eco.log
+endif
+
+# release 1.2: the metal-only ECO on the routed spare base of the same
+# revision. The logic difference gives the new logic as a module, which
+# synthesis maps onto the spare gates alone, and the patch ties the mapped
+# gates to the layout; the stage then takes spares for them
+ifeq ($(RELEASE)/$(GRADE),1.2/1g25)
+SPARE_RESULTS = $(SPARE_BUILD)/$(VARIANT)
+PATCH_DIR = $(RESULTS)/patch
+SPARE_GATE_TYPES := $(shell echo 'source flow/config.tcl; puts [lsort -unique $$spare_gates]' | tclsh)
+MAPPED_TYPES = $(filter-out HB%,$(SPARE_GATE_TYPES))
+
+.PHONY: metal-patch metal-eco metal-eco-broken
+metal-patch: $(RESULTS)/patch.tcl
+metal-eco: $(RESULTS)/8_metal_eco.odb
+
+$(SPARE_RESULTS)/final.def $(SPARE_RESULTS)/6_eco.odb:
+	$(MAKE) final VARIANT=$(VARIANT) RELEASE=1.1 GRADE=1g25 SPARES=1
+
+$(RESULTS)/patch.tcl: $(call stamp,scripts/metal_diff.py scripts/metal_patch.py scripts/eco_diff.py flow/config.tcl \
+		$(GRADE_SYNTH_DIR)/dea.v $(METAL_SYNTH_DIR)/dea.v $(SPARE_RESULTS)/final.def)
+	@mkdir -p $(RESULTS)/logs $(PATCH_DIR)
+	printf '%s\n' $(ECO_LIBRARIES) > $(PATCH_DIR)/libraries.txt
+	python3 scripts/metal_diff.py $(GRADE_SYNTH_DIR)/dea.v $(METAL_SYNTH_DIR)/dea.v $(SPARE_RESULTS)/final.v \
+		$(PATCH_DIR) $(PATCH_DIR)/libraries.txt "$(MAPPED_TYPES)" $(ECO_LEFS)
+	$(SPARE_MAP) > $(PATCH_DIR)/map.log 2>&1 || { tail -20 $(PATCH_DIR)/map.log; exit 1; }
+	python3 scripts/metal_patch.py $(PATCH_DIR)/patch_frame.json $(PATCH_DIR)/mapped.v $@ $(ECO_LEFS)
+
+$(RESULTS)/8_metal_eco.odb: FLOW_ENV += START=$(SPARE_RESULTS) PATCH=$(RESULTS)/patch.tcl
+$(RESULTS)/8_metal_eco.odb: $(call stamp,flow/8_metal_eco.tcl $(FLOW_COMMON) $(RESULTS)/patch.tcl \
+		$(SPARE_RESULTS)/6_eco.odb $(SPARE_RESULTS)/6_eco.spef)
+	$(call run_stage,8_metal_eco)
+	grep -h "^metal ECO\|^route:\|^worst slack\|^tns" $(RESULTS)/logs/8_metal_eco.log
 endif
 
 # the grade's outlines come from release 1.1's layouts
@@ -456,6 +575,22 @@ check-scan-balance-test: $(RESULTS)/4_detail_place.odb
 	grep -q "^FAIL  clk: " $(RESULTS)/logs/check_unbalanced.log
 	grep -q "^FAIL  longest chain" $(RESULTS)/logs/check_unbalanced.log
 	grep -h "^FAIL" $(RESULTS)/logs/check_unbalanced.log
+
+# spare reach: each spare type within about 40 um (45 held) of every logic cell, and
+# the check's refusal of the grade's layout, which has no spares
+SPARE_REACH = 45
+SPARE_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram_256x128.lef
+
+.PHONY: check-spares check-spares-broken
+check-spares: $(RESULTS)/final.def
+	python3 scripts/check_spares.py $(RESULTS)/final.def $(SPARE_REACH) $(SPARE_LEFS)
+
+check-spares-broken: $(GRADE_BUILD)/$(VARIANT)/final.def
+	@mkdir -p $(RESULTS)/logs
+	if python3 scripts/check_spares.py $< $(SPARE_REACH) $(SPARE_LEFS) > $(RESULTS)/logs/check_spares_broken.log; then \
+		echo "check-spares passed a layout without spares" >&2; exit 1; fi
+	grep -h "^FAIL  no spare cells" $(RESULTS)/logs/check_spares_broken.log
 
 # worst setup slack of each class of paths, in the placed layout with ideal
 # clocks and in the routed one with its tree and extracted wires

@@ -1,6 +1,6 @@
 source flow/config.tcl
 source flow/common.tcl
-load_stage 2_global_place
+load_stage [expr {[info exists ::env(SPARES)] ? "2_spares" : "2_global_place"}]
 
 set block [ord::get_db_block]
 

@@ -7,9 +7,10 @@ source flow/common.tcl
 # endpoints that extraction finds under the margin get delay buffers here,
 # with scan_en free as in the earlier repairs
 set ::clock_tree_built 1
-load_stage 6_route {slow fast}
+set start [expr {[info exists ::env(SPARES)] ? "6_recover" : "6_route"}]
+load_stage $start {slow fast}
 foreach corner {slow fast} {
-    read_spef -corner $corner $results/6_route.spef
+    read_spef -corner $corner $results/$start.spef
 }
 unset_case_analysis [get_ports scan_en]
 

@@ -27,6 +27,9 @@ def main():
     # data it reads are the copy's too
     bench["data"] = [moved(path) for path in bench["data"]]
     design["model"] = moved(design["model"])
+    # a copy that carries the interface specification is specified by it
+    if os.path.isfile(moved(design["spec"])):
+        design["spec"] = moved(design["spec"])
     for path in design["files"] + bench["files"] + [design["model"]] + bench["data"]:
         if not os.path.isfile(path):
             sys.exit(f"eco_design: {path} is missing")

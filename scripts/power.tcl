@@ -60,7 +60,7 @@ step "layout, parasitics and activity read"
 
 # cell kinds
 set block [ord::get_db_block]
-set groups {sram clock window cost rest}
+set groups {sram clock window cost spare rest}
 
 proc unit_of {name} {
     if {[regexp {^(u_window|u_cost)\.} $name -> unit]} {
@@ -136,7 +136,12 @@ foreach name $clock_cells {
 
 # units. A register belongs to the unit in its name, and logic to the unit
 # that most of its loads belong to, resolved from the registers back.
+# spare cells, taken or not, and their ties form a group of their own
 foreach name [array names kind] {
+    if {[string match spare* $name]} {
+        set group($name) spare
+        continue
+    }
     switch $kind($name) {
         macro { set group($name) sram }
         physical - register - gate {
