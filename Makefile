@@ -375,6 +375,24 @@ $(RESULTS)/patch.tcl: $(call stamp,scripts/metal_diff.py scripts/metal_patch.py 
 	$(SPARE_MAP) > $(PATCH_DIR)/map.log 2>&1 || { tail -20 $(PATCH_DIR)/map.log; exit 1; }
 	python3 scripts/metal_patch.py $(PATCH_DIR)/patch_frame.json $(PATCH_DIR)/mapped.v $@ $(ECO_LEFS)
 
+# the stage must stop on a gate that no free spare can take, and on an
+# endpoint that no spare hold buffer can reach, each with the name
+METAL_BROKEN = $(RESULTS)/metal_eco_broken
+
+metal-eco-broken: $(RESULTS)/patch.tcl $(SPARE_RESULTS)/6_eco.odb
+	rm -rf $(METAL_BROKEN)
+	mkdir -p $(METAL_BROKEN)/gate/logs $(METAL_BROKEN)/hold/logs
+	sed '/^set metal_cells/{n;s/ [A-Za-z0-9]*_ASAP7_75t_R / FAx1_ASAP7_75t_R /;}' $(RESULTS)/patch.tcl > $(METAL_BROKEN)/gate/patch.tcl
+	if cmp -s $(RESULTS)/patch.tcl $(METAL_BROKEN)/gate/patch.tcl; then \
+		echo "metal-eco-broken: no gate found in the patch" >&2; exit 1; fi
+	{ cat $(RESULTS)/patch.tcl; echo "set metal_hold_buffer HB1xp67_ASAP7_75t_R"; } > $(METAL_BROKEN)/hold/patch.tcl
+	for case in gate hold; do \
+		if $(FLOW_ENV) RESULTS=$(METAL_BROKEN)/$$case START=$(SPARE_RESULTS) PATCH=$(METAL_BROKEN)/$$case/patch.tcl \
+			$(ROUTER) flow/8_metal_eco.tcl > $(METAL_BROKEN)/$$case/logs/8_metal_eco.log 2>&1; then \
+			echo "the metal ECO ran on the broken $$case patch" >&2; exit 1; fi; done
+	grep -h "^Error: .*no free spare FAx1_ASAP7_75t_R within .* of gate 0" $(METAL_BROKEN)/gate/logs/8_metal_eco.log | cut -c1-160
+	grep -h "^Error: .*runs out of hold delay" $(METAL_BROKEN)/hold/logs/8_metal_eco.log | cut -c1-200
+
 $(RESULTS)/8_metal_eco.odb: FLOW_ENV += START=$(SPARE_RESULTS) PATCH=$(RESULTS)/patch.tcl
 $(RESULTS)/8_metal_eco.odb: $(call stamp,flow/8_metal_eco.tcl $(FLOW_COMMON) $(RESULTS)/patch.tcl \
 		$(SPARE_RESULTS)/6_eco.odb $(SPARE_RESULTS)/6_eco.spef)
@@ -575,6 +593,28 @@ check-scan-balance-test: $(RESULTS)/4_detail_place.odb
 	grep -q "^FAIL  clk: " $(RESULTS)/logs/check_unbalanced.log
 	grep -q "^FAIL  longest chain" $(RESULTS)/logs/check_unbalanced.log
 	grep -h "^FAIL" $(RESULTS)/logs/check_unbalanced.log
+
+# layouts with spares: the unused spare flops leave the netlist of the
+# equivalence proof, listed with their reason, and their count must be the
+# spare base's spare flops less the registers that the change took.
+# $(call unused_spare_flops,NETLIST,FOLDER) rewrites NETLIST in place
+ifeq ($(GRADE)/$(SPARES),1g25/1)
+SPARE_BASE_DEF = $(RESULTS)/final.def
+TAKEN_FLOPS = 0
+else ifeq ($(GRADE)/$(RELEASE),1g25/1.2)
+SPARE_BASE_DEF = $(SPARE_BUILD)/$(VARIANT)/final.def
+TAKEN_FLOPS = $$(sed -n '/^set metal_registers/,/^}/p' $(RESULTS)/patch.tcl | grep -c '^    {')
+endif
+ifneq ($(SPARE_BASE_DEF),)
+define unused_spare_flops
+	python3 scripts/spare_flops.py $(1) $(1).used $(2)/unused_spare_flops.txt
+	mv $(1).used $(1)
+	spares=$$(grep -c '^ *- spare[0-9]*_[0-9]*_SDF[A-Za-z0-9]* SDF' $(SPARE_BASE_DEF)); taken=$(TAKEN_FLOPS); \
+		unused=$$(grep -vc '^#' $(2)/unused_spare_flops.txt); \
+		echo "spare flops: $$spares in the spare base, $$taken taken, $$unused unused"; \
+		[ "$$unused" -eq "$$((spares - taken))" ] || { echo "unused spare flops: $$unused, not $$((spares - taken))" >&2; exit 1; }
+endef
+endif
 
 # spare reach: each spare type within about 40 um (45 held) of every logic cell, and
 # the check's refusal of the grade's layout, which has no spares
