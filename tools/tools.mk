@@ -67,6 +67,7 @@ define frozen_job
 	mkdir -p $(1)/in
 	tclsh tools/drop_port.tcl $(RELEASE_SYNTH) $(1)/in/frozen.v scan_out
 	tclsh tools/drop_port.tcl $(2) $(1)/in/final.v scan_out
+	$(call unused_spare_flops,$(1)/in/final.v,$(1))
 	printf '%s\n' \
 		"input_paths: ['in/frozen.v', 'in/final.v']" \
 		"verilog_design1_top: 'dea'" \
