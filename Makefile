@@ -357,7 +357,10 @@ ifeq ($(RELEASE)/$(GRADE),1.2/1g25)
 SPARE_RESULTS = $(SPARE_BUILD)/$(VARIANT)
 PATCH_DIR = $(RESULTS)/patch
 SPARE_GATE_TYPES := $(shell echo 'source flow/config.tcl; puts [lsort -unique $$spare_gates]' | tclsh)
-MAPPED_TYPES = $(filter-out HB%,$(SPARE_GATE_TYPES))
+# a type that runs out near the change is left out of the mapping by
+# METAL_MAP_EXCLUDE, which composes its function from the other spares
+METAL_MAP_EXCLUDE ?=
+MAPPED_TYPES = $(filter-out HB% $(METAL_MAP_EXCLUDE),$(SPARE_GATE_TYPES))
 
 .PHONY: metal-patch metal-eco metal-eco-broken
 metal-patch: $(RESULTS)/patch.tcl
@@ -366,14 +369,28 @@ metal-eco: $(RESULTS)/8_metal_eco.odb
 $(SPARE_RESULTS)/final.def $(SPARE_RESULTS)/6_eco.odb:
 	$(MAKE) final VARIANT=$(VARIANT) RELEASE=1.1 GRADE=1g25 SPARES=1
 
+$(PATCH_DIR)/settings: FORCE
+	@mkdir -p $(@D)
+	@echo "MAPPED_TYPES=$(MAPPED_TYPES)" | cmp -s - $@ || echo "MAPPED_TYPES=$(MAPPED_TYPES)" > $@
+
 $(RESULTS)/patch.tcl: $(call stamp,scripts/metal_diff.py scripts/metal_patch.py scripts/eco_diff.py flow/config.tcl \
-		$(GRADE_SYNTH_DIR)/dea.v $(METAL_SYNTH_DIR)/dea.v $(SPARE_RESULTS)/final.def)
+		$(GRADE_SYNTH_DIR)/dea.v $(METAL_SYNTH_DIR)/dea.v $(SPARE_RESULTS)/final.def) $(PATCH_DIR)/settings
 	@mkdir -p $(RESULTS)/logs $(PATCH_DIR)
 	printf '%s\n' $(ECO_LIBRARIES) > $(PATCH_DIR)/libraries.txt
 	python3 scripts/metal_diff.py $(GRADE_SYNTH_DIR)/dea.v $(METAL_SYNTH_DIR)/dea.v $(SPARE_RESULTS)/final.v \
 		$(PATCH_DIR) $(PATCH_DIR)/libraries.txt "$(MAPPED_TYPES)" $(ECO_LEFS)
 	$(SPARE_MAP) > $(PATCH_DIR)/map.log 2>&1 || { tail -20 $(PATCH_DIR)/map.log; exit 1; }
 	python3 scripts/metal_patch.py $(PATCH_DIR)/patch_frame.json $(PATCH_DIR)/mapped.v $@ $(ECO_LEFS)
+
+# what release 1.2 changed against its spare base, from the two DEFs: cells
+# by type and place, nets rerouted and the mask layers touched; the supply
+# masks above the signal stack must be untouched
+.PHONY: metal-changes
+metal-changes: $(RESULTS)/final.def $(SPARE_RESULTS)/final.def
+	python3 scripts/def_changes.py $(SPARE_RESULTS)/final.def $(RESULTS)/final.def $(RESULTS)/changes.txt \
+		| tee $(RESULTS)/logs/changes.log
+	grep -q "^cells: .* 0 added, 0 removed" $(RESULTS)/logs/changes.log
+	grep -q "^layers unchanged: .*V7, M8, V8, M9$$" $(RESULTS)/logs/changes.log
 
 # the stage must stop on a gate that no free spare can take, and on an
 # endpoint that no spare hold buffer can reach, each with the name
@@ -503,7 +520,13 @@ check-views-broken: views
 
 # power by group and the saving of the cost stage gates, from the activity
 # and parasitics of a sign-off run
-ifeq ($(GRADE),1g25)
+ifeq ($(GRADE)/$(RELEASE),1g25/1.2)
+POWER_RUN ?= $(BUILD)/signoff/dea-1g25-metal-$(VARIANT)
+POWER_DIR = $(METAL_BUILD)/power/$(VARIANT)
+else ifeq ($(GRADE)/$(SPARES),1g25/1)
+POWER_RUN ?= $(BUILD)/signoff/dea-1g25-spare-$(VARIANT)
+POWER_DIR = $(SPARE_BUILD)/power/$(VARIANT)
+else ifeq ($(GRADE),1g25)
 POWER_RUN ?= $(BUILD)/signoff/dea-1g25-$(VARIANT)
 POWER_DIR = $(GRADE_BUILD)/power/$(VARIANT)
 else ifeq ($(RELEASE),1.1)

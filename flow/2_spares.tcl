@@ -44,14 +44,14 @@ proc tie_net {group} {
         set tie [odb::dbInst_create $block [[ord::get_db] findMaster $spare_tie] spare${group}_tie$index]
         $tie setLocation {*}$tie_location($group)
         $tie setPlacementStatus PLACED
-        set net [odb::dbNet_create $block spare${group}_tie$index]
+        set net [odb::dbNet_create $block spare${group}_low$index]
         [$tie findITerm L] connect $net
         $tie setDoNotTouch 1
         set tie_count($group) [expr {$index + 1}]
         set tie_inputs($group) 0
     }
     incr tie_inputs($group)
-    return [$block findNet spare${group}_tie[expr {$tie_count($group) - 1}]]
+    return [$block findNet spare${group}_low[expr {$tie_count($group) - 1}]]
 }
 
 proc input_pins {inst} {
@@ -127,7 +127,7 @@ while {[gets $groups line] >= 0} {
 close $groups
 global_connect
 foreach net [$block getNets] {
-    if {[string match spare*_tie* [$net getName]]} {
+    if {[string match spare*_low* [$net getName]]} {
         $net setDoNotTouch 1
     }
 }

@@ -311,7 +311,7 @@ foreach endpoint $metal_endpoints {
     set inst [find_instance $name]
     set iterm [$inst findITerm $pin]
     set old [$iterm getNet]
-    if {![string match spare*_tie* [$old getName]]} {
+    if {![string match spare*_low* [$old getName]]} {
         lappend old_nets [$old getName]
     }
     rewire $iterm [signal $reference]

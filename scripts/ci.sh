@@ -34,6 +34,12 @@ run eco-bench signoff run signoff/dea_eco_base.toml --only lock,design,bench --o
 run grade-source make grade-source GRADE=1g25 RELEASE=1.1
 run grade-bench signoff run signoff/dea_1g25.toml --only lock,design,bench --out build/signoff-ci-grade
 
+# release 1.2 of the grade: both patches applied to a copy, and its bench at
+# 0.8 ns with coverage and mutants of the patched rtl
+run metal-source make metal-source GRADE=1g25 RELEASE=1.2
+run metal-bench signoff run signoff/dea_1g25_metal.toml --only lock,design,bench,coverage,mutants \
+    --out build/signoff-ci-metal
+
 # synthesis and the flow through placement, which stops on an unconstrained
 # endpoint, a constraint that matches nothing, a misplaced macro or an
 # unconnected supply

@@ -4,12 +4,14 @@ cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
 
 # Every level from a clean checkout: releases 1.0 and 1.1 of the 1.125 GHz
-# part and the 1.25 GHz grade, both revisions each. The grade gets the whole
-# sign-off. Releases 1.0 and 1.1 are rebuilt and their final layouts compared
-# with the SHA-256 sums recorded at their release (runs/release_layouts.sha256),
-# and their constraints and slack are judged again under the configurations
-# as they stand; SIGNOFF_RELEASES=all gives them whole sign-off runs as well,
-# which takes this past three hours.
+# part, the 1.25 GHz grade, its spare base and release 1.2, the metal-only
+# ECO on the spare base, both revisions each. The spare base and release 1.2
+# get the whole sign-off. The released layouts (1.0, 1.1 and the grade) are
+# rebuilt and their final layouts compared with the SHA-256 sums recorded at
+# their release (runs/release_layouts.sha256), and their constraints and
+# slack are judged again under the configurations as they stand;
+# SIGNOFF_RELEASES=all gives them whole sign-off runs as well, which takes
+# this past four hours.
 scope=${SIGNOFF_RELEASES:-grade}
 case $scope in
     grade | all) ;;
@@ -46,13 +48,19 @@ declare -A level_args
 level_args[1.0]="RELEASE=1.0"
 level_args[1.1]="RELEASE=1.1"
 level_args[1g25]="RELEASE=1.1 GRADE=1g25"
+level_args[spare]="RELEASE=1.1 GRADE=1g25 SPARES=1"
+level_args[1.2]="RELEASE=1.2 GRADE=1g25"
 declare -A level_build
 level_build[1.0]=build
 level_build[1.1]=build/eco
 level_build[1g25]=build/1g25
+level_build[spare]=build/1g25/spare
+level_build[1.2]=build/1g25/metal
 
+# levels signed off in full by every run; the others are released
 variants=(base narrow)
-levels=(1.0 1.1 1g25)
+levels=(1.0 1.1 1g25 spare 1.2)
+full_levels=(spare 1.2)
 declare -A built
 
 # the netlists that both revisions of a level share come first, so that the
@@ -60,6 +68,7 @@ declare -A built
 run "synthesis 1.0" make synth
 run "synthesis 1.1" make eco-synth
 run "synthesis 1g25" make grade-source grade-synth ${level_args[1g25]}
+run "synthesis 1.2" make metal-source metal-synth ${level_args[1.2]}
 
 # release 1.0 of both revisions from the frozen netlist, release 1.1 of each
 # by the functional ECO on its routed release 1.0 database, and the grade
@@ -73,8 +82,12 @@ for level in "${levels[@]}"; do
         needs=
         if [ "$level" = 1.1 ] && [ "${built[1.0/$variant]}" -eq 0 ]; then
             needs=1.0/$variant
-        elif [ "$level" = 1g25 ] && { [ "${built[1.1/base]}" -eq 0 ] || [ "${built[1.1/narrow]}" -eq 0 ]; }; then
-            needs="1.1/base or 1.1/narrow"
+        elif [ "$level" = 1g25 ] || [ "$level" = spare ]; then
+            if [ "${built[1.1/base]}" -eq 0 ] || [ "${built[1.1/narrow]}" -eq 0 ]; then
+                needs="1.1/base or 1.1/narrow"
+            fi
+        elif [ "$level" = 1.2 ] && [ "${built[spare/$variant]}" -eq 0 ]; then
+            needs=spare/$variant
         fi
         if [ -n "$needs" ]; then
             skip "build $key" "$needs"
@@ -88,7 +101,7 @@ for level in "${levels[@]}"; do
         wait "${pids[$variant]}"
         status=$?
         echo "== build $key"
-        grep -h "^outline\|^worst slack\|^tns\|^functional ECO\|^hold ECO\|^all \|^FAIL\|^pass" \
+        grep -h "^outline\|^worst slack\|^tns\|^functional ECO\|^metal ECO: [0-9]\|^spare\|^recover: [0-9]\|^hold ECO\|^all \|^FAIL\|^pass" \
             "build/logs/build_${level}_$variant.log"
         if [ "$status" -eq 0 ]; then
             passed=$((passed + 1))
@@ -102,8 +115,8 @@ for level in "${levels[@]}"; do
     unset pids
 done
 
-# releases 1.0 and 1.1 stand as released: their final layouts are the ones
-# whose sums were recorded at their release
+# releases 1.0 and 1.1 and the grade stand as released: their final
+# layouts are the ones whose sums were recorded at their release
 run "release layouts" sha256sum --check runs/release_layouts.sha256
 
 # the sign-off command on each, into its own folder
@@ -114,12 +127,16 @@ config[1.1/base]=signoff/dea_eco_base.toml
 config[1.1/narrow]=signoff/dea_eco_narrow.toml
 config[1g25/base]=signoff/dea_1g25.toml
 config[1g25/narrow]=signoff/dea_1g25_narrow.toml
+config[spare/base]=signoff/dea_1g25_spare.toml
+config[spare/narrow]=signoff/dea_1g25_spare_narrow.toml
+config[1.2/base]=signoff/dea_1g25_metal.toml
+config[1.2/narrow]=signoff/dea_1g25_metal_narrow.toml
 for level in "${levels[@]}"; do
     for variant in "${variants[@]}"; do
         key=$level/$variant
         if [ "${built[$key]}" -ne 1 ]; then
             skip "signoff $key" "$key"
-        elif [ "$level" = 1g25 ] || [ "$scope" = all ]; then
+        elif [[ " ${full_levels[*]} " == *" $level "* ]] || [ "$scope" = all ]; then
             run "signoff $key" signoff run "${config[$key]}" --record
         else
             run "signoff sdc,slack $key" signoff run "${config[$key]}" --only sdc,slack \
@@ -134,7 +151,7 @@ for level in "${levels[@]}"; do
     run "four-state $level" make four-state ${level_args[$level]}
     for variant in "${variants[@]}"; do
         key=$level/$variant
-        if [ "$level" != 1g25 ] && [ "$scope" != all ]; then
+        if [[ " ${full_levels[*]} " != *" $level "* ]] && [ "$scope" != all ]; then
             continue
         fi
         if [ "${built[$key]}" -eq 1 ]; then
@@ -144,10 +161,15 @@ for level in "${levels[@]}"; do
         fi
     done
 done
-if [ "${built[1g25/base]}" -eq 1 ]; then
-    run power-refusal make power-broken ${level_args[1g25]}
+if [ "${built[spare/base]}" -eq 1 ]; then
+    run power-refusal make power-broken ${level_args[spare]}
 else
-    skip power-refusal 1g25/base
+    skip power-refusal spare/base
+fi
+if [ "${built[1.2/base]}" -eq 1 ]; then
+    run metal-eco-refusal make metal-eco-broken VARIANT=base ${level_args[1.2]}
+else
+    skip metal-eco-refusal 1.2/base
 fi
 if [ "${built[1.1/base]}" -eq 1 ]; then
     run functional-eco-refusal make functional-eco-broken VARIANT=base RELEASE=1.1
@@ -169,13 +191,40 @@ for level in "${levels[@]}"; do
     done
 done
 
-# the grade's floorplan check must refuse the other revision's slot
+# spare reach of the layouts with spares and its refusal of the grade's,
+# and the changes of release 1.2 against its spare base, from the DEFs
+for level in spare 1.2; do
+    for variant in "${variants[@]}"; do
+        key=$level/$variant
+        if [ "${built[$key]}" -eq 1 ]; then
+            run "check-spares $key" make check-spares VARIANT="$variant" ${level_args[$level]}
+        else
+            skip "check-spares $key" "$key"
+        fi
+    done
+done
 for variant in "${variants[@]}"; do
-    if [ "${built[1g25/$variant]}" -eq 1 ]; then
-        run "slot-refusal 1g25/$variant" make check-floorplan-slot-broken VARIANT="$variant" ${level_args[1g25]}
+    if [ "${built[spare/$variant]}" -eq 1 ] && [ "${built[1g25/$variant]}" -eq 1 ]; then
+        run "spares-refusal $variant" make check-spares-broken VARIANT="$variant" ${level_args[spare]}
     else
-        skip "slot-refusal 1g25/$variant" "1g25/$variant"
+        skip "spares-refusal $variant" "spare/$variant or 1g25/$variant"
     fi
+    if [ "${built[1.2/$variant]}" -eq 1 ]; then
+        run "metal-changes $variant" make metal-changes VARIANT="$variant" ${level_args[1.2]}
+    else
+        skip "metal-changes $variant" "1.2/$variant"
+    fi
+done
+
+# the grade's floorplan check must refuse the other revision's slot
+for level in 1g25 spare 1.2; do
+    for variant in "${variants[@]}"; do
+        if [ "${built[$level/$variant]}" -eq 1 ]; then
+            run "slot-refusal $level/$variant" make check-floorplan-slot-broken VARIANT="$variant" ${level_args[$level]}
+        else
+            skip "slot-refusal $level/$variant" "$level/$variant"
+        fi
+    done
 done
 
 for name in "${failures[@]}"; do

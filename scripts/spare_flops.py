@@ -12,7 +12,7 @@ import re
 import sys
 
 SPARE_FLOP = re.compile(r"^spare\d+_\d+_SDF\w+$")
-TIE_NET = re.compile(r"^spare\d+_tie\d+$")
+TIE_NET = re.compile(r"^spare\d+_low\d+$")
 STATEMENT = re.compile(r"^\s*(\w+)\s+(\\?\S+)\s*\((.*)\);\s*$", re.S)
 
 

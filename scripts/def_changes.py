@@ -1,0 +1,121 @@
+"""Changes between two DEFs of one block: cells, nets and mask layers.
+
+Cells are compared by type and place, so a renamed cell is not a change of
+the base layers. A net is rerouted when its wiring differs, and a layer has
+changed when any wire, via or patch on it differs. Vias count on their cut
+layer and on the two metals that they join.
+Usage: python3 scripts/def_changes.py START.def FINAL.def [LIST]
+"""
+import re
+import sys
+from collections import Counter
+
+COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*?\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)")
+VIA_NAME = re.compile(r"^VIA(\d)(\d)")
+
+
+def read(path):
+    components = {}
+    vias = {}
+    nets = {}
+    section = None
+    net = None
+    entries = []
+    statement = ""
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] in ("COMPONENTS", "NETS", "SPECIALNETS", "VIAS") and section is None:
+                section = words[0]
+                continue
+            if words[0] == "END" and len(words) > 1 and words[1] == section:
+                section = None
+                continue
+            if section == "COMPONENTS":
+                statement += line
+                if ";" in line:
+                    match = COMPONENT.match(statement.replace("\n", " "))
+                    if match:
+                        name, master, x, y, orient = match.groups()
+                        components[name] = (master, int(x), int(y), orient)
+                    statement = ""
+            elif section == "VIAS":
+                statement += line
+                if ";" in line:
+                    match = re.match(r"\s*-\s+(\S+).*\+\s+LAYERS\s+(\S+)\s+(\S+)\s+(\S+)", statement.replace("\n", " "))
+                    if match:
+                        vias[match.group(1)] = match.group(2, 3, 4)
+                    statement = ""
+            elif section in ("NETS", "SPECIALNETS"):
+                if words[0] == "-":
+                    net = (section, words[1])
+                    entries = []
+                    nets[net] = entries
+                for token in re.split(r"(?=\+ ROUTED|\+ FIXED|\bNEW\b)", line.strip()):
+                    token = token.strip().rstrip(";").strip()
+                    if re.match(r"^(\+ ROUTED|\+ FIXED|NEW)\s", token):
+                        entries.append(re.sub(r"^(\+ ROUTED|\+ FIXED|NEW)\s+", "", token))
+    return components, vias, nets
+
+
+def layers_of(entry, vias):
+    words = entry.split()
+    found = {words[0]}
+    for word in words[1:]:
+        if word in vias:
+            found.update(vias[word])
+        else:
+            match = VIA_NAME.match(word)
+            if match:
+                low, high = match.groups()
+                found.update({f"M{low}", f"V{low}", f"M{high}"})
+    return found
+
+
+def main():
+    start_path, final_path = sys.argv[1:3]
+    start, start_vias, start_nets = read(start_path)
+    final, final_vias, final_nets = read(final_path)
+
+    placed_start = Counter(start.values())
+    placed_final = Counter(final.values())
+    added = sum((placed_final - placed_start).values())
+    removed = sum((placed_start - placed_final).values())
+    renamed = sorted(name for name in final if name not in start)
+    print(f"cells: {len(start)} in the start, {len(final)} in the final layout; by type and place "
+          f"{added} added, {removed} removed; {len(renamed)} renamed")
+
+    changed_layers = Counter()
+    rerouted = []
+    for key in sorted(set(start_nets) | set(final_nets)):
+        before = Counter(start_nets.get(key, []))
+        after = Counter(final_nets.get(key, []))
+        if before == after:
+            continue
+        if key[0] == "NETS":
+            rerouted.append(key[1])
+        for entry in (before - after) + (after - before):
+            for layer in layers_of(entry, {**start_vias, **final_vias}):
+                changed_layers[layer] += 1
+    special = sorted(key[1] for key in set(start_nets) | set(final_nets)
+                     if key[0] == "SPECIALNETS" and Counter(start_nets.get(key, [])) != Counter(final_nets.get(key, [])))
+    new = sorted(key[1] for key in final_nets if key not in start_nets and key[0] == "NETS")
+    gone = sorted(key[1] for key in start_nets if key not in final_nets and key[0] == "NETS")
+    print(f"nets: {len(rerouted)} signal nets with changed wiring ({len(new)} new, {len(gone)} removed); "
+          f"supply nets changed: {len(special)}")
+    order = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+    print("layers changed: " + ", ".join(f"{layer} ({changed_layers[layer]})" for layer in order if changed_layers[layer]))
+    print("layers unchanged: " + ", ".join(layer for layer in order if not changed_layers[layer]))
+    if len(sys.argv) > 3:
+        with open(sys.argv[3], "w") as out:
+            out.write(f"# generated by scripts/def_changes.py from {start_path} and {final_path}\n")
+            for name in renamed:
+                out.write(f"renamed {name}\n")
+            for name in rerouted:
+                out.write(f"rerouted {name}\n")
+
+
+if __name__ == "__main__":
+    main()
