@@ -11,7 +11,9 @@ of the first signed-off layout, its constraints and its run records, rows
 E1 to E3 from working cases through the release 1.1 change and its ECO, and
 rows G1 to G4 from working the 1.25 GHz speed grade through the sign-off
 configurations, the design description, the latency derivation and the
-outline.
+outline, and rows M1 to M5 from working the spare base and the release 1.2
+change through the hold budget, the margin, the reset rules, the
+equivalence proofs and the clock tree.
 
 Bench runs are named by their ``+test`` plusarg. Checks inside a run are named
 after the review row.
@@ -312,3 +314,61 @@ after the review row.
        grade and its refusal of the other revision's slot
        (``make check-floorplan-slot-broken``); the first synthesis record
        (runs/grade_1g25.rst) and utilization in the README.
+   * - M1
+     - Too little spare hold delay where the change lands. Four of the five
+       changed endpoints (``clear_seen[5]``, ``error_flags[5]``, read data
+       bits 5, 0 and 1) are on paths between the clocks with 48 ps of hold
+       uncertainty, release 1.1's one changed read bit took two hold buffers
+       in base and three in narrow, and one hold buffer a group leaves the
+       slave's region with one or two in reach against six to ten needed.
+     - high
+     - Groups with register slave flops in reach carry five hold buffers
+       (``HB4xp67``, about 42 ps at the fast corner against 21 ps of a
+       ``BUFx2``). The ECO stage reports the hold of every changed endpoint
+       on the spare base's wires before it fixes any, and stops with the
+       endpoint's name when no spare hold buffer is in reach.
+     - The changed endpoints' hold at the fast corner in both metal layouts
+       and their estimates before the change (runs/release_1_2.rst);
+       ``make metal-eco-broken`` shows the stop on a patch whose hold buffer
+       has no spare.
+   * - M2
+     - Clocking the depth port registers earlier gives about 0 ps. It costs
+       setup one for one at the slow corner and gains hold at the fast one
+       by the insertion-delay ratio, so about two of the four hold buffers go
+       for about -1 ps net.
+     - medium
+     - Lever dropped. The spare base's recovery stage takes hold buffers out
+       where setup is short and hold has room, and moves the cells of short
+       paths to a lower threshold.
+     - Path classes of the spare base placed and routed against the grade's,
+       and the ``depth_tvalid`` path read in both (runs/release_1_2.rst).
+   * - M3
+     - The reset rule of ``UNMATCHED`` contradicted bits 0 to 4. The plan said
+       a reset never clears it, while the interface specification and the RTL
+       clear the flags on a core reset and keep them only across a slave
+       reset.
+     - medium
+     - A core reset clears it, a slave reset never does, and it reads 0
+       while the core is in reset (interface specification).
+     - ``+test=release_1_2`` in the release 1.2 patch: bit 5 set, then each
+       reset alone at its minimum length, with reads in and after it.
+   * - M4
+     - The project's own equivalence of final and synthesized netlists would
+       refuse both new layouts. Spare flops with D tied have no partner and
+       nothing reads them in functional mode, and a change's registers on
+       spare instances keep spare names.
+     - medium
+     - Registers taken from spares are renamed to their release 1.2 names.
+       The unused spare flops leave the proof's copy of the final netlist,
+       listed with their reason, and their count must be the spare base's
+       spare flops less those that the change took.
+     - ``make frozen-equivalence`` of both spare bases and both metal layouts,
+       and ``make frozen-equivalence-broken`` (swapped inputs) of each.
+   * - M5
+     - dont_touch on spare flops stops the clock tree builder.
+     - low
+     - Only spare gates and ties are dont_touch; spare flops are free leaves
+       of their clock's tree.
+     - The clock tree of the spare base: every spare flop a sink of its
+       clock, judged by the sign-off ``clocks`` check and the scan shift
+       through every chain (runs/release_1_2.rst).

@@ -326,3 +326,123 @@ Levers against a miss, in order of cost: placement and floorplan, the clock
 tree's arrival at port registers, Vt, sizing, synthesis settings, then RTL.
 Registers added for the grade count against the latency derivation of the
 microarchitecture (42 of 48 clocks), not against the bench's worst.
+
+Spare cells and release 1.2
+---------------------------
+
+The grade is the layout that goes to masks for the higher-resolution stereo
+mode, so it is laid out once more with spare cells (the spare base), and a
+late change is then made in metal alone. Release 1.2 is the first such
+change. Releases 1.0 and 1.1 and the grade as released keep rebuilding, byte
+for byte against the sums in runs/release_layouts.sha256.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Spare base
+     - Release 1.2
+   * - Function
+     - Release 1.1, judged by its locked bench at 0.8 ns.
+     - Release 1.1 plus ``ERROR`` bit 5 ``UNMATCHED``; ``VERSION`` reads
+       0x00000102 (interface specification).
+   * - Netlist
+     - The grade's frozen netlist; spares are added in the layout.
+     - The RTL with the release 1.1 and 1.2 patches, synthesized at 0.8 ns.
+   * - Layout
+     - The grade's flow with a spare stage after global placement, in each
+       revision's release 1.1 outline, pins and pin order.
+     - The metal ECO stage on the routed spare base of the same revision.
+   * - Frozen against
+     - Release 1.1's final layout: outline, pins, pin order.
+     - The spare base's final layout: base layers, outline, pins, pin order,
+       and the supply masks V7, M8, V8 and M9.
+
+Spare population
+~~~~~~~~~~~~~~~~
+
+Each group holds two ``INVx2``, an ``INVx4``, ``BUFx2`` and ``BUFx4``,
+``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``, ``AOI21x1``, ``OAI21x1``,
+``XOR2x1``, ``XNOR2x1``, ``AO22x1`` (the 2-to-1 select, with one of the
+inverters), an ``HB4xp67`` hold buffer, all at the regular threshold, and two
+scan flops (``SDFHx1``, low threshold, as the design's) on ``clk``. A group
+with register slave flops within its reach adds four more hold buffers, two
+scan flops on ``s_axi_aclk`` and a second set of the read multiplexer's
+gates (four ``AO22x1``, four ``AND2x2``, two each of ``NAND2x1``, ``OR2x2``
+and ``INVx2``, an ``AOI21x1`` and an ``OAI21x1``). A change of the register
+map rebuilds read multiplexers, whose select gates one group has one of,
+and lands on paths between the clocks, which carry 48 ps of hold
+uncertainty.
+
+The groups are placed on the globally placed logic by a greedy cover on 4 um
+bins: each group goes where it brings the most cells into a reach of 30 um,
+until every cell is in reach. Legalization, the clock tree and repair then
+move and add cells, so the final layouts keep every logic cell within 39.3 um
+of a spare of each type but one slew repair buffer at 43.5 um (base), and
+within 33.0 um (narrow). The spare check holds 45 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Groups
+     - Of them near the register slave
+     - Spare cells
+     - Ties
+     - Area
+     - Share of logic and spare cells
+   * - Base
+     - 46
+     - 4
+     - 870
+     - 104
+     - 115.5 um2
+     - 1.6%
+   * - Narrow
+     - 49
+     - 3
+     - 899
+     - 107
+     - 119.6 um2
+     - 1.7%
+
+Every spare input is tied low at a tie cell of its group, each tie serving
+at most 16 inputs. Spare gates and ties are dont_touch, so that repair leaves
+them as placed. Spare flops are not: they are leaves of their clock's tree,
+which the tree builder balances, and the scan stage stitches them into the
+chains like any flop, so a flop that a change takes is on a chain already.
+Their output goes only to the next scan input, which the functional mode
+never reads.
+
+Margin
+~~~~~~
+
+The grade's worst path, ``depth_tvalid`` into the depth input word, loses
+its placed margin to the tree (the port register is clocked 53 ps before
+the mean arrival at the slow corner and 21 ps after it at the fast one) and
+to the hold buffers that the fast corner then needs, three on the worst
+endpoint. Clocking the port registers earlier buys nothing (about -1 ps net).
+The spare base takes its room from buffer placement and Vt instead: a
+recovery stage on the extracted wires takes hold buffers out of endpoints
+short of 25 ps setup while the fast corner keeps 20 ps of hold, and moves the
+cells of paths still short to the next lower threshold, where hold allows.
+The routed classes are in runs/release_1_2.rst.
+
+Metal ECO
+~~~~~~~~~
+
+The logic difference of the grade netlist and the release 1.2 synthesis
+gives the changed endpoints, the added registers and the gates of their new
+cones, on signals that the layout already carries. The gates are written as
+a module, which synthesis maps onto the spare gate types alone. The ECO
+stage then takes, for each added register, the nearest free spare flop of
+its clock and renames it, and for each mapped gate the nearest free spare of
+its cell within 80 um of the mean of its pins; a gate of the old cones that
+the change leaves without a load keeps its place, loses its output net and
+has its inputs tied. Hold at the changed endpoints is fixed with spare hold
+buffers. No cell is added, removed, moved or resized, and only the nets whose
+pins change are routed again, on M2 to M7. The stage stops with the name of a
+gate that no free spare within reach can take, or of an endpoint that no
+spare hold buffer reaches. Where a type runs out near the change, the
+mapping is run again with that type left out (``METAL_MAP_EXCLUDE``), which
+composes its function from the other spares.

@@ -27,6 +27,34 @@ dea-1g25-narrow,setup_slack_ns,0.016289
 dea-1g25-narrow,synth_cells,43781
 dea-1g25-narrow,timed_endpoints,71344
 dea-1g25-narrow,wire_length_um,501907
+dea-1g25-spare-base,bench_cycles,82036
+dea-1g25-spare-base,bench_pixels_per_clock,1
+dea-1g25-spare-base,cell_area_um2,9092.95
+dea-1g25-spare-base,core_area_um2,72319.6
+dea-1g25-spare-base,die_area_um2,74754.1
+dea-1g25-spare-base,excepted_endpoints,0
+dea-1g25-spare-base,exceptions,2
+dea-1g25-spare-base,hold_slack_ns,0.006573
+dea-1g25-spare-base,period_ns,0.8
+dea-1g25-spare-base,power_mw,146.996
+dea-1g25-spare-base,setup_slack_ns,0.022205
+dea-1g25-spare-base,synth_cells,43781
+dea-1g25-spare-base,timed_endpoints,71544
+dea-1g25-spare-base,wire_length_um,504485
+dea-1g25-spare-narrow,bench_cycles,82036
+dea-1g25-spare-narrow,bench_pixels_per_clock,1
+dea-1g25-spare-narrow,cell_area_um2,9094.42
+dea-1g25-spare-narrow,core_area_um2,66278.3
+dea-1g25-spare-narrow,die_area_um2,68584.3
+dea-1g25-spare-narrow,excepted_endpoints,0
+dea-1g25-spare-narrow,exceptions,2
+dea-1g25-spare-narrow,hold_slack_ns,0.006572
+dea-1g25-spare-narrow,period_ns,0.8
+dea-1g25-spare-narrow,power_mw,147.848
+dea-1g25-spare-narrow,setup_slack_ns,0.028828
+dea-1g25-spare-narrow,synth_cells,43781
+dea-1g25-spare-narrow,timed_endpoints,71552
+dea-1g25-spare-narrow,wire_length_um,506409
 dea-base,bench_cycles,82036
 dea-base,bench_pixels_per_clock,1
 dea-base,cell_area_um2,8971.42
