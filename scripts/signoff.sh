@@ -71,8 +71,9 @@ run "synthesis 1g25" make grade-source grade-synth ${level_args[1g25]}
 run "synthesis 1.2" make metal-source metal-synth ${level_args[1.2]}
 
 # release 1.0 of both revisions from the frozen netlist, release 1.1 of each
-# by the functional ECO on its routed release 1.0 database, and the grade
-# from its own frozen netlist in the outlines of release 1.1
+# by the functional ECO on its routed release 1.0 database, the grade and
+# its spare base from the grade's frozen netlist in the outlines of release
+# 1.1, and release 1.2 by the metal ECO on the routed spare base
 mkdir -p build/logs
 for level in "${levels[@]}"; do
     declare -A pids=()

@@ -1,0 +1,274 @@
+Spare base and release 1.2
+==========================
+
+The spare base is the grade's frozen netlist laid out afresh with spare
+cells in each revision's release 1.1 outline. Release 1.2 adds ``ERROR``
+bit 5 ``UNMATCHED`` and reads ``VERSION`` 0x00000102, made as a metal-only
+ECO on each revision's routed spare base. Both take the grade's limits
+(``signoff/dea_1g25.limits.toml``), included by each of the four
+configurations. Timing is at the slow corner for setup and the worse of the
+slow and fast corners for hold, in ``func``.
+
+Spare population
+----------------
+
+The first spare stage placed groups of one gate each per type, with a reach
+of 36 um on the globally placed cells (32 groups in base, 556 cells). Two
+things decided the final population.
+
+- Reach. On the final base layout the spare check read 45.8 to 48.8 um from
+  the farthest logic cell to a spare of each type, against about 40 um.
+  Legalization, the tree and repair move and add cells after the spare
+  stage. With a reach of 30 um at global placement (46 groups in base, 49 in
+  narrow), every logic cell of the final layouts lies within 39.3 um of each
+  type but one slew repair buffer in the west port region of base
+  (``load_slew2030``), at 43.5 um. The check holds 45 um.
+- Mix. The first logic difference of release 1.2, mapped onto the spare
+  types, needed 38 gates: 15 ``AND2x2``, 9 ``AO22x1``, 5 ``OR2x2`` and 9
+  others, nearly all for the read multiplexers of bits 0, 1 and 5. Within
+  80 um of the register slave there were 7 groups, so 7 of each type. Richer
+  types (``AND3``, ``AO21``, ``AO32``) brought the count to 26 to 29 but
+  still needed 13 or more of one type. Groups with register slave flops in
+  reach (4 in base, 3 in narrow) therefore carry a second set of the
+  multiplexer's gates (four ``AO22x1``, four ``AND2x2``, two each of
+  ``NAND2x1``, ``OR2x2`` and ``INVx2``, an ``AOI21x1``, an ``OAI21x1``) beside
+  their five hold buffers and two ``s_axi_aclk`` flops.
+
+``make check-spares GRADE=1g25 RELEASE=1.1 SPARES=1``, on the final layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Narrow
+   * - Groups, of them with register slave flops in reach
+     - 46, 4
+     - 49, 3
+   * - Spare cells and ties
+     - 870 and 104
+     - 899 and 107
+   * - Spare flops (``clk``, ``s_axi_aclk``)
+     - 100 (92, 8)
+     - 104 (98, 6)
+   * - Hold buffers (``HB4xp67``)
+     - 62
+     - 61
+   * - Spare area (ties aside)
+     - 115.5 um2
+     - 119.6 um2
+   * - Share of the logic and spare cells
+     - 1.6%
+     - 1.7%
+   * - Farthest logic cell from a spare, worst type
+     - 43.5 um (``AO22x1``, ``HB4xp67``, ``SDFHx1``, ``XNOR2x1``)
+     - 33.0 um (``INVx2``)
+
+Every spare flop is a leaf of its clock's tree: the ``CLK`` pins of all 100
+(base) and 104 (narrow) spare flops are on ``clknet_leaf`` nets of the
+tree builder, and the sign-off ``clocks`` check passes. ``make
+check-spares-broken`` runs the check on the grade's final layout and sees it
+fail with ``FAIL  no spare cells``.
+
+Margin of the spare base
+------------------------
+
+The first spare base (reach 36 um, no recovery) kept +3.4 ps of setup at
+sign-off (``--only slack,electrical``) against the grade's +15.6 ps, and the
+flow's timer read +0.16 ps base and +0.93 ps narrow, all on ``depth_tvalid``
+into the depth input word. The path in the grade's base layout, at the slow
+corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the path
+     - Grade base
+     - Spare base, after recovery
+   * - Launch (mean ``clk`` arrival) and input delay
+     - 299.6 + 400.8 ps
+     - 321.6 + 400.8 ps
+   * - Input buffer, enable ``AND2`` (17 loads), inverter (15 loads)
+     - 35.7 + 61.0 + 30.6 ps (R, R, SL)
+     - 23.6 + 37.8 + 27.9 ps (SL, SL, SL)
+   * - ``AO32`` select into the register
+     - 56.5 ps
+     - 53.5 ps
+   * - Hold buffers in front of the register
+     - 3, 101.3 ps
+     - 2, 83.4 ps
+   * - Capture register's clock, against the mean
+     - 246.6 ps, 53 ps early
+     - 269.3 ps, 52 ps early
+   * - Setup slack (flow's timer, worst depth endpoint)
+     - +13.7 ps (``depth_pin_word[14]``)
+     - +72.0 ps (``depth_pin_word[11]``)
+
+The time goes to the capture register's early clock (about 53 ps, which the
+port budget counts from the mean arrival) and to the hold buffers (83 to
+101 ps at the slow corner). At the fast corner the same register is clocked
+about 21 ps after the mean, and the input delay's minimum is 0, so the
+``depth_tdata`` paths through the same ``AO32`` need the buffers for hold:
+33.1 ps of hold slack in the grade with three. Clocking the port registers
+earlier would cost setup one for one at the slow corner and gain hold at
+the fast one only by the insertion ratio, so it was not used.
+
+The recovery stage (``flow/6_recover.tcl``, spare base only) works on the
+extracted wires after routing. On endpoints short of 25 ps setup it takes
+hold buffers out, from the register back, while the fast corner's hold
+less 1.2 times the buffer's delay stays over 20 ps, and routes the merged
+nets again; on paths still short it moves the cells to the next lower
+threshold where the endpoint keeps 20 ps of hold. The hold ECO that follows
+found no endpoint under its 8 ps margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Hold buffers out
+     - Cells to a lower threshold
+     - Setup, flow's timer
+     - Setup, sign-off
+     - SLVT
+   * - Grade base, grade narrow
+     - 
+     - 
+     - +12.7, +10.0 ps
+     - +15.6, +16.3 ps
+     - 7.4%, 2.9%
+   * - First spare base (base)
+     - 
+     - 
+     - +0.16 ps
+     - +3.4 ps
+     - 
+   * - First spare base with recovery (base)
+     - 17 before 16 inputs
+     - 55
+     - +25.6 ps
+     - not run
+     - 
+   * - Spare base, base
+     - 6 before 5 inputs
+     - 253
+     - +18.7 ps
+     - +22.2 ps
+     - 2.7%
+   * - Spare base, narrow
+     - 0
+     - 53
+     - +25.1 ps
+     - +28.8 ps
+     - 4.1%
+
+Worst setup slack by class (``make path-classes GRADE=1g25 RELEASE=1.1
+SPARES=1``), placed with ideal clocks and routed, against the grade's
+(runs/grade_1g25.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Grade base, placed / routed
+     - Spare base, placed / routed
+     - Grade narrow, placed / routed
+     - Spare narrow, placed / routed
+   * - Stream inputs to registers
+     - +142.9 / +16.5 ps
+     - +161.0 / +42.8 ps
+     - +170.8 / +10.0 ps
+     - +143.0 / +42.5 ps
+   * - Registers to stream outputs
+     - +317.7 / +233.6 ps
+     - +337.9 / +249.2 ps
+     - +291.1 / +203.8 ps
+     - +253.2 / +187.7 ps
+   * - Register slave ports
+     - +619.8 / +538.5 ps
+     - +632.6 / +537.0 ps
+     - +588.2 / +514.3 ps
+     - +588.2 / +505.1 ps
+   * - Register slave registers
+     - +1,028.6 / +936.6 ps
+     - +989.5 / +878.3 ps
+     - +958.9 / +836.9 ps
+     - +958.9 / +830.5 ps
+   * - Crossings ``clk`` to ``s_axi_aclk``
+     - +379.7 / +259.1 ps
+     - +376.8 / +215.0 ps
+     - +401.6 / +211.1 ps
+     - +356.7 / +235.1 ps
+   * - Crossings ``s_axi_aclk`` to ``clk``
+     - +522.0 / +203.7 ps
+     - +521.8 / +279.3 ps
+     - +522.7 / +304.7 ps
+     - +522.6 / +197.5 ps
+   * - Window select into the cost unit
+     - +59.1 / +60.1 ps
+     - +57.7 / +25.8 ps
+     - +57.1 / +15.3 ps
+     - +57.2 / +40.3 ps
+   * - Row SRAM read data
+     - +467.0 / +394.8 ps
+     - +467.0 / +403.6 ps
+     - +467.0 / +400.7 ps
+     - +467.0 / +398.3 ps
+   * - Clock gate enables
+     - +400.5 / +200.0 ps
+     - +403.3 / +188.4 ps
+     - +432.7 / +188.9 ps
+     - +425.1 / +187.2 ps
+   * - All paths
+     - +43.1 / +12.7 ps
+     - +57.7 / +18.7 ps
+     - +57.1 / +10.0 ps
+     - +57.2 / +25.1 ps
+
+The stream inputs gained about 26 and 32 ps routed. The worst routed path
+of both spare bases is now inside the cost unit (``u_input.depth_weight``
+into a cost key), which the sign-off run reads as the worst too.
+
+Sign-off of the spare base
+--------------------------
+
+Whole sign-off with ``--record`` in the workspace:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base (``dea-1g25-spare-base``)
+     - Narrow (``dea-1g25-spare-narrow``)
+   * - Verdict
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 29 checks
+   * - Setup, slow corner
+     - +22.2 ps, ``u_input.depth_weight[2]`` to ``u_cost.cost[13].key[12]``
+     - +28.8 ps, ``u_input.depth_weight[0]`` to ``u_cost.cost[12].key[12]``
+   * - Hold, fast corner
+     - +6.6 ps, ``s_axi_aresetn`` to ``u_registers.slave_reset_pin``
+     - +6.6 ps, ``color_tdata[5]`` to ``u_input.color_pin_word[5]``
+   * - Placed cells, cell area, utilization of the slot
+     - 53,271, 9,092.9 um2, 44.1%
+     - 53,312, 9,094.4 um2, 48.1%
+   * - Power on the workload at 0.8 ns, typical corner (estimate)
+     - 147.0 mW
+     - 147.9 mW
+   * - Static IR drop, worse rail (estimate)
+     - 0.94% (``VSS``)
+     - 1.00% (``VSS``)
+   * - ``frozen`` against release 1.1's final layout
+     - outline, pins, pin order: 0 changes
+     - outline, pins, pin order: 0 changes
+
+The first whole run stopped at ``frozen``: the netlist reader refused
+``spare0_tie0`` as a cell because a net had the same name. The tie nets are
+now named ``spareG_lowN``.
+
+Power by group (``make power GRADE=1g25 RELEASE=1.1 SPARES=1``, Liberty at
+the typical corner, SRAMs at their Liberty power alone, so below the sign-off
+total): the spares take 0.151 mW of 99.0 mW in base and 0.159 of 99.8 mW in
+narrow, nearly all the internal power of the spare flops' clock pins;
+their leakage is 0.35 uW at the typical corner and 3.3 uW at the slow one.
+The clock trees take 11.8 and 12.9 mW, against 10.3 mW in the 1.125 GHz part
+at its lower frequency.
