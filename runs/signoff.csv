@@ -13,6 +13,20 @@ dea-1g25-base,setup_slack_ns,0.01556
 dea-1g25-base,synth_cells,43781
 dea-1g25-base,timed_endpoints,71344
 dea-1g25-base,wire_length_um,502176
+dea-1g25-metal-base,bench_cycles,82036
+dea-1g25-metal-base,bench_pixels_per_clock,1
+dea-1g25-metal-base,cell_area_um2,9092.95
+dea-1g25-metal-base,core_area_um2,72319.6
+dea-1g25-metal-base,die_area_um2,74754.1
+dea-1g25-metal-base,excepted_endpoints,0
+dea-1g25-metal-base,exceptions,2
+dea-1g25-metal-base,hold_slack_ns,0.006548
+dea-1g25-metal-base,period_ns,0.8
+dea-1g25-metal-base,power_mw,146.999
+dea-1g25-metal-base,setup_slack_ns,0.022187
+dea-1g25-metal-base,synth_cells,43658
+dea-1g25-metal-base,timed_endpoints,71550
+dea-1g25-metal-base,wire_length_um,506509
 dea-1g25-narrow,bench_cycles,82036
 dea-1g25-narrow,bench_pixels_per_clock,1
 dea-1g25-narrow,cell_area_um2,8920.55
