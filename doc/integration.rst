@@ -456,3 +456,101 @@ rule between the two clock pins is unchanged.
 Scan: 16,657 flops in 32 chains, 31 of the ``clk`` domain of 533 or 534 and
 one of 118 for ``s_axi_aclk``, as in the part; the chains are stitched anew
 on the grade's placement.
+
+Spare base and release 1.2
+--------------------------
+
+The spare base and release 1.2 of the grade keep the grade's ports, pins,
+pin order, outline, supply pins, bands and port budgets in each revision.
+``make final views GRADE=1g25 RELEASE=1.1 SPARES=1`` writes the spare base's
+views in ``build/1g25/spare/VARIANT/views``, and ``make final views GRADE=1g25
+RELEASE=1.2`` those of release 1.2 in ``build/1g25/metal/VARIANT/views``,
+each checked against its final DEF and GDS. The netlist of either view set
+holds the spare cells. Their outputs are open and their inputs tied, so the
+SoC's netlist checks must accept open outputs on instances named
+``spareG_N_CELL`` and ties named ``spareG_tieN``.
+
+Spare population, for a later metal change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Narrow
+   * - Groups (with register slave flops in reach)
+     - 46 (4)
+     - 49 (3)
+   * - Spare cells, free after release 1.2
+     - 870, 827
+     - 899, 857
+   * - Spare flops, free after release 1.2 (``clk``, ``s_axi_aclk``)
+     - 100, 97
+     - 104, 101
+   * - Farthest logic cell from a spare of each type
+     - 43.5 um
+     - 33.0 um
+
+Release 1.2 changed these masks against the spare base (``make
+metal-changes``): M1, only by the pads of the V1 vias to the pins of the taken
+cells, V1, M2 to M7 and V2 to V6. V7, M8, V8 and M9, the supply masks above
+the signal stack, and every base layer are unchanged, which the sign-off
+``frozen`` check confirms. 123 (base) and 125 (narrow) signal nets are
+rerouted.
+
+Port timing of release 1.2 (flow's timer on the extracted wires, worst
+setup slack of each class; the sign-off worst is inside the block, +22.2 ps
+base):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Base
+     - Narrow
+   * - Stream inputs
+     - +42.8 ps (``color_tvalid``)
+     - +42.5 ps (``out_tready``)
+   * - Stream outputs and readys
+     - +249.2 ps
+     - +187.6 ps
+   * - ``s_axi_*``
+     - +537.0 ps
+     - +505.3 ps
+
+Mean insertion delays of release 1.2 at the registers of each clock (``make
+insertion-delays GRADE=1g25 RELEASE=1.2``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Revision
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk``
+     - base
+     - 298.7 ps
+     - 221.3 ps
+     - 177.7 ps
+   * - ``s_axi_aclk``
+     - base
+     - 311.2 ps
+     - 226.9 ps
+     - 177.2 ps
+   * - ``clk``
+     - narrow
+     - 283.9 ps
+     - 211.0 ps
+     - 170.1 ps
+   * - ``s_axi_aclk``
+     - narrow
+     - 304.7 ps
+     - 221.8 ps
+     - 173.0 ps
+
+The spare flops are leaves of the trees, so the trees are about 22 ps (base)
+and 1 ps (narrow) longer at the slow corner than the grade's. The 40 ps rule
+between the two clock pins is unchanged. Scan: 16,757 (base) and 16,761
+(narrow) flops in 32 chains, the spare flops among them.

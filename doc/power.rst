@@ -172,6 +172,72 @@ with its gated clocks. The 3 mW per SRAM that the limits add does not scale
 with the clock, so the sign-off total grows 7.1% (base, 137.4 to 147.2 mW)
 and 6.7% (narrow, 137.1 to 146.3 mW).
 
+Spare base and release 1.2
+--------------------------
+
+The spare base's reports come from its whole sign-off runs
+(``build/signoff/dea-1g25-spare-base`` and ``dea-1g25-spare-narrow``, ``make
+power GRADE=1g25 RELEASE=1.1 SPARES=1``), on the same workload at 0.8 ns. The
+spare cells and their ties are a group of their own.
+
+.. list-table:: Power on the workload, TT (mW)
+   :header-rows: 1
+
+   * - Group
+     - Base, grade
+     - Base, spare base
+     - Narrow, grade
+     - Narrow, spare base
+   * - Row SRAMs
+     - 58.495
+     - 58.485
+     - 58.329
+     - 58.326
+   * - Clock trees
+     - 12.189 (1,246 cells)
+     - 11.794 (1,182 cells)
+     - 11.418 (1,134 cells)
+     - 12.864 (1,300 cells)
+   * - Window (``u_window``)
+     - 20.212
+     - 20.307
+     - 20.315
+     - 20.251
+   * - Cost unit (``u_cost``)
+     - 0.171
+     - 0.145
+     - 0.144
+     - 0.153
+   * - Spares (974 and 1,006 cells with their ties)
+     - 
+     - 0.151
+     - 
+     - 0.159
+   * - Rest
+     - 8.168
+     - 8.115
+     - 8.110
+     - 8.095
+   * - All (Liberty)
+     - 99.235
+     - 98.996
+     - 98.316
+     - 99.848
+   * - Sign-off power item (with 3 mW per SRAM)
+     - 147.2
+     - 147.0
+     - 146.3
+     - 147.9
+
+The spares' power is almost all the internal power of the spare flops' clock
+pins, since their data and every spare gate's inputs are tied. Their leakage
+is 0.35 uW (base) and 0.37 uW (narrow) at TT and 3.3 and 3.4 uW at SS. The
+clock trees differ from the grade's by their new placement more than by the
+spare flops, which add 100 and 104 leaves to about 16,700: base's tree is
+0.40 mW smaller and narrow's 1.45 mW larger. Release 1.2 takes spare cells
+that were tied, and its sign-off power item reads 147.0 mW in base, the
+spare base's figure.
+
 Leakage at the sign-off corner
 ------------------------------
 

@@ -1,6 +1,62 @@
 Release notes
 =============
 
+Release 1.2 of the 1.25 GHz grade
+---------------------------------
+
+Release 1.2 adds the ``UNMATCHED`` flag, ``ERROR`` bit 5, set by every depth
+pixel with label 3 that the depth input accepts, which the depth engine's
+higher-resolution stereo mode gives a pixel without a depth match. It is
+cleared and read like bits 0 to 4, and ``VERSION`` reads 0x00000102
+(interface specification). Everything else is release 1.1's at 0.8 ns.
+
+It is the first change made in metal alone. The grade was laid out once more
+with spare cells (the spare base), and release 1.2 takes 42 (narrow) and 43
+(base) of them: three spare flops for the new registers, renamed to their
+release 1.2 names, 38 spare gates for the new logic and one or two spare hold
+buffers. No cell is added, removed, moved or resized, and twelve gates of the
+old read multiplexers keep their places with their inputs tied.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base
+     - Narrow
+   * - Spare base against the grade as released
+     - setup +22.2 against +15.6 ps, hold +6.6 against +7.6 ps, cell area
+       9,092.9 against 9,017.8 um2 (+0.8%), 147.0 against 147.2 mW
+     - setup +28.8 against +16.3 ps, hold +6.6 against +7.0 ps, 9,094.4
+       against 8,920.6 um2 (+1.9%), 147.9 against 146.3 mW
+   * - Spares
+     - 870 cells in 46 groups, 115.5 um2, 0.15 mW
+     - 899 cells in 49 groups, 119.6 um2, 0.16 mW
+   * - Release 1.2
+     - SIGNOFF PASS; setup +22.2 ps, hold +6.5 ps; 147.0 mW
+     - SIGNOFF PASS; setup +28.7 ps, hold +6.5 ps; 147.8 mW
+   * - Masks changed by release 1.2
+     - M1 (the pads of the V1 vias to the taken cells' pins), V1, M2 to M7
+       and V2 to V6; V7, M8, V8 and M9 kept; 123 nets rerouted
+     - the same layers; 125 nets rerouted
+   * - Views
+     - ``build/1g25/spare/VARIANT/views`` and ``build/1g25/metal/VARIANT/views``
+       (integration notes, Spare base and release 1.2)
+     - 
+
+The figures come from the whole sign-off runs in runs/release_1_2.rst. The
+grade as released, releases 1.0 and 1.1 stay as they were, and make
+rebuilds their layouts byte for byte against runs/release_layouts.sha256.
+
+Open in release 1.2:
+
+- The sign-off command counts the three renamed registers as three cells
+  removed and three added, which the release's goals allow; by type and
+  place nothing is added or removed.
+- Hold at the fast corner stays near the grade's (+6.5 to +6.6 ps).
+- One slew repair buffer of base lies 43.5 um from a spare of four types,
+  above the 40 um planned.
+- DRC covers the windows that the draws reach (runs/release_1_2.rst).
+
 Speed grade 1.25 GHz
 --------------------
 

@@ -5,7 +5,7 @@ Every run that decided something, in order. Timing is at the slow corner for
 setup and the worse of the slow and fast corners for hold, in ``func``.
 Records: synthesis_half_width, first_placement, first_route, signoff_base,
 signoff_narrow, mutant_survivors, closure, frozen_netlist, release, eco,
-grade_1g25.
+grade_1g25, release_1_2.
 
 .. list-table::
    :header-rows: 1
@@ -211,4 +211,58 @@ grade_1g25.
      - 0, whole run and seeds
      - 8,921
      - grade_1g25
+   * - Spare base, first groups (reach 36 um, one gate a type), base
+     - routed, ``--only slack,electrical``
+     - +3.4 ps
+     - 0
+     - +8.1 ps
+     - 
+     - 
+     - 
+     - release_1_2
+   * - Spare base, groups at 30 um with the slave mix, recovery, base
+     - SIGNOFF PASS
+     - +22.2 ps
+     - 0
+     - +6.6 ps
+     - 
+     - 0, whole run
+     - 9,093
+     - release_1_2
+   * - Spare base, same, narrow
+     - SIGNOFF PASS
+     - +28.8 ps
+     - 0
+     - +6.6 ps
+     - 
+     - 0, whole run
+     - 9,094
+     - release_1_2
+   * - Release 1.2 synthesis at 0.8 ns
+     - synthesis
+     - 0 ps (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 43,674 cells (synthesis)
+     - release_1_2
+   * - Release 1.2 base, metal ECO, goals of 0 cells added and removed
+     - SIGNOFF FAIL (goals: 3 renamed registers)
+     - +22.2 ps
+     - 0
+     - +6.5 ps
+     - 
+     - 0, whole run
+     - 9,093
+     - release_1_2
 
+   * - Release 1.2 narrow, metal ECO, goals from the patch
+     - SIGNOFF PASS
+     - +28.7 ps
+     - 0
+     - +6.5 ps
+     - 
+     - 0, whole run
+     - 9,094
+     - release_1_2

@@ -27,6 +27,20 @@ dea-1g25-metal-base,setup_slack_ns,0.022187
 dea-1g25-metal-base,synth_cells,43658
 dea-1g25-metal-base,timed_endpoints,71550
 dea-1g25-metal-base,wire_length_um,506509
+dea-1g25-metal-narrow,bench_cycles,82036
+dea-1g25-metal-narrow,bench_pixels_per_clock,1
+dea-1g25-metal-narrow,cell_area_um2,9094.42
+dea-1g25-metal-narrow,core_area_um2,66278.3
+dea-1g25-metal-narrow,die_area_um2,68584.3
+dea-1g25-metal-narrow,excepted_endpoints,0
+dea-1g25-metal-narrow,exceptions,2
+dea-1g25-metal-narrow,hold_slack_ns,0.006505
+dea-1g25-metal-narrow,period_ns,0.8
+dea-1g25-metal-narrow,power_mw,147.85
+dea-1g25-metal-narrow,setup_slack_ns,0.028688
+dea-1g25-metal-narrow,synth_cells,43658
+dea-1g25-metal-narrow,timed_endpoints,71558
+dea-1g25-metal-narrow,wire_length_um,508083
 dea-1g25-narrow,bench_cycles,82036
 dea-1g25-narrow,bench_pixels_per_clock,1
 dea-1g25-narrow,cell_area_um2,8920.55
