@@ -369,6 +369,9 @@ metal-eco: $(RESULTS)/8_metal_eco.odb
 $(SPARE_RESULTS)/final.def $(SPARE_RESULTS)/6_eco.odb:
 	$(MAKE) final VARIANT=$(VARIANT) RELEASE=1.1 GRADE=1g25 SPARES=1
 
+# of several nets with one function the difference takes the first it
+# meets, and its search walks sets, so the hash seed is fixed for the same
+# patch in every run
 $(PATCH_DIR)/settings: FORCE
 	@mkdir -p $(@D)
 	@echo "MAPPED_TYPES=$(MAPPED_TYPES)" | cmp -s - $@ || echo "MAPPED_TYPES=$(MAPPED_TYPES)" > $@
@@ -377,10 +380,10 @@ $(RESULTS)/patch.tcl: $(call stamp,scripts/metal_diff.py scripts/metal_patch.py 
 		$(GRADE_SYNTH_DIR)/dea.v $(METAL_SYNTH_DIR)/dea.v $(SPARE_RESULTS)/final.def) $(PATCH_DIR)/settings
 	@mkdir -p $(RESULTS)/logs $(PATCH_DIR)
 	printf '%s\n' $(ECO_LIBRARIES) > $(PATCH_DIR)/libraries.txt
-	python3 scripts/metal_diff.py $(GRADE_SYNTH_DIR)/dea.v $(METAL_SYNTH_DIR)/dea.v $(SPARE_RESULTS)/final.v \
+	PYTHONHASHSEED=0 python3 scripts/metal_diff.py $(GRADE_SYNTH_DIR)/dea.v $(METAL_SYNTH_DIR)/dea.v $(SPARE_RESULTS)/final.v \
 		$(PATCH_DIR) $(PATCH_DIR)/libraries.txt "$(MAPPED_TYPES)" $(ECO_LEFS)
 	$(SPARE_MAP) > $(PATCH_DIR)/map.log 2>&1 || { tail -20 $(PATCH_DIR)/map.log; exit 1; }
-	python3 scripts/metal_patch.py $(PATCH_DIR)/patch_frame.json $(PATCH_DIR)/mapped.v $@ $(ECO_LEFS)
+	PYTHONHASHSEED=0 python3 scripts/metal_patch.py $(PATCH_DIR)/patch_frame.json $(PATCH_DIR)/mapped.v $@ $(ECO_LEFS)
 
 # what release 1.2 changed against its spare base, from the two DEFs: cells
 # by type and place, nets rerouted and the mask layers touched; the supply
