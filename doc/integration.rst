@@ -482,7 +482,7 @@ Spare population, for a later metal change:
      - 46 (4)
      - 49 (3)
    * - Spare cells, free after release 1.2
-     - 870, 827
+     - 870, 828
      - 899, 857
    * - Spare flops, free after release 1.2 (``clk``, ``s_axi_aclk``)
      - 100, 97
@@ -495,7 +495,7 @@ Release 1.2 changed these masks against the spare base (``make
 metal-changes``): M1, only by the pads of the V1 vias to the pins of the taken
 cells, V1, M2 to M7 and V2 to V6. V7, M8, V8 and M9, the supply masks above
 the signal stack, and every base layer are unchanged, which the sign-off
-``frozen`` check confirms. 123 (base) and 125 (narrow) signal nets are
+``frozen`` check confirms. 121 (base) and 126 (narrow) signal nets are
 rerouted.
 
 Port timing of release 1.2 (flow's timer on the extracted wires, worst

@@ -11,10 +11,9 @@ cleared and read like bits 0 to 4, and ``VERSION`` reads 0x00000102
 (interface specification). Everything else is release 1.1's at 0.8 ns.
 
 It is the first change made in metal alone. The grade was laid out once more
-with spare cells (the spare base), and release 1.2 takes 42 (narrow) and 43
-(base) of them: three spare flops for the new registers, renamed to their
-release 1.2 names, 38 spare gates for the new logic and one or two spare hold
-buffers. No cell is added, removed, moved or resized, and twelve gates of the
+with spare cells (the spare base), and release 1.2 takes 42 of them in each
+revision: three spare flops for the new registers, renamed to their release
+1.2 names, 38 spare gates for the new logic and one spare hold buffer. No cell is added, removed, moved or resized, and twelve gates of the
 old read multiplexers keep their places with their inputs tied.
 
 .. list-table::
@@ -33,11 +32,11 @@ old read multiplexers keep their places with their inputs tied.
      - 899 cells in 49 groups, 119.6 um2, 0.16 mW
    * - Release 1.2
      - SIGNOFF PASS; setup +22.2 ps, hold +6.5 ps; 147.0 mW
-     - SIGNOFF PASS; setup +28.7 ps, hold +6.5 ps; 147.8 mW
+     - SIGNOFF PASS; setup +28.8 ps, hold +6.7 ps; 147.8 mW
    * - Masks changed by release 1.2
      - M1 (the pads of the V1 vias to the taken cells' pins), V1, M2 to M7
-       and V2 to V6; V7, M8, V8 and M9 kept; 123 nets rerouted
-     - the same layers; 125 nets rerouted
+       and V2 to V6; V7, M8, V8 and M9 kept; 121 nets rerouted
+     - the same layers; 126 nets rerouted
    * - Views
      - ``build/1g25/spare/VARIANT/views`` and ``build/1g25/metal/VARIANT/views``
        (integration notes, Spare base and release 1.2)
@@ -52,7 +51,7 @@ Open in release 1.2:
 - The sign-off command counts the three renamed registers as three cells
   removed and three added, which the release's goals allow; by type and
   place nothing is added or removed.
-- Hold at the fast corner stays near the grade's (+6.5 to +6.6 ps).
+- Hold at the fast corner stays near the grade's (+6.5 to +6.7 ps).
 - One slew repair buffer of base lies 43.5 um from a spare of four types,
   above the 40 um planned.
 - DRC covers the windows that the draws reach (runs/release_1_2.rst).

@@ -326,42 +326,41 @@ extracted wires:
      - Narrow, extracted (setup)
    * - ``read_data[0]``
      - +59.3 ps
-     - +35.7 ps (+122.7)
+     - +40.2 ps (+64.5)
      - +34.9 ps
-     - +27.7 ps (+246.5)
+     - +27.1 ps (+248.3)
    * - ``read_data[1]``
      - +24.4 ps
-     - +17.2 ps (+276.8)
+     - +16.5 ps (+277.1)
      - +18.3 ps
-     - +20.1 ps (+357.2)
+     - +19.9 ps (+355.4)
    * - ``read_data[5]``
      - +99.0 ps
-     - +76.5 ps (+157.1)
+     - +80.2 ps (+157.7)
      - +55.8 ps
-     - +54.4 ps (+339.0)
+     - +54.0 ps (+336.1)
    * - ``clear_seen[5]``
      - +53.5 ps
-     - +41.1 ps (+372.4)
+     - +39.4 ps (+377.0)
      - -5.3 ps
-     - +33.5 ps (+397.5)
+     - +35.2 ps (+393.2)
    * - ``clear_toggle[5]``
      - +72.6 ps
-     - +61.4 ps (+977.7)
+     - +61.1 ps (+970.0)
      - +73.6 ps
-     - +60.8 ps (+878.3)
+     - +60.9 ps (+886.2)
    * - ``error_flags[5]``
-     - +34.2 ps
-     - +54.5 ps (+262.2)
+     - +87.6 ps
+     - +44.2 ps (+286.6)
      - +118.9 ps
-     - +67.5 ps (+266.7)
+     - +69.7 ps (+259.5)
 
 On the global routes the stage gave the endpoints under 19 ps (its 8 ps
 margin and 11 ps for the estimate's shortfall) spare ``HB4xp67`` buffers
-from the groups near the slave: two in base (in front of ``clear_seen[5]``
-and ``error_flags[5]``), one in narrow (in front of ``clear_seen[5]``). The
-estimate before routing leaves the new nets without wires, and the global
-routes add them, so the two estimates differ. Each revision's ECO took 42 or 43 spares and rerouted
-only the nets whose pins changed.
+from the groups near the slave: one in each revision, in front of
+``clear_seen[5]``. The estimate before routing leaves the new nets without
+wires, and the global routes add them, so the two estimates differ. Each
+revision's ECO took 42 spares and rerouted only the nets whose pins changed.
 
 .. list-table::
    :header-rows: 1
@@ -370,7 +369,7 @@ only the nets whose pins changed.
      - Base
      - Narrow
    * - Spares taken (flops, gates, hold buffers)
-     - 43 (3, 38, 2)
+     - 42 (3, 38, 1)
      - 42 (3, 38, 1)
    * - Old gates tied off
      - 12
@@ -378,9 +377,9 @@ only the nets whose pins changed.
    * - Cells by type and place added, removed (``make metal-changes``)
      - 0, 0 (3 renamed)
      - 0, 0 (3 renamed)
-   * - Signal nets rerouted (40 and 39 new, 12 removed)
-     - 123
-     - 125
+   * - Signal nets rerouted (39 new and 12 removed in each)
+     - 121
+     - 126
    * - Layers changed
      - M1 (V1 via pads only), V1 to V6, M2 to M7
      - the same
@@ -405,12 +404,24 @@ added and 3 removed, against bounds of 0. The goals now allow those three
 change, 38 new ones, up to 20 tie nets and 12 hold buffer nets, and a
 quarter more).
 
+The first metal layouts of the workspace and those of a first clean-clone run
+differed in one input of one gate (``rebuffer585`` or ``_049809_``, two nets
+with the same function): the logic difference took the first such net that
+its walk over Python sets met, and the order of a set changes with the hash
+seed of each run. The Makefile now runs the difference and the patch with a
+fixed seed, two runs give the same files, and the layouts and figures here
+are of that patch (121 and 126 nets; the first base layout had 123, with two
+hold buffers).
+
 Sign-off of release 1.2
 -----------------------
 
-Whole sign-off with ``--record`` in the workspace. The base run was made
-with goals of 0 cells added and removed, which it failed alone (above); the
-``--release`` runs below judge both revisions with the goals as they stand.
+The first whole runs in the workspace were made on the first metal layouts
+(base with goals of 0 cells added and removed, which it failed alone;
+narrow SIGNOFF PASS, +28.7 ps, 125 nets). The figures below are of the
+layouts of the fixed patch, which the clean clone built byte for byte, from
+the ``--release`` runs in the workspace (``signoff run CONFIG --release``,
+own ``--out``).
 
 .. list-table::
    :header-rows: 1
@@ -418,25 +429,30 @@ with goals of 0 cells added and removed, which it failed alone (above); the
    * - Figure
      - Base (``dea-1g25-metal-base``)
      - Narrow (``dea-1g25-metal-narrow``)
-   * - Verdict
-     - 28 passed, ``goals`` failed (3 renamed registers against 0)
-     - SIGNOFF PASS, 29 checks
+   * - Verdict with ``--release``
+     - SIGNOFF PASS, 30 checks (record 16 of 16)
+     - SIGNOFF PASS, 30 checks (record 16 of 16)
    * - Setup, slow corner
      - +22.2 ps, ``u_input.depth_weight[2]`` to ``u_cost.cost[13].key[12]``
-     - +28.7 ps, ``u_input.depth_weight[0]`` to ``u_cost.cost[12].key[12]``
+     - +28.8 ps, ``u_input.depth_weight[0]`` to ``u_cost.cost[12].key[12]``
    * - Hold, fast corner
      - +6.5 ps, ``s_axi_aresetn`` to ``u_registers.slave_reset_pin``
-     - +6.5 ps, ``color_tdata[5]`` to ``u_input.color_pin_word[5]``
+     - +6.7 ps, ``color_tdata[5]`` to ``u_input.color_pin_word[5]``
    * - ``frozen`` against the spare base
      - base layers, outline, pins, pin order, V7, M8, V8, M9: 0 changes
-     - the same
+     - the same, 0 changes
    * - Figures of ``frozen``: cells added, removed, moved, resized; nets
        rerouted
-     - 3, 3, 0, 0; 123
-     - 3, 3, 0, 0; 125
+     - 3, 3, 0, 0; 121
+     - 3, 3, 0, 0; 126
    * - ``equiv`` against the release 1.2 synthesis, ``bench`` at 0.8 ns
      - pass (6 of 6), pass (16 of 16, ``release_1_2`` included)
      - the same
+   * - Port registers from the mean arrival (``clk``, slow corner)
+     - 20.8 ps
+     - 17.9 ps
    * - Power on the workload, IR drop, worse rail (estimates)
      - 147.0 mW, 0.94%
      - 147.8 mW, 1.00%
+
+@@CLONE_RECORD@@
