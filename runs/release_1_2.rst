@@ -455,4 +455,13 @@ own ``--out``).
      - 147.0 mW, 0.94%
      - 147.8 mW, 1.00%
 
-@@CLONE_RECORD@@
+Clean-clone ``make signoff``
+----------------------------
+
+``make signoff`` was started in a fresh clone of commit b708624, beside the
+lock folder, with an empty build folder, with the ``--release`` runs and DRC
+draws of the workspace beside it. It built the six released layouts
+byte-identical to runs/release_layouts.sha256 and the spare base and release
+1.2 of both revisions byte-identical to the workspace's (final DEF SHA-256
+``96a19d90...`` and ``afc53599...`` spare base, ``9be093d9...`` and
+``97d17058...`` release 1.2).
