@@ -465,3 +465,50 @@ byte-identical to runs/release_layouts.sha256 and the spare base and release
 1.2 of both revisions byte-identical to the workspace's (final DEF SHA-256
 ``96a19d90...`` and ``afc53599...`` spare base, ``9be093d9...`` and
 ``97d17058...`` release 1.2).
+
+DRC draws
+---------
+
+``signoff run CONFIG --only drc --seed N --out build/so-NAME-drcN`` beside
+the whole runs' own draw, listed by ``scripts/drc_windows.py`` (with
+``--nets``, against the rerouted nets that ``make metal-changes`` lists):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Draws
+     - Windows covered
+     - Violations
+     - Rerouted nets wholly, partly, not in a drawn clip
+   * - Spare base, base
+     - seeds 1 to 5 and the whole run's
+     - 356 of 777 (45.8%)
+     - 0
+     - 
+   * - Spare base, narrow
+     - seeds 1 to 5 and the whole run's
+     - 345 of 714 (48.3%)
+     - 0
+     - 
+   * - Release 1.2, base
+     - seed 1 and the whole run's
+     - 238 of 777 (30.6%)
+     - 0
+     - 19, 84, 5 of 108 with wiring (13 removed)
+   * - Release 1.2, narrow
+     - the whole run's
+     - 143 of 714 (20.0%)
+     - 0
+     - 18, 86, 9 of 113 with wiring (13 removed)
+
+The further draws on the release 1.2 layouts were stopped to give the
+machine to the clean-clone run, so not every rerouted net's windows were
+drawn. No draw reached five nets of base (``metal_eco_6``, ``metal_eco_7``,
+``metal_eco_8``, ``spare40_low0``, ``spare40_low1``) and nine of narrow
+(``metal_eco_7``, ``metal_eco_8``, ``metal_eco_10``, ``metal_eco_25``,
+``metal_eco_33``, ``spare22_low0``, ``spare37_low0``, ``spare40_low2``,
+``spare40_low3``). Those and the windows left out rest on the router's own
+check (0 violations) and on the sign-off ``routing`` check. The lists are in
+runs/drc_windows_1g25_spare_base.txt, runs/drc_windows_1g25_spare_narrow.txt,
+runs/drc_windows_1g25_metal_base.txt and runs/drc_windows_1g25_metal_narrow.txt.
