@@ -261,6 +261,10 @@ Whole sign-off with ``--record`` in the workspace:
      - outline, pins, pin order: 0 changes
      - outline, pins, pin order: 0 changes
 
+``signoff run CONFIG --release`` (own ``--out``) of the same layouts gave
+SIGNOFF PASS with 30 checks in both revisions, with every recorded figure
+within its bound (record 16 of 16) and the same slacks.
+
 The first whole run stopped at ``frozen``: the netlist reader refused
 ``spare0_tie0`` as a cell because a net had the same name. The tie nets are
 now named ``spareG_lowN``.

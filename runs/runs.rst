@@ -247,7 +247,7 @@ grade_1g25, release_1_2.
      - 
      - 43,674 cells (synthesis)
      - release_1_2
-   * - Release 1.2 base, metal ECO, goals of 0 cells added and removed
+   * - Release 1.2 base, first patch, goals of 0 cells added and removed
      - SIGNOFF FAIL (goals: 3 renamed registers)
      - +22.2 ps
      - 0
@@ -257,11 +257,29 @@ grade_1g25, release_1_2.
      - 9,093
      - release_1_2
 
-   * - Release 1.2 narrow, metal ECO, goals from the patch
+   * - Release 1.2 narrow, first patch, goals from the patch
      - SIGNOFF PASS
      - +28.7 ps
      - 0
      - +6.5 ps
+     - 
+     - 0, whole run
+     - 9,094
+     - release_1_2
+   * - Release 1.2 base, patch with a fixed hash seed, kept
+     - SIGNOFF PASS (``--release``)
+     - +22.2 ps
+     - 0
+     - +6.5 ps
+     - 
+     - 0, whole run and seed 1
+     - 9,093
+     - release_1_2
+   * - Release 1.2 narrow, patch with a fixed hash seed, kept
+     - SIGNOFF PASS (``--release``)
+     - +28.8 ps
+     - 0
+     - +6.7 ps
      - 
      - 0, whole run
      - 9,094
