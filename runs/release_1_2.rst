@@ -468,7 +468,20 @@ draws of the workspace beside it. It built the six released layouts
 byte-identical to runs/release_layouts.sha256 and the spare base and release
 1.2 of both revisions byte-identical to the workspace's (final DEF SHA-256
 ``96a19d90...`` and ``afc53599...`` spare base, ``9be093d9...`` and
-``97d17058...`` release 1.2).
+``97d17058...`` release 1.2). ``--only sdc,slack`` of the six released
+configurations passed both checks with every slack equal to runs/signoff.csv:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Setup, hold (ns)
+   * - ``dea-base``, ``dea-narrow``
+     - 0.048953, 0.007475; 0.029534, 0.008456
+   * - ``dea-eco-base``, ``dea-eco-narrow``
+     - 0.048232, 0.007826; 0.029302, 0.008456
+   * - ``dea-1g25-base``, ``dea-1g25-narrow``
+     - 0.01556, 0.0076; 0.016289, 0.006965
 
 DRC draws
 ---------
