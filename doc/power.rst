@@ -227,7 +227,7 @@ spare cells and their ties are a group of their own.
      - 147.2
      - 147.0
      - 146.3
-     - 147.9
+     - 147.8
 
 The spares' power is almost all the internal power of the spare flops' clock
 pins, since their data and every spare gate's inputs are tied. Their leakage

@@ -26,7 +26,7 @@ old read multiplexers keep their places with their inputs tied.
      - setup +22.2 against +15.6 ps, hold +6.6 against +7.6 ps, cell area
        9,092.9 against 9,017.8 um2 (+0.8%), 147.0 against 147.2 mW
      - setup +28.8 against +16.3 ps, hold +6.6 against +7.0 ps, 9,094.4
-       against 8,920.6 um2 (+1.9%), 147.9 against 146.3 mW
+       against 8,920.6 um2 (+1.9%), 147.8 against 146.3 mW
    * - Spares
      - 870 cells in 46 groups, 115.5 um2, 0.15 mW
      - 899 cells in 49 groups, 119.6 um2, 0.16 mW

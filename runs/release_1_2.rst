@@ -253,7 +253,7 @@ Whole sign-off with ``--record`` in the workspace:
      - 53,312, 9,094.4 um2, 48.1%
    * - Power on the workload at 0.8 ns, typical corner (estimate)
      - 147.0 mW
-     - 147.9 mW
+     - 147.8 mW
    * - Static IR drop, worse rail (estimate)
      - 0.94% (``VSS``)
      - 1.00% (``VSS``)
