@@ -462,9 +462,17 @@ own ``--out``).
 Clean-clone ``make signoff``
 ----------------------------
 
-``make signoff`` was started in a fresh clone of commit b708624, beside the
-lock folder, with an empty build folder, with the ``--release`` runs and DRC
-draws of the workspace beside it. It built the six released layouts
+``make signoff`` ran in a fresh clone of commit b708624, beside the lock
+folder, with an empty build folder, in 8,956 s (149 min 16 s), with the
+``--release`` runs and DRC draws of the workspace beside it for most of that
+time: 101 steps passed, 0 failed. The whole runs of the spare base and
+release 1.2 with ``--record`` gave SIGNOFF PASS, 29 checks each, with the
+slacks of the workspace runs (setup and hold 0.022205 and 0.006573,
+0.028828 and 0.006572 spare base; 0.022187 and 0.006516, 0.028763 and
+0.00674 release 1.2), and every own check passed (four-state, power and its
+refusal, the metal ECO's refusals, frozen equivalence and its refusal, scan
+shift, Vt, floorplan and slot refusal on each level, spare reach and its
+refusal, metal changes). It built the six released layouts
 byte-identical to runs/release_layouts.sha256 and the spare base and release
 1.2 of both revisions byte-identical to the workspace's (final DEF SHA-256
 ``96a19d90...`` and ``afc53599...`` spare base, ``9be093d9...`` and
