@@ -1,4 +1,25 @@
 VARIANT ?= base
+
+# the derivative at half-width 10 (DERIVATIVE=hw10) is release 1.2's
+# function at the 1.125 GHz part's clocks with twenty row memories, in an
+# outline of its own; every target of it runs at half-width 10
+DERIVATIVE ?= none
+ifeq ($(filter none hw10,$(DERIVATIVE)),)
+$(error DERIVATIVE must be none or hw10)
+endif
+HW10_HALF_WIDTH = 10
+ifeq ($(DERIVATIVE),hw10)
+ifneq ($(filter command line environment,$(origin HALF_WIDTH)),)
+ifneq ($(HALF_WIDTH),$(HW10_HALF_WIDTH))
+$(error the hw10 derivative is built at HALF_WIDTH $(HW10_HALF_WIDTH), not $(HALF_WIDTH))
+endif
+endif
+override HALF_WIDTH := $(HW10_HALF_WIDTH)
+RELEASE ?= 1.2
+ifneq ($(RELEASE)/$(VARIANT),1.2/base)
+$(error the hw10 derivative is release 1.2 in one outline: give no RELEASE or VARIANT)
+endif
+endif
 HALF_WIDTH ?= 8
 THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
@@ -80,7 +101,7 @@ endif
 # the outline of each revision is its release 1.1 layout's
 OUTLINE_LAYOUTS = $(ECO_BUILD)/base/final.def $(ECO_BUILD)/narrow/final.def
 else
-ifeq ($(RELEASE),1.2)
+ifeq ($(RELEASE)/$(DERIVATIVE),1.2/none)
 $(error release 1.2 is of the 1g25 grade: give GRADE=1g25)
 endif
 # both revisions of releases 1.0 and 1.1 start from the frozen netlist alone
@@ -88,6 +109,23 @@ FROZEN_SUM = flow/frozen_netlist.sha256
 GRADE_ENV =
 OUTLINE_LAYOUTS =
 endif
+
+HW10_BUILD = $(BUILD)/hw10
+HW10_SYNTH_DIR = $(HW10_BUILD)/synth
+ifeq ($(DERIVATIVE),hw10)
+ifneq ($(GRADE)/$(SPARES),1g125/0)
+$(error the hw10 derivative is of the 1.125 GHz part and has its spares from the first layout: give no GRADE or SPARES)
+endif
+RESULTS = $(HW10_BUILD)/$(VARIANT)
+RELEASE_SYNTH = $(HW10_SYNTH_DIR)/dea.v
+ROUTED = 6_eco
+FROZEN_SUM = flow/frozen_netlist_hw10.sha256
+GRADE_ENV = SPARES=1 DERIVATIVE=hw10
+FLOOR_CONFIG = flow/config_hw10.tcl
+endif
+
+# layouts with spare groups: the grade's spare base and the derivative
+WITH_SPARES = $(if $(filter hw10,$(DERIVATIVE))$(filter 1g25/1,$(GRADE)/$(SPARES)),1,0)
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
@@ -110,6 +148,7 @@ $(STAMPS)/%.md5: % FORCE
 
 # settings that are not in a file
 $(SYNTH_DIR)/settings: FORCE
+	@[ "$(DERIVATIVE)" = none ] || { echo "the part's synthesis settings are not written for the derivative" >&2; exit 1; }
 	@mkdir -p $(@D)
 	@echo "HALF_WIDTH=$(HALF_WIDTH)" | cmp -s - $@ || echo "HALF_WIDTH=$(HALF_WIDTH)" > $@
 
@@ -130,6 +169,7 @@ $(SYNTH_DIR)/rtl.f: $(call stamp,design.json)
 
 $(SYNTH_DIR)/dea.v: $(call stamp,$(RTL_FILES) $(SYNTH_DIR)/rtl.f tools/synth.tcl constraints/func.sdc) \
 		$(SYNTH_DIR)/settings
+	@[ "$(DERIVATIVE)" = none ] || { echo "the part's netlist is not built at the derivative's half-width" >&2; exit 1; }
 	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_DIR=$(SYNTH_DIR) HALF_WIDTH=$(HALF_WIDTH) THREADS=$(THREADS) \
 		RTL_LIST=$(SYNTH_DIR)/rtl.f $(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 \
 		|| { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
@@ -221,6 +261,42 @@ $(METAL_SYNTH_DIR)/dea.v: $(call stamp,$(METAL_RTL_FILES) $(METAL_SYNTH_DIR)/rtl
 		|| { tail -20 $(METAL_SYNTH_DIR)/synth.log; exit 1; }
 	$(SYNTH_SUMMARY) $(METAL_SYNTH_DIR)/synth.log
 
+# the derivative: both patches and the derivative's own, which sets the
+# top's half-width to 10, applied to a copy in order; its description keeps
+# the part's clocks
+HW10_COPY = $(HW10_BUILD)/source
+HW10_PATCH = eco/dea_hw10.patch
+
+.PHONY: hw10-source hw10-synth
+hw10-source: $(HW10_BUILD)/design.json
+hw10-synth: $(HW10_SYNTH_DIR)/dea.v
+
+$(HW10_BUILD)/design.json: $(call stamp,$(ECO_PATCH) $(METAL_PATCH) $(HW10_PATCH) $(METAL_COPIED) scripts/eco_design.py)
+	rm -rf $(HW10_COPY)
+	mkdir -p $(HW10_COPY)
+	cp -r --parents $(METAL_COPIED) $(HW10_COPY)/
+	for patch in $(ECO_PATCH) $(METAL_PATCH) $(HW10_PATCH); do \
+		patch -p1 -d $(HW10_COPY) --no-backup-if-mismatch --forward --quiet < $$patch || exit 1; done
+	python3 scripts/eco_design.py $(HW10_COPY) $@
+
+$(HW10_SYNTH_DIR)/rtl.f: $(call stamp,$(HW10_BUILD)/design.json)
+	@mkdir -p $(@D)
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(HW10_BUILD)/design.json > $@
+
+HW10_RTL_FILES = $(addprefix $(HW10_COPY)/,$(RTL_FILES))
+$(HW10_RTL_FILES): $(HW10_BUILD)/design.json ;
+
+$(HW10_SYNTH_DIR)/settings: FORCE
+	@mkdir -p $(@D)
+	@echo "HALF_WIDTH=$(HW10_HALF_WIDTH)" | cmp -s - $@ || echo "HALF_WIDTH=$(HW10_HALF_WIDTH)" > $@
+
+$(HW10_SYNTH_DIR)/dea.v: $(call stamp,$(HW10_RTL_FILES) $(HW10_SYNTH_DIR)/rtl.f tools/synth.tcl constraints/func.sdc) \
+		$(HW10_SYNTH_DIR)/settings
+	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_DIR=$(HW10_SYNTH_DIR) HALF_WIDTH=$(HW10_HALF_WIDTH) THREADS=$(THREADS) \
+		RTL_LIST=$(HW10_SYNTH_DIR)/rtl.f $(SYNTHESIZE) > $(HW10_SYNTH_DIR)/synth.log 2>&1 \
+		|| { tail -20 $(HW10_SYNTH_DIR)/synth.log; exit 1; }
+	$(SYNTH_SUMMARY) $(HW10_SYNTH_DIR)/synth.log
+
 # layout stages, each from the database of the one before
 FLOW_ENV = $(GRADE_ENV) OUTLINE="$(OUTLINE_LAYOUTS)" PLATFORM_DIR=$(PLATFORM_DIR) RESULTS=$(RESULTS) VARIANT=$(VARIANT) THREADS=$(THREADS) \
 	NETLIST=$(RELEASE_SYNTH) ROUTED=$(ROUTED)
@@ -236,7 +312,7 @@ floorplan: $(RESULTS)/1_floorplan.odb
 global-place: $(RESULTS)/2_global_place.odb
 place: $(RESULTS)/4_detail_place.odb
 
-$(RESULTS)/1_floorplan.odb: $(call stamp,flow/1_floorplan.tcl $(FLOW_COMMON) $(RELEASE_SYNTH) $(FROZEN_SUM) \
+$(RESULTS)/1_floorplan.odb: $(call stamp,flow/1_floorplan.tcl $(FLOW_COMMON) $(FLOOR_CONFIG) $(RELEASE_SYNTH) $(FROZEN_SUM) \
 		$(OUTLINE_LAYOUTS)) $(RESULTS)/settings
 	@echo "$$(cat $(FROZEN_SUM))  $(RELEASE_SYNTH)" | sha256sum --check --status \
 		|| { echo "$(RELEASE_SYNTH) is not the frozen netlist of $(FROZEN_SUM)" >&2; exit 1; }
@@ -248,7 +324,7 @@ $(RESULTS)/2_global_place.odb: $(call stamp,flow/2_global_place.tcl $(FLOW_COMMO
 
 # the spare base takes its spare groups after global placement, so that the
 # chains are stitched through the spare flops
-ifeq ($(GRADE)/$(SPARES),1g25/1)
+ifeq ($(WITH_SPARES),1)
 SCAN_START = $(RESULTS)/2_spares.odb
 else
 SCAN_START = $(RESULTS)/2_global_place.odb
@@ -278,8 +354,8 @@ $(RESULTS)/6_route.odb: $(call stamp,flow/6_route.tcl $(FLOW_COMMON) $(RESULTS)/
 	$(call run_stage,6_route)
 	grep -h "^global routes\|^extracted\|^route:\|^worst slack\|^tns\|^Design area" $(RESULTS)/logs/6_route.log
 
-# setup recovery of the spare base, ahead of its hold ECO
-ifeq ($(GRADE)/$(SPARES),1g25/1)
+# setup recovery of layouts with spares, ahead of their hold ECO
+ifeq ($(WITH_SPARES),1)
 HOLD_START = $(RESULTS)/6_recover.odb
 else
 HOLD_START = $(RESULTS)/6_route.odb
@@ -523,7 +599,10 @@ check-views-broken: views
 
 # power by group and the saving of the cost stage gates, from the activity
 # and parasitics of a sign-off run
-ifeq ($(GRADE)/$(RELEASE),1g25/1.2)
+ifeq ($(DERIVATIVE),hw10)
+POWER_RUN ?= $(BUILD)/signoff/dea-hw10
+POWER_DIR = $(HW10_BUILD)/power/$(VARIANT)
+else ifeq ($(GRADE)/$(RELEASE),1g25/1.2)
 POWER_RUN ?= $(BUILD)/signoff/dea-1g25-metal-$(VARIANT)
 POWER_DIR = $(METAL_BUILD)/power/$(VARIANT)
 else ifeq ($(GRADE)/$(SPARES),1g25/1)
@@ -572,7 +651,9 @@ signoff:
 	bash scripts/signoff.sh
 
 # constraints and taps of the placed design, by the sign-off command
-ifeq ($(GRADE),1g25)
+ifeq ($(DERIVATIVE),hw10)
+EARLY_CONFIG = signoff/dea_hw10.toml
+else ifeq ($(GRADE),1g25)
 EARLY_CONFIG = $(if $(filter narrow,$(VARIANT)),signoff/dea_1g25_narrow.toml,signoff/dea_1g25.toml)
 else
 EARLY_CONFIG = $(if $(filter narrow,$(VARIANT)),signoff/dea_narrow.toml,signoff/dea.toml)
@@ -583,7 +664,7 @@ early: $(RESULTS)/4_detail_place.odb
 
 # floorplan and scan targets, of the placed layout unless CHECK_LAYOUT=final
 CHECK_LAYOUT ?= 4_detail_place
-CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) VARIANT=$(VARIANT) NETLIST=$(RELEASE_SYNTH) \
+CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) VARIANT=$(VARIANT) NETLIST=$(RELEASE_SYNTH) HALF_WIDTH=$(HALF_WIDTH) DERIVATIVE=$(DERIVATIVE) \
 	BASE_LAYOUT=$(dir $(RESULTS))base/$(CHECK_LAYOUT).def \
 	SLOT_LAYOUT=$(if $(filter 1g25,$(GRADE)),$(ECO_BUILD)/$(VARIANT)/final.def)
 
@@ -597,6 +678,17 @@ check-floorplan-test: $(RESULTS)/4_detail_place.odb
 		> $(RESULTS)/logs/check_turned.log 2>&1; then \
 		echo "check-floorplan passed a turned memory" >&2; exit 1; \
 	else grep -h "^FAIL" $(RESULTS)/logs/check_turned.log; fi
+
+# the derivative's check must fail on the part's netlist, built at
+# half-width 8 with sixteen row memories
+.PHONY: check-floorplan-half-width-broken
+check-floorplan-half-width-broken: $(RESULTS)/4_detail_place.odb
+	@mkdir -p $(RESULTS)/logs
+	$(MAKE) synth DERIVATIVE=none
+	if $(CHECK_ENV) NETLIST=$(SYNTH_DIR)/dea.v LAYOUT=$(RESULTS)/4_detail_place.def $(VIEWER) scripts/check_floorplan.tcl \
+		> $(RESULTS)/logs/check_half_width.log 2>&1; then \
+		echo "check-floorplan passed a netlist of the wrong half-width" >&2; exit 1; fi
+	grep -h "^FAIL  .* row memories placed" $(RESULTS)/logs/check_half_width.log
 
 # the grade's check must fail when the slot is the other revision's
 OTHER_VARIANT = $(if $(filter base,$(VARIANT)),narrow,base)
@@ -624,7 +716,7 @@ check-scan-balance-test: $(RESULTS)/4_detail_place.odb
 # equivalence proof, listed with their reason, and their count must be the
 # spare base's spare flops less the registers that the change took.
 # $(call unused_spare_flops,NETLIST,FOLDER) rewrites NETLIST in place
-ifeq ($(GRADE)/$(SPARES),1g25/1)
+ifeq ($(WITH_SPARES),1)
 SPARE_BASE_DEF = $(RESULTS)/final.def
 TAKEN_FLOPS = 0
 else ifeq ($(GRADE)/$(RELEASE),1g25/1.2)

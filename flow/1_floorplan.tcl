@@ -1,6 +1,11 @@
 source flow/config.tcl
 source flow/common.tcl
 
+# a derivative's own settings
+if {[info exists ::env(DERIVATIVE)]} {
+    source flow/config_$::env(DERIVATIVE).tcl
+}
+
 read_libraries slow
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
@@ -120,6 +125,21 @@ initialize_floorplan -die_area [list 0 0 $die_right $die_top] \
     -core_area [list $core_left $core_bottom $core_right $core_top] -site [$site getName]
 source $platform/openRoad/make_tracks.tcl
 
+# spine sized from its logic, which is every cell but those of the row
+# buffer, the stream ports and the register slave; unnamed gates of the
+# flattened netlist are mostly window and cost logic, so they count too
+if {[info exists spine_density]} {
+    set spine_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [regexp {^(u_row_buffer|u_input|u_output|u_registers)\.} [$inst getName]]} continue
+        set spine_area [expr {$spine_area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+    }
+    set spine_width [snap_up [expr {$cell_growth * $spine_area / $height / $spine_density}] $macro_grid]
+    puts [format "spine: logic %.1f um2 (x %.2f), density %.2f, width %.3f um" \
+        $spine_area $cell_growth $spine_density $spine_width]
+}
+
 # macro banks
 # every figure comes from the base outline, so the narrow variant keeps the
 # banks and the spine where they are and only loses east port room
@@ -146,6 +166,19 @@ foreach bank {west east} {
     }
 }
 set spine_center [expr {($bank_end(west) + $bank_start(east)) / 2}]
+
+# with an odd number of columns the west bank ends on a column whose pins
+# face the spine, so the east bank mirrors it about the spine's center and
+# the last row of the west bank faces the first of the east across it
+set mirrored [expr {$columns % 2 == 1}]
+if {$mirrored} {
+    for {set column 0} {$column < $columns} {incr column} {
+        set column_x(east,$column) [snap_up [expr {2 * $spine_center - $column_x(west,[expr {$columns - 1 - $column}]) \
+            - $macro_width}] $macro_grid]
+    }
+    set bank_start(east) [snap_up [expr {2 * $spine_center - $bank_end(west)}] $macro_grid]
+    set bank_end(east) [expr {$column_x(east,[expr {$columns - 1}]) + $macro_width}]
+}
 puts [format "banks: west %.3f to %.3f, spine %.3f to %.3f, east %.3f to %.3f um" \
     $bank_start(west) $bank_end(west) $bank_end(west) $bank_start(east) $bank_start(east) $bank_end(east)]
 puts [format "banks: port regions %.3f and %.3f um" \
@@ -159,9 +192,16 @@ set index 0
 foreach inst $memories {
     set bank [expr {$index < $per_bank ? "west" : "east"}]
     set position [expr {$index % $per_bank}]
-    set column [expr {$position / 2}]
-    set row [expr {(($position + 1) / 2) % 2 == 0 ? "north" : "south"}]
-    set orientation [expr {$column % 2 == 0 ? "MY" : "R0"}]
+    if {$mirrored && $bank eq "east"} {
+        set image [expr {$per_bank - 1 - $position}]
+        set column [expr {$columns - 1 - $image / 2}]
+        set row [expr {(($image + 1) / 2) % 2 == 0 ? "north" : "south"}]
+        set orientation [expr {($image / 2) % 2 == 0 ? "R0" : "MY"}]
+    } else {
+        set column [expr {$position / 2}]
+        set row [expr {(($position + 1) / 2) % 2 == 0 ? "north" : "south"}]
+        set orientation [expr {$column % 2 == 0 ? "MY" : "R0"}]
+    }
     place_macro -macro_name [$inst getName] -location [list $column_x($bank,$column) $row_y($row)] \
         -orientation $orientation
     $inst setPlacementStatus FIRM
@@ -169,8 +209,9 @@ foreach inst $memories {
 }
 
 # keep general logic out of the strip between the macro rows of each bank,
-# which the cascade and crossing wires need; repair buffers may still go there
-foreach bank {west east} {
+# which the cascade and crossing wires need; repair buffers may still go there.
+# A taller strip is left open for the channel registers and row logic
+foreach bank [expr {[info exists strip_open] && $strip_open ? {} : {west east}}] {
     set blockage [odb::dbBlockage_create $block \
         [expr {round($bank_start($bank) * $dbu)}] \
         [expr {round(($row_y(south) + $macro_height + $macro_halo) * $dbu)}] \

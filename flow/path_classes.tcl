@@ -25,6 +25,10 @@ set axi_ports [get_ports {s_axi_*}]
 set axi_registers [all_registers -clock s_axi_aclk]
 set window [get_cells -hierarchical {u_window.select_color*}]
 set cost [get_cells -hierarchical {u_cost.*}]
+set channels [get_cells -hierarchical {u_row_buffer.memory*}]
+set outer_rows [list 0 [expr {[llength $memories] - 1}]]
+set outer_channels [get_cells -hierarchical [lmap row $outer_rows { string cat "u_row_buffer.memory\\\[" $row "\\\].*" }]]
+set spine [get_cells -hierarchical {u_window.*}]
 
 # each class: its name and the report_checks options that select it
 set classes [list \
@@ -36,6 +40,8 @@ set classes [list \
     "crossings into clk" [list -from $axi_registers -to [all_registers -clock clk]] \
     "window select into the cost unit" [list -from $window -to $cost] \
     "row memory read data" [list -through $memory_outputs] \
+    "channel registers into the window" [list -from $channels -to $spine] \
+    "outer channels into the window" [list -from $outer_channels -to $spine] \
     "clock gate enables" [list -to $gate_enables] \
     "all paths" {}]
 

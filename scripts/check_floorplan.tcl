@@ -7,6 +7,9 @@ foreach vt {L R SL} {
 read_lef $platform/lef/fakeram_256x128.lef
 read_def $::env(LAYOUT)
 source flow/config.tcl
+if {[info exists ::env(DERIVATIVE)] && $::env(DERIVATIVE) ne "none"} {
+    source flow/config_$::env(DERIVATIVE).tcl
+}
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -48,12 +51,15 @@ result [expr {$scan_chains == $target_chains}] "flow scan chains $scan_chains"
 # utilization, planned: the synthesized cells grown for scan, tree and
 # repair, with the taps and macros as placed
 set synthesized 0.0
+set synthesized_memories 0
 set netlist [open $::env(NETLIST)]
 while {[gets $netlist line] >= 0} {
     if {[regexp {^\s*([A-Za-z]\w*)\s+\\?\S+\s*\($} $line -> cell]} {
         set master [[ord::get_db] findMaster $cell]
         if {$master ne "NULL" && ![$master isBlock]} {
             set synthesized [expr {$synthesized + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+        } elseif {$cell eq "fakeram_256x128"} {
+            incr synthesized_memories
         }
     }
 }
@@ -114,7 +120,8 @@ if {$variant eq "base"} {
 }
 
 # macros: two banks of facing pairs, flush with the north and south core
-# edges, rows 7 and 8 the nearest to the spine
+# edges, the last row of the west bank and the first of the east the nearest
+# to the spine
 set memories {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "fakeram_256x128" && [regexp {\[(\d+)\\?\]} [$inst getName] -> row]} {
@@ -123,14 +130,21 @@ foreach inst [$block getInsts] {
 }
 set memories [lmap pair [lsort -integer -index 0 $memories] { lindex $pair 1 }]
 set count [llength $memories]
-result [expr {$count > 0 && $count % 2 == 0}] "$count row memories"
+set half_width [expr {[info exists ::env(HALF_WIDTH)] ? $::env(HALF_WIDTH) : 8}]
+result [expr {$count == 2 * $half_width && $synthesized_memories == $count}] \
+    "$count row memories placed, $synthesized_memories in the netlist, [expr {2 * $half_width}] at half-width $half_width"
 set per_bank [expr {$count / 2}]
+set mirrored [expr {(($per_bank + 1) / 2) % 2 == 1}]
 set index 0
 foreach inst $memories {
     set box [$inst getBBox]
     set position [expr {$index % $per_bank}]
-    set column [expr {$position / 2}]
-    set expected [expr {$column % 2 == 0 ? "MY" : "R0"}]
+    if {$mirrored && $index >= $per_bank} {
+        set position [expr {$per_bank - 1 - $position}]
+        set expected [expr {($position / 2) % 2 == 0 ? "R0" : "MY"}]
+    } else {
+        set expected [expr {($position / 2) % 2 == 0 ? "MY" : "R0"}]
+    }
     result [expr {[$inst getOrient] eq $expected}] "row $index orientation [$inst getOrient], expected $expected"
     set north [expr {(($position + 1) / 2) % 2 == 0}]
     set flush [expr {$north ? [$box yMax] == [$core yMax] : [$box yMin] == [$core yMin]}]
@@ -187,7 +201,11 @@ foreach blockage [$block getBlockages] {
         incr soft
     }
 }
-result [expr {$soft == 2}] "$soft soft blockages, one between the macro rows of each bank"
+if {[info exists strip_open] && $strip_open} {
+    result [expr {$soft == 0}] "$soft soft blockages, the strips between the macro rows open"
+} else {
+    result [expr {$soft == 2}] "$soft soft blockages, one between the macro rows of each bank"
+}
 
 # pins: side and layer of each interface
 proc side {bterm} {
