@@ -744,7 +744,18 @@ SPARE_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220
 check-spares: $(RESULTS)/final.def
 	python3 scripts/check_spares.py $(RESULTS)/final.def $(SPARE_REACH) $(SPARE_LEFS)
 
-check-spares-broken: $(GRADE_BUILD)/$(VARIANT)/final.def
+# the derivative has no layout without spares, so its refusal reads a copy
+# of its own with every spare cell taken out
+ifeq ($(DERIVATIVE),hw10)
+SPARELESS_DEF = $(RESULTS)/spareless.def
+$(SPARELESS_DEF): $(RESULTS)/final.def
+	grep -v '^ *- spare[0-9]*_[0-9]*_' $< > $@
+	if cmp -s $< $@; then echo "check-spares-broken: no spare cell found in $<" >&2; exit 1; fi
+else
+SPARELESS_DEF = $(GRADE_BUILD)/$(VARIANT)/final.def
+endif
+
+check-spares-broken: $(SPARELESS_DEF)
 	@mkdir -p $(RESULTS)/logs
 	if python3 scripts/check_spares.py $< $(SPARE_REACH) $(SPARE_LEFS) > $(RESULTS)/logs/check_spares_broken.log; then \
 		echo "check-spares passed a layout without spares" >&2; exit 1; fi

@@ -16,7 +16,10 @@ CHECK_RESULTS = $(CHECK_BUILD)/$(VARIANT)
 
 # release 1.1 and the 1.25 GHz grade check the patched rtl and keep their
 # results apart
-ifeq ($(GRADE)/$(RELEASE),1g25/1.2)
+ifeq ($(DERIVATIVE),hw10)
+CHECK_BUILD = build/hw10/checks
+CHECK_RTL = $(addprefix build/hw10/source/,$(RTL_FILES))
+else ifeq ($(GRADE)/$(RELEASE),1g25/1.2)
 CHECK_BUILD = build/1g25/metal/checks
 CHECK_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("build/1g25/metal/design.json"))["files"]))')
 else ifeq ($(GRADE)/$(SPARES),1g25/1)

@@ -40,6 +40,16 @@ run metal-source make metal-source GRADE=1g25 RELEASE=1.2
 run metal-bench signoff run signoff/dea_1g25_metal.toml --only lock,design,bench,coverage,mutants \
     --out build/signoff-ci-metal
 
+# the half-width 10 derivative: its copy with the derivative's patch, the
+# bench at 10 with coverage and mutants of its rtl, and its flow through
+# placement with the floorplan check, which must refuse a netlist at 8
+run hw10-source make hw10-source
+run hw10-bench signoff run signoff/dea_hw10.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-hw10
+run hw10-placement make place DERIVATIVE=hw10
+run hw10-early make early DERIVATIVE=hw10
+run hw10-floorplan make check-floorplan DERIVATIVE=hw10
+run hw10-floorplan-refusal make check-floorplan-half-width-broken DERIVATIVE=hw10
+
 # synthesis and the flow through placement, which stops on an unconstrained
 # endpoint, a constraint that matches nothing, a misplaced macro or an
 # unconnected supply

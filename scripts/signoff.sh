@@ -5,8 +5,9 @@ export TMPDIR=/tmp
 
 # Every level from a clean checkout: releases 1.0 and 1.1 of the 1.125 GHz
 # part, the 1.25 GHz grade, its spare base and release 1.2, the metal-only
-# ECO on the spare base, both revisions each. The spare base and release 1.2
-# get the whole sign-off. The released layouts (1.0, 1.1 and the grade) are
+# ECO on the spare base, both revisions each, and the half-width 10
+# derivative in its one outline. The spare base, release 1.2 and the
+# derivative get the whole sign-off. The released layouts (1.0, 1.1 and the grade) are
 # rebuilt and their final layouts compared with the SHA-256 sums recorded at
 # their release (runs/release_layouts.sha256), and their constraints and
 # slack are judged again under the configurations as they stand;
@@ -50,18 +51,25 @@ level_args[1.1]="RELEASE=1.1"
 level_args[1g25]="RELEASE=1.1 GRADE=1g25"
 level_args[spare]="RELEASE=1.1 GRADE=1g25 SPARES=1"
 level_args[1.2]="RELEASE=1.2 GRADE=1g25"
+level_args[hw10]="DERIVATIVE=hw10"
 declare -A level_build
 level_build[1.0]=build
 level_build[1.1]=build/eco
 level_build[1g25]=build/1g25
 level_build[spare]=build/1g25/spare
 level_build[1.2]=build/1g25/metal
+level_build[hw10]=build/hw10
 
 # levels signed off in full by every run; the others are released
 variants=(base narrow)
-levels=(1.0 1.1 1g25 spare 1.2)
-full_levels=(spare 1.2)
+levels=(1.0 1.1 1g25 spare 1.2 hw10)
+full_levels=(spare 1.2 hw10)
 declare -A built
+
+# the derivative has one outline
+level_variants() {
+    if [ "$1" = hw10 ]; then echo base; else echo "${variants[@]}"; fi
+}
 
 # the netlists that both revisions of a level share come first, so that the
 # two revisions can then be built side by side
@@ -69,6 +77,7 @@ run "synthesis 1.0" make synth
 run "synthesis 1.1" make eco-synth
 run "synthesis 1g25" make grade-source grade-synth ${level_args[1g25]}
 run "synthesis 1.2" make metal-source metal-synth ${level_args[1.2]}
+run "synthesis hw10" make hw10-source hw10-synth ${level_args[hw10]}
 
 # release 1.0 of both revisions from the frozen netlist, release 1.1 of each
 # by the functional ECO on its routed release 1.0 database, the grade and
@@ -77,7 +86,7 @@ run "synthesis 1.2" make metal-source metal-synth ${level_args[1.2]}
 mkdir -p build/logs
 for level in "${levels[@]}"; do
     declare -A pids=()
-    for variant in "${variants[@]}"; do
+    for variant in $(level_variants "$level"); do
         key=$level/$variant
         built[$key]=0
         needs=
@@ -132,8 +141,9 @@ config[spare/base]=signoff/dea_1g25_spare.toml
 config[spare/narrow]=signoff/dea_1g25_spare_narrow.toml
 config[1.2/base]=signoff/dea_1g25_metal.toml
 config[1.2/narrow]=signoff/dea_1g25_metal_narrow.toml
+config[hw10/base]=signoff/dea_hw10.toml
 for level in "${levels[@]}"; do
-    for variant in "${variants[@]}"; do
+    for variant in $(level_variants "$level"); do
         key=$level/$variant
         if [ "${built[$key]}" -ne 1 ]; then
             skip "signoff $key" "$key"
@@ -150,7 +160,7 @@ done
 # netlists and layouts, and the power report of each whole run
 for level in "${levels[@]}"; do
     run "four-state $level" make four-state ${level_args[$level]}
-    for variant in "${variants[@]}"; do
+    for variant in $(level_variants "$level"); do
         key=$level/$variant
         if [[ " ${full_levels[*]} " != *" $level "* ]] && [ "$scope" != all ]; then
             continue
@@ -178,7 +188,7 @@ else
     skip functional-eco-refusal 1.1/base
 fi
 for level in "${levels[@]}"; do
-    for variant in "${variants[@]}"; do
+    for variant in $(level_variants "$level"); do
         key=$level/$variant
         netlist=${level_build[$level]}/$variant/final.v
         for check in frozen-equivalence frozen-equivalence-broken scan-shift check-vt check-floorplan; do
@@ -192,10 +202,11 @@ for level in "${levels[@]}"; do
     done
 done
 
-# spare reach of the layouts with spares and its refusal of the grade's,
-# and the changes of release 1.2 against its spare base, from the DEFs
-for level in spare 1.2; do
-    for variant in "${variants[@]}"; do
+# spare reach of the layouts with spares and its refusal of the grade's and
+# of the derivative's without its spares, and the changes of release 1.2
+# against its spare base, from the DEFs
+for level in spare 1.2 hw10; do
+    for variant in $(level_variants "$level"); do
         key=$level/$variant
         if [ "${built[$key]}" -eq 1 ]; then
             run "check-spares $key" make check-spares VARIANT="$variant" ${level_args[$level]}
@@ -216,6 +227,14 @@ for variant in "${variants[@]}"; do
         skip "metal-changes $variant" "1.2/$variant"
     fi
 done
+
+if [ "${built[hw10/base]}" -eq 1 ]; then
+    run "spares-refusal hw10" make check-spares-broken ${level_args[hw10]}
+    run "half-width-refusal hw10" make check-floorplan-half-width-broken ${level_args[hw10]}
+else
+    skip "spares-refusal hw10" hw10/base
+    skip "half-width-refusal hw10" hw10/base
+fi
 
 # the grade's floorplan check must refuse the other revision's slot
 for level in 1g25 spare 1.2; do
