@@ -399,7 +399,7 @@ $(RESULTS)/patch.tcl: $(call stamp,scripts/eco_diff.py $(SYNTH_DIR)/dea.v $(ECO_
 		$(FIRST_RESULTS)/final.def
 	@mkdir -p $(RESULTS)/logs
 	printf '%s\n' $(ECO_LIBRARIES) > $(RESULTS)/libraries.txt
-	python3 scripts/eco_diff.py $(SYNTH_DIR)/dea.v $(ECO_SYNTH_DIR)/dea.v $(FIRST_RESULTS)/final.v \
+	PYTHONHASHSEED=0 python3 scripts/eco_diff.py $(SYNTH_DIR)/dea.v $(ECO_SYNTH_DIR)/dea.v $(FIRST_RESULTS)/final.v \
 		$@ $(RESULTS)/patch.txt $(RESULTS)/libraries.txt $(ECO_LEFS)
 
 # the stage must stop on a patch whose predicted removals leave out one of
@@ -513,6 +513,7 @@ $(RESULTS)/final.gds: $(call stamp,flow/stream.py $(RESULTS)/final.def)
 
 $(RESULTS)/routed.png: $(RESULTS)/final.def flow/picture.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT=$(RESULTS)/final.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+		$(if $(filter 8_metal_eco,$(ROUTED)),METAL_ECO_LOG=$(RESULTS)/logs/8_metal_eco.log) \
 		$(VIEWER) flow/picture.tcl > $(RESULTS)/logs/routed_picture.log 2>&1
 
 # views for the soc, from the routed database
