@@ -1,0 +1,210 @@
+Derivative at half-width 10
+===========================
+
+The derivative ``dea_hw10`` is release 1.2 with ``HALF_WIDTH`` 10: twenty
+row SRAMs, a 21-pixel window and 21 candidates, at the 1.125 GHz part's
+clocks and port budgets, in one outline of its own with spare groups from
+its first layout (``make final views DERIVATIVE=hw10``). Its sources are a
+copy with the release 1.1 and 1.2 patches and ``eco/dea_hw10.patch``, which
+sets the top's default half-width to 10 and derives the bench's
+half-width-dependent frames from the ID register.
+
+Synthesis
+---------
+
+First synthesis at 888.9 ps (``make hw10-synth``), beside the plan's
+estimate and the half-width table (Synthesis count and the half-width):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Cells
+     - Registers
+     - Standard-cell area (um2)
+     - SRAMs
+     - Estimated slack
+   * - Derivative, first synthesis
+     - 56,962
+     - 22,433
+     - 8,528 (Liberty), 9,099 (LEF)
+     - 20
+     - +6 ps
+   * - Plan's estimate
+     - about 57,000
+     - about 22,400
+     - about 9,150
+     - 20
+     -
+   * - Half-width table at 10
+     - 56,499
+     - 22,408
+     - 8,483 (Liberty)
+     - 20
+     - +3 ps
+
+The count is within 0.1% of the plan. The area is 7% under the plan's
+9,150 um2 by the synthesis summary (Liberty areas) and 0.6% under it by
+the floorplan's LEF areas, which the plan's figure was scaled from. The
+latest path at synthesis runs from ``u_window.select_color[253]`` into
+``u_cost.gradient[142]``, the class that sets the part's margin. The
+netlist was frozen after the first full pass below
+(``flow/frozen_netlist_hw10.sha256``) and has not changed since.
+
+Floorplan
+---------
+
+Every width comes from the netlist in the floorplan stage:
+
+.. code-block:: text
+
+   outline: cells 9099.2 um2 (x 1.30 = 11828.9), macros 28089.6 um2
+   outline: height 224.640 um (832 rows), base width 409.266 um (aspect 1.822)
+   spine: logic 7201.5 um2 (x 1.30), density 0.42, width 99.360 um
+   banks: west 37.584 to 157.888, spine 157.888 to 257.472, east 257.472 to 377.872 um
+   banks: port regions 35.424 and 33.554 um
+   bands: 14 on M7, 154 of 462 tracks each (33.4% of the layer)
+   utilization: 42.6% now, 43.8% planned
+
+The spine's logic is every cell outside the row buffer, the stream ports
+and the register slave, grown by 1.3 and held at the part's density of
+0.42, which its 80 um spine gives for the part's netlist. Each bank has
+five macro columns, so the east bank mirrors the west about the spine and
+SRAMs 9 and 10 face each other across it with their pins toward it. The
+strip between the macro rows, 56.6 um tall, is left open for the channel
+registers. Die 413.586 x 228.960 um, 94,695 um2 against at most 98,000.
+
+Placement and global route
+--------------------------
+
+Standard-cell area by region (``scripts/region_density.tcl``; a bank's
+figure counts its strip and pin channels and leaves the macros out; the
+spine here runs between the innermost macro columns, its 12 um pin
+channels included):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Global placement
+     - Detailed placement
+     - Routed (fill left out)
+   * - West port region
+     - 0.9%
+     - 1.0%
+     - 1.1%
+   * - West bank (strip)
+     - 22.9% (23.1%)
+     - 23.5% (23.6%)
+     - 24.6% (24.6%)
+   * - Spine, 123.7 um
+     - 23.7%
+     - 24.3%
+     - 25.7%
+   * - East bank (strip)
+     - 20.6% (21.6%)
+     - 21.2% (22.3%)
+     - 22.6% (23.2%)
+   * - East port region
+     - 0.9%
+     - 1.0%
+     - 1.0%
+
+The spine holds 38,445 of the 70,926 placed instances at global placement,
+and the strips about 15,200, so the channel logic sits in the strips as
+planned. Placed slack with ideal clocks was +33.1 ps (tns 0), hold +18.0
+ps.
+
+Global route (first pass, ``6_route``): the first routes overflowed on
+12,887 gcell edges and the repair loops brought that to one track on one
+edge; after timing repair the final report has no overflow on any layer.
+Usage by layer: M2 3.7%, M3 11.4%, M4 9.8%, M5 7.2%, M6 8.2%, M7 8.4%. The
+tightest area, (100.3, 150.5) um, in the west bank's second pin channel
+(north row),
+asks 117% of what detailed routing can fill, on 0.2% of the die. Over the
+twenty macros the routed M6 carries 27,681 um of wire, 6.3% of its
+tracks, against 11.7% over the sixteen of the 1.25 GHz grade
+(``scripts/macro_wiring.py``). The four macro columns of H5 therefore do
+not crowd M6. The strip, open here and blocked in the part, takes the
+rest of the crossing wires.
+
+Worst setup paths by class (``make path-classes DERIVATIVE=hw10``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Placed, ideal clocks
+     - Routed, extracted
+   * - Stream inputs to registers
+     - +219.9 ps
+     - +34.9 ps
+   * - Window select into the cost unit
+     - +89.7 ps
+     - +28.7 ps
+   * - Row memory read data
+     - +546.4 ps
+     - +491.8 ps
+   * - Channel registers into the window
+     - +467.7 ps
+     - +278.4 ps
+   * - Outer channels (rows 0 and 19) into the window
+     - +560.9 ps
+     - +333.3 ps
+   * - Clock gate enables
+     - +470.2 ps
+     - +213.0 ps
+   * - Crossings from ``clk``
+     - +409.4 ps
+     - +216.4 ps
+   * - All paths
+     - +80.8 ps
+     - +28.1 ps
+
+The channel-to-spine crossings keep over 270 ps, so the longer runs from
+the outer channels cost nothing that binds. The margin is set, as in the
+part, by the window select into the cost unit and by the cost unit's
+comparison tree.
+
+First full pass
+---------------
+
+Scan chains, tree, routing, recovery, hold ECO and GDS in one pass,
+about five minutes at eight threads:
+
+.. code-block:: text
+
+   scan: 32 chains, clk 22434 flops in 31, s_axi_aclk 125 flops in 1, lengths 125 to 724
+   spare groups: 60 for 58153 logic cells in 2384 bins, farthest cell 28.5 um, 3 with register slave flops in reach
+   spares: 1086 cells and 129 ties, 144.6 um2, 1.51% of 72141 instances
+   extracted: worst slack max 14.74, min -0.74
+   recover: 4 hold buffers taken out before 4 register inputs
+   recover: 43 cells to a lower threshold
+   hold ECO: 9 buffers in front of 9 endpoints
+   extracted: worst slack max 28.13, min 8.35
+
+The ``clk`` chains hold 705 to 724 flops, 2.7% apart, and the
+``s_axi_aclk`` chain its 125 flops (118 registers and the spare flops of
+the groups near the register slave). Routing left no violation, and no
+signal wire or V0 via on M1.
+
+The whole sign-off of that layout (``signoff run signoff/dea_hw10.toml``)
+gave SIGNOFF FAIL with 24 checks passed, on the bench alone:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 249 s
+   FAIL  bench        14 of 16 items passed, 257 s
+     fail run/test=stalls,seed=8: holds that stopped the input: 7 holds stopped the input
+     fail run/test=candidates,seed=9: candidates: 10 offsets never chosen on the vertical axis
+   FAIL  gatesim      20 of 24 items passed, 1124 s
+   PASS  drc          3 of 3 items passed, 1534 s
+   PASS  ir           2 of 2 items passed, 1607 s
+
+Coverage and mutants stopped on the same ``stalls`` run. Setup +34.2 ps
+at SS, hold +7.8 ps at FF, power 176.0 mW, IR drop 0.82%, DRC 0 in the
+drawn windows. Both bench failures are the bench's, not the design's: the
+candidates run's frames are too short for a vertical window at 10 (H2),
+and the stalls run's frames of 32 lines give fewer line-end holds once
+the window takes 21 lines. Both are fixed in the derivative's patch
+(Bench at half-width 10).
