@@ -3,7 +3,8 @@ Microarchitecture
 
 This page fixes how the units of ``dea`` divide the work, the pipeline timing
 between them, and the module ports. The behaviour at the block's ports is in
-the interface specification. Sizes are given for ``HALF_WIDTH`` = 8 (``HW``).
+the interface specification. Sizes are given for ``HALF_WIDTH`` = 8 (``HW``)
+and for the derivative at 10.
 
 Derived sizes
 -------------
@@ -14,33 +15,43 @@ Derived sizes
    * - Quantity
      - Rule
      - Value at ``HW`` = 8
+     - Value at ``HW`` = 10
    * - Window rows, candidates
      - ``2 HW + 1``
      - 17
+     - 21
    * - Row SRAMs
      - ``2 HW``
      - 16
+     - 20
    * - Edge detector latency ``E``
      - fixed
+     - 3 steps
      - 3 steps
    * - Window select latency
      - fixed
      - 1 step
+     - 1 step
    * - Cost latency ``C``
      - fixed
+     - 6 steps
      - 6 steps
    * - Snap latency ``S``
      - fixed
      - 1 step
+     - 1 step
    * - Label write delay ``L``
      - ``E + 1 + C + S``
+     - 11 steps
      - 11 steps
    * - Merge distance ``D`` in words
      - ``ceil((2 HW + L + 4) / 4)``
      - 8 (32 pixels)
+     - 9 (36 pixels)
    * - Latency beyond ``2 HW`` lines
      - ``2 + 4 D + 5 + 3``
      - 42 clocks, against 48
+     - 46 clocks, against 48
 
 The 2 clocks are the input pin register and the input buffer. The 5 are the
 SRAM read, the channel register, the crossing to the spine, the output buffer
@@ -54,6 +65,12 @@ not against the bench's worst latency: one more register in ``L`` is free
 (``L`` = 12 keeps ``D`` at 8), a second moves ``D`` to 9 (46 clocks), ``L``
 can reach 16 at most (``L`` = 17 gives ``D`` = 10 and 50 clocks), and with
 ``D`` at 9 only two more stages fit in the input, crossing or output path.
+
+The derivative at ``HW`` = 10 adds no register either. Its 21 window rows and
+candidates give ``D`` = ceil(35 / 4) = 9 and 46 clocks, two under the bound.
+One more register in ``L`` is still free (``L`` = 12 keeps ``D`` at 9), but
+``L`` = 13 gives ``D`` = 10 and 50 clocks, and any stage added to the input,
+crossing or output path costs one of the two clocks left.
 
 Step
 ----
