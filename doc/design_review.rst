@@ -11,9 +11,12 @@ of the first signed-off layout, its constraints and its run records, rows
 E1 to E3 from working cases through the release 1.1 change and its ECO, and
 rows G1 to G4 from working the 1.25 GHz speed grade through the sign-off
 configurations, the design description, the latency derivation and the
-outline, and rows M1 to M5 from working the spare base and the release 1.2
+outline, rows M1 to M5 from working the spare base and the release 1.2
 change through the hold budget, the margin, the reset rules, the
-equivalence proofs and the clock tree.
+equivalence proofs and the clock tree, and rows H1 to H5 from working the
+half-width 10 derivative through the limits, the synthesis table, the
+latency derivation, the RTL's use of ``HALF_WIDTH``, the bench and the
+makefile.
 
 Bench runs are named by their ``+test`` plusarg. Checks inside a run are named
 after the review row.
@@ -372,3 +375,56 @@ after the review row.
      - The clock tree of the spare base: every spare flop a sink of its
        clock, judged by the sign-off ``clocks`` check and the scan shift
        through every chain (runs/release_1_2.rst).
+   * - H1
+     - The half-width set only as the copy's default never reaches
+       synthesis. Make's ``HALF_WIDTH`` of 8 feeds the synthesis, the
+       equivalence reference and the four-state check, so the derivative's
+       netlist comes out at 8 with sixteen SRAMs and passes every limit but
+       the whole run's ``rtl`` check.
+     - high
+     - Every target of the derivative (``DERIVATIVE=hw10``) runs at 10, and
+       make stops on any other half-width given with it. The copy's default
+       is 10. The part's synthesis refuses to run with ``DERIVATIVE=hw10``,
+       so its netlist cannot be rebuilt at 10 by a derivative target.
+     - The derivative's synthesis record (twenty SRAMs, ID 10,
+       runs/dea_hw10.rst). The floorplan check counts ``2 HW`` SRAMs in the
+       layout and the netlist, and ``make check-floorplan-half-width-broken
+       DERIVATIVE=hw10`` sees it refuse the part's netlist at 8.
+   * - H2
+     - Release 1.2's bench cannot pass at 10. The ``candidates`` run's
+       frames of 17 and 33 lines never hold a vertical window at 10, so
+       offsets 9 and 10 are never chosen, and the hand-worked outer
+       candidates no longer test the window's ends.
+     - high
+     - The derivative's patch derives the frame heights and ramp positions
+       from the half-width that the ID register reads (``2 HW + 1`` lines for
+       the straight axes, ``4 HW + 1`` for the diagonals) and moves the
+       end-candidate bands to ``HW``.
+     - ``--only lock,design,bench,coverage,mutants`` of the derivative in CI
+       with all 21 offsets chosen on every axis, and the same bench on
+       release 1.2 at 8 (runs/dea_hw10.rst).
+   * - H3
+     - The cell limit was three times the plan, not twice. The sign-off
+       command reads ``cells`` as the planned size and allows 1.5 times it,
+       so 130,000 let a netlist of 195,000 cells pass.
+     - medium
+     - ``cells`` is 65,000, the planned size, which allows 97,500 against
+       about 57,000 expected.
+     - The size item of the derivative's sign-off and its first synthesis
+       (56,962 cells, runs/dea_hw10.rst).
+   * - H4
+     - The plan offered 41 scan chains while the RTL, the flow and the
+       floorplan check have exactly 32 scan ports and chains.
+     - low
+     - 32 chains: 31 of about 720 ``clk`` flops and one of ``s_axi_aclk``.
+     - The floorplan and scan check (705 to 724 ``clk`` flops a chain, 2.7%
+       apart) and the scan shift through every chain of the final netlist.
+   * - H5
+     - The read-bus crossing was understated. With two facing pairs and a
+       fifth column the outer channel's words cross four macro columns, not
+       three, and run 25 to 42% further to the spine than in the part.
+     - low
+     - Figures restated, and M6 over the macros budgeted for four columns.
+     - Congestion by layer at global routing, M6 over the macros, and the
+       slack of the channel-to-spine and outer-channel paths placed and
+       routed (runs/dea_hw10.rst).

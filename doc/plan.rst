@@ -446,3 +446,72 @@ gate that no free spare within reach can take, or of an endpoint that no
 spare hold buffer reaches. Where a type runs out near the change, the
 mapping is run again with that type left out (``METAL_MAP_EXCLUDE``), which
 composes its function from the other spares.
+
+Derivative at half-width 10
+---------------------------
+
+A depth engine that registers depth to color less tightly leaves its
+boundaries further from the color edges, so the derivative ``dea_hw10``
+takes the top of the accepted search range. It carries the function of
+release 1.2 at ``HALF_WIDTH`` 10, twenty row SRAMs, a 21-pixel window and 21
+candidates, in a full-layer outline of its own with spare groups from its
+first layout. The ID register's low byte reads 10 and ``VERSION``
+0x00000102. Earlier releases keep rebuilding byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Derivative
+   * - Sources
+     - A copy with the release 1.1 and 1.2 patches and the derivative's
+       patch, which sets the top's default half-width to 10 and derives the
+       bench's frame heights from the half-width that the ID register reads.
+       Every make target with ``DERIVATIVE=hw10`` runs at 10.
+   * - Clocks, modes and ports
+     - The 1.125 GHz part's: ``clk`` 888.89 ps, ``s_axi_aclk`` 1,777.78 ps,
+       ``func`` and ``shift``, the same port budgets, pin edges and layers.
+   * - Memories
+     - Twenty ``fakeram_256x128``, SRAM ``i`` feeding SRAM ``i + 1``.
+   * - Outline
+     - One, at 44% utilization and an aspect of 1.8, from the synthesized
+       netlist. Die at most 98,000 um2 (about 94,400 estimated).
+   * - Spares
+     - The spare base's groups, reach and equivalence handling.
+   * - Unchanged
+     - One pixel per clock, full scan and clock gating, SLVT at most 25% of
+       cells, signals on M2 to M7 with a third of M7 reserved, M8 and M9 for
+       power, static IR drop within 2% per rail at 3 mW per SRAM.
+
+Sizes
+~~~~~
+
+The window grows with the square of the half-width and the cost unit
+linearly, so the synthesized netlist is about 1.33 times the part's (the
+half-width table gives 56,499 cells at 10). With the part's growth of 1.3
+from synthesis to the routed design, 1.5% of spares and 28,090 um2 of SRAM,
+the core is about (12,100 + 28,090) / 0.44 = 91,300 um2, about 405 x 225 um.
+The planned size is 65,000 cells, the 50,000 at 8 grown by the synthesis
+ratio. The latency derivation at 10 is in the microarchitecture (46 clocks
+against 48).
+
+Floorplan
+~~~~~~~~~
+
+The part's data flow holds: color enters west, depth east, the rows
+converge on the central spine, and the output leaves south below it. Each
+bank holds ten SRAMs in two macro rows of five, flush with the north and
+south core edges. With five columns the west bank ends on a column whose
+pins face the spine, so the east bank is its mirror image about the spine,
+and SRAMs 9 and 10, the cascade across the spine, face each other over it.
+The spine's width follows from its logic (every cell outside the row
+buffer, the stream ports and the register slave, grown by 1.3) at the
+part's density of 0.42. The strip between the macro rows is about 57 um
+tall, against about 32 um in the part, and is left open for the channel
+registers and row logic instead of being blocked. The outer channel's words
+cross four macro columns, so M6 over the macros is budgeted for four.
+
+Scan keeps the 32 ports and chains of the part: 31 chains of about 720
+``clk`` flops and one of ``s_axi_aclk``, balanced within 10% in each domain.
+Power on the workload is expected near 176 mW with 3 mW per SRAM, and
+static IR drop near 1%.
