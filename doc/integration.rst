@@ -554,3 +554,96 @@ The spare flops are leaves of the trees, so the trees are about 22 ps (base)
 and 1 ps (narrow) longer at the slow corner than the grade's. The 40 ps rule
 between the two clock pins is unchanged. Scan: 16,757 (base) and 16,761
 (narrow) flops in 32 chains, the spare flops among them.
+
+Derivative at half-width 10
+---------------------------
+
+The derivative ``dea_hw10`` has the ports, pin edges and layers, port
+budgets, clocks, resets, scan ports and behaviour of release 1.2 at the
+1.125 GHz part's clocks, with ``HALF_WIDTH`` 10: the ID register's low byte
+reads 10, and the sources must leave a vertical blanking of at least
+``2 HW W + 32`` clocks between frames (20,512 clocks for a 1,024-pixel
+stripe). The latency bound is 20 lines plus 48 clocks. ``make final views
+DERIVATIVE=hw10`` writes the same view files as above in
+``build/hw10/base/views`` and checks them against its final DEF and GDS.
+Figures here are of the layout that the derivative's whole sign-off run
+judged (runs/dea_hw10.rst).
+
+Its outline is its own: die 413.586 x 228.960 um (94,695 um2), core
+409.266 x 224.640 um inside a 2.16 um margin, with the color pins in the
+middle of the west edge on M4, depth in the middle of the east edge on M4,
+the output stream on M5 south under the spine, and the register slave,
+clocks and resets on M5 north over the spine, flanked by the scan pins
+spread along the north edge. The M7 bands are fourteen, each 154 of 462
+tracks of its 29.5 um period (33.4% of the layer), full height, laid out as
+in the part.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside the block (input delay or output delay, max)
+     - Worst setup slack inside
+   * - ``color_t*`` and ``depth_t*`` inputs, ``out_tready``, ``rst_n``
+     - 400 ps (color), 445 ps (depth)
+     - +34.9 ps (``color_tvalid`` into the color input word)
+   * - ``color_tready``, ``depth_tready``, ``out_t*`` outputs
+     - 355 ps
+     - +282.0 ps
+   * - ``s_axi_*`` inputs and outputs
+     - 890 ps
+     - +609.5 ps
+   * - Every port, ``shift``
+     - 4 ns
+     - more than +5.5 ns
+
+The slacks are the flow's timer on the routed layout with its extracted
+wires (``make path-classes DERIVATIVE=hw10``). Mean insertion delays at the
+registers of each clock (``make insertion-delays DERIVATIVE=hw10``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk``
+     - 307.2 ps
+     - 227.5 ps
+     - 182.9 ps
+   * - ``s_axi_aclk``
+     - 320.6 ps
+     - 233.4 ps
+     - 181.9 ps
+
+The trees are about 13 ps longer than those of release 1.1 base at the slow
+corner (294.0 ps for ``clk``), for a core 14% larger. The 40 ps rule between
+the two clock pins is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (measured)
+     - Derivative
+   * - Static IR drop, ``VDD``
+     - 0.73% (5.1 mV)
+   * - Static IR drop, ``VSS``
+     - 0.82% (5.8 mV)
+   * - Power on the workload bench, typical corner
+     - 176.0 mW
+   * - Of which the SRAMs, from their Liberty view and the 3 mW each of the
+       limits
+     - 127.8 mW
+
+Scan: 22,559 flops in 32 chains, 31 of the ``clk`` domain of 705 to 724
+flops and one of 125 for ``s_axi_aclk``, the six spare flops of the three
+groups near the register slave among them, so a pattern takes about 725
+shift cycles.
+
+Spares: 60 groups with the spare base's mix, three of them near the
+register slave, 1,086 spare cells and 129 ties (144.6 um2, 1.6% of the
+logic and spare cells). Every logic cell lies within 43.6 um of a spare of
+each type. As in the spare base, the SoC's netlist checks must accept open
+outputs on instances named ``spareG_N_CELL`` and ties named
+``spareG_tieN``.

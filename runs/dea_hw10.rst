@@ -184,8 +184,8 @@ about five minutes at eight threads:
    extracted: worst slack max 28.13, min 8.35
 
 The ``clk`` chains hold 705 to 724 flops, 2.7% apart, and the
-``s_axi_aclk`` chain its 125 flops (118 registers and the spare flops of
-the groups near the register slave). Routing left no violation, and no
+``s_axi_aclk`` chain its 125 flops, the six spare flops of the three
+groups near the register slave among them. Routing left no violation, and no
 signal wire or V0 via on M1.
 
 The whole sign-off of that layout (``signoff run signoff/dea_hw10.toml``)
