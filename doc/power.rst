@@ -238,6 +238,61 @@ spare flops, which add 100 and 104 leaves to about 16,700: base's tree is
 that were tied, and its sign-off power item reads 147.0 mW in base, the
 spare base's figure.
 
+Derivative at half-width 10
+---------------------------
+
+The derivative's report comes from its whole sign-off run
+(``build/signoff/dea-hw10``, ``make power DERIVATIVE=hw10``), on its own
+workload at 888.9 ps, beside the part's release 1.0 base above.
+
+.. list-table:: Power on the workload, TT (mW)
+   :header-rows: 1
+
+   * - Group
+     - Part, release 1.0 base
+     - Derivative
+     - Ratio
+   * - Row SRAMs
+     - 53.386 (16)
+     - 67.828 (20)
+     - 1.27
+   * - Clock trees
+     - 10.299 (1,084 cells)
+     - 14.021 (1,456 cells)
+     - 1.36
+   * - Window (``u_window``)
+     - 18.304
+     - 25.421
+     - 1.39
+   * - Cost unit (``u_cost``)
+     - 0.139
+     - 0.141
+     - 1.01
+   * - Spares (1,215 cells with their ties)
+     -
+     - 0.174
+     -
+   * - Rest
+     - 7.318
+     - 8.457
+     - 1.16
+   * - All (Liberty)
+     - 89.446
+     - 116.043
+     - 1.30
+   * - Sign-off power item (with 3 mW per SRAM)
+     - 137.4
+     - 176.0
+     - 1.28
+
+The window grows with its 21 rows of 21 positions, against 17 of 17, and
+takes registers for nearly all of it (23.695 of 25.421 mW). The cost unit's
+gates close on 97.5% of the clocks, as in the part, so the cost unit stays
+near 0.14 mW. Gated against held open, the six gates save 1.911 mW (1.6% of
+the block's Liberty figure, 92.3% of the cost unit with its gated clocks).
+The leakage at SS is 3.292 mW. The figures match the plan's estimate of
+about 176 mW and about 116 mW of Liberty power.
+
 Leakage at the sign-off corner
 ------------------------------
 
