@@ -73,7 +73,7 @@ diff -ru a/doc/interface.rst b/doc/interface.rst
  
  Frames and streams
  ------------------
-@@ -226,6 +236,23 @@
+@@ -226,6 +236,26 @@
  discard to the next start of frame re-pairs the streams at their start-of-frame
  pixels, so a lost or extra line upstream affects one frame only.
  
@@ -90,22 +90,26 @@ diff -ru a/doc/interface.rst b/doc/interface.rst
 +stream plays no part.
 +
 +``UNMATCHED`` is sticky and follows the rules of bits 0 to 4. A write of 1 to
-+bit 5 clears it, and a write of 0 leaves it unchanged. When the flag is set and
-+cleared in the same ``clk`` cycle, the bit stays set. A core reset clears it,
-+and it reads 0 while the core is in reset. A slave reset never clears it.
++bit 5 clears it, and a write of 0 leaves it unchanged. When the flag is set at
++the ``clk`` edge at which the clear takes effect, the bit stays set. For a
++write taken at ``clk`` edge ``T``, this holds for a pixel accepted at edge
++``T + 2``, and a pixel accepted at edge ``T + 1`` is cleared. A core reset
++clears the flag, and it reads 0 while the core is in reset. A slave reset never
++clears it.
 +
  Algorithm
  ---------
  
-@@ -409,13 +436,16 @@
+@@ -409,17 +439,28 @@
       - RW1C
       - 0
       - [0] ``SHORT_LINE``, [1] ``LONG_LINE``, [2] ``MARKER_MISMATCH``,
 -       [3] ``EARLY_SOF``, [4] ``DISCARD``. Writing 1 to a bit clears it.
 +       [3] ``EARLY_SOF``, [4] ``DISCARD``, [5] ``UNMATCHED``. Writing 1 to a
-+       bit clears it. Bits 0 to 4 are set by the errors of `Errors`_, and bit
-+       5 by an accepted depth pixel with label 3 (`Unmatched depth`_). Bit 5
-+       is from release 1.2 and is reserved in earlier releases.
++       bit clears it at the third rising edge of ``clk`` after the write is
++       taken. Bits 0 to 4 are set by the errors of `Errors`_, and bit 5 by an
++       accepted depth pixel with label 3 (`Unmatched depth`_). Bit 5 is from
++       release 1.2 and is reserved in earlier releases.
     * - 0x20
       - ``VERSION``
       - RO
@@ -118,20 +122,32 @@ diff -ru a/doc/interface.rst b/doc/interface.rst
  
  ``STATUS`` and ``ERROR`` are kept in the ``clk`` domain and read as levels.
  ``WAIT_SOF`` is 1 after a core reset until the first frame starts.
-@@ -428,9 +458,9 @@
+ 
++A write is taken at the rising edge of ``s_axi_aclk`` at which the later of its
++address and data handshakes completes, or at which both complete together.
++Edges are counted on ``clk`` from that edge, which is also a rising edge of
++``clk``. The clear of an ``ERROR`` write therefore takes effect half an
++``s_axi_aclk`` cycle after the next rising edge of ``s_axi_aclk``, before the
++write response can be accepted.
++
+ Where requests meet
+ ~~~~~~~~~~~~~~~~~~~
+ 
+@@ -428,9 +469,10 @@
  
     * - Case
       - Outcome
 -   * - An error event and a write of 1 to its bit of ``ERROR`` in the same
 -       ``clk`` cycle
 -     - The bit stays set: the event wins.
-+   * - An event of any ``ERROR`` bit, 0 to 5, and a write of 1 to that bit in
-+       the same ``clk`` cycle
-+     - The bit stays set. The event wins.
++   * - An event of any ``ERROR`` bit, 0 to 5, that sets the bit at the
++       ``clk`` edge at which a write of 1 to that bit takes effect
++     - The bit stays set. The event wins. A bit set at an earlier edge is
++       cleared.
     * - A read of a register and a write to it accepted in the same cycle
       - The read returns the old or the new value. The order is free.
     * - A write to a setting while a frame runs
-@@ -482,15 +512,19 @@
+@@ -482,15 +524,19 @@
  by the reset. The first access after the readys rise is served normally.
  
  A core reset (``rst_n`` alone) clears the input buffers, the frame in flight,
@@ -449,13 +465,16 @@ diff -ru a/tb/dea_tb_tests.svh b/tb/dea_tb_tests.svh
    endtask
  
    task automatic test_resets();
-@@ -1714,3 +1714,289 @@
+@@ -1714,3 +1714,373 @@
      check("label 3 frames ended", model.frames_done == first + 4,
            $sformatf("%0d frames ended, expected 4", model.frames_done - first));
    endtask
 +
 +  // release 1.2: UNMATCHED and VERSION
 +  localparam bit [31:0] VERSION_1_2 = 32'h0000_0102;
++
++  // an ERROR write clears at this clk edge after its handshake
++  localparam int CLEAR_EDGE = 3;
 +
 +  // Every color pixel carries ones in bits 11:10, where the depth beat has its label, so a flag taken from the
 +  // wrong stream shows.
@@ -613,9 +632,86 @@ diff -ru a/tb/dea_tb_tests.svh b/tb/dea_tb_tests.svh
 +    $display("UNMATCHED sweep: pixels taken from %0d clocks after the clear keep the flag, up to %0d are cleared",
 +             first_set, last_clear);
 +    check("UNMATCHED and its clear in the same clk cycle keep the flag",
-+          last_clear != -1000 && first_set == last_clear + 1 && kept_even && kept_odd,
-+          $sformatf("outcome by pixel-to-clear offset: last cleared %0d, first kept %0d, kept on even %0d, odd %0d",
-+                    last_clear, first_set, kept_even, kept_odd));
++          last_clear != -1000 && first_set == last_clear + 1 && kept_even && kept_odd && first_set == CLEAR_EDGE - 1,
++          $sformatf("%s, kept on even %0d, odd %0d, expected first kept %0d", $sformatf(
++                    "outcome by pixel-to-clear offset: last cleared %0d, first kept %0d", last_clear, first_set),
++                    kept_even, kept_odd, CLEAR_EDGE - 1));
++    foreach (outcome[delta])
++      check("UNMATCHED racing its clear by pixel-to-handshake offset", outcome[delta] == (delta + 1 >= CLEAR_EDGE),
++            $sformatf("pixel taken %0d clocks after the handshake: UNMATCHED read %0d", delta, outcome[delta]));
++  endtask
++
++  // A label 3 pixel timed against the handshake that completes an ERROR write. Valids and readys change only at
++  // s_axi_aclk edges, so once s_axi_aclk is high at a falling clk edge the pins already show a handshake due at
++  // the second clk edge from there, and the pixel can still be put on the pins for the edge before it.
++  task automatic unmatched_at_clear(int shape, int offset);
++    axi_command_t command;
++    axi_result_t result;
++    send_t beat;
++    bit [31:0] value;
++    longint due;
++    longint handshake;
++    int waited;
++    int taken;
++    bit wanted;
++    string name;
++
++    // shape 0 takes address and data together, 1 the address last, 2 the data last
++    wait_cycles(40);
++    command = new_command(1, ADDR_ERROR, 32'(1 << UNMATCHED), 4'hF);
++    command.address_delay = shape == 1 ? 2 : 0;
++    command.data_delay = shape == 2 ? 2 : 0;
++    command.not_before = cycle + 4;
++    write_queue.push_back(command);
++
++    waited = 0;
++    due = -1;
++    while (due < 0 && waited < 200) begin
++      @(negedge clk);
++      waited++;
++      if (s_axi_aclk === 1'b1 && write_busy && write_command.id == command.id && !(address_written && data_written)
++          && (address_written || (s_axi_awvalid && s_axi_awready === 1'b1))
++          && (data_written || (s_axi_wvalid && s_axi_wready === 1'b1)))
++        due = cycle + 1;
++    end
++    check("ERROR write handshake seen ahead", due >= 0, "no handshake showed on the pins within 200 clocks");
++    if (due < 0) begin
++      wait_write(command.id, result);
++      return;
++    end
++
++    // the source drives at the next edge at or after at_cycle, and the unit takes the pixel one edge later
++    beat = depth_pixel(3);
++    beat.at_cycle = due + offset - 1;
++    depth_plan.push_back(beat);
++    wait_write(command.id, result);
++    wait_sources_idle();
++    wait_cycles(60);
++    read_register(ADDR_ERROR, value);
++
++    handshake = result.address_cycle > result.data_cycle ? result.address_cycle : result.data_cycle;
++    taken = int'(model.last_event_cycle[UNMATCHED] - handshake);
++    check("ERROR write handshake where the pins showed it", handshake == due
++          && (shape == 0 ? result.address_cycle == result.data_cycle
++              : (shape == 1) == (result.address_cycle > result.data_cycle)),
++          $sformatf("shape %0d: address at %0d, data at %0d, expected the handshake at %0d", shape,
++                    result.address_cycle, result.data_cycle, due));
++    check("UNMATCHED pixel placed against the handshake", taken == offset,
++          $sformatf("shape %0d: pixel taken %0d clocks after the handshake, planned %0d", shape, taken, offset));
++
++    wanted = offset + 1 >= CLEAR_EDGE;
++    case (offset + 1 - CLEAR_EDGE)
++      -2: name = "UNMATCHED set two clk edges before its clear is cleared";
++      -1: name = "UNMATCHED set one clk edge before its clear is cleared";
++      0: name = "UNMATCHED set at the clk edge of its clear stays set";
++      default: name = "UNMATCHED set one clk edge after its clear stays set";
++    endcase
++    check(name, value[UNMATCHED] == wanted,
++          $sformatf("shape %0d: pixel taken %0d clocks after the handshake at cycle %0d, ERROR read 0x%02h", shape,
++                    taken, handshake, value));
++    check("ERROR bits beside a racing UNMATCHED clear", value[4:0] == model.flags[4:0] && value[31:6] == 0,
++          $sformatf("ERROR 0x%02h, expected 0x%02h in bits 4 to 0", value, model.flags[4:0]));
++    clear_errors(6'h3F);
 +  endtask
 +
 +  // a core reset of minimum length started at every offset around an ERROR read, so that the read is taken at
@@ -712,6 +808,10 @@ diff -ru a/tb/dea_tb_tests.svh b/tb/dea_tb_tests.svh
 +    clear_errors(6'h3F);
 +
 +    unmatched_sweep();
++
++    // the crossing at the clear edge, on both clk phases and for each channel last
++    for (int shape = 0; shape < 3; shape++)
++      for (int offset = CLEAR_EDGE - 3; offset <= CLEAR_EDGE; offset++) unmatched_at_clear(shape, offset);
 +
 +    // each reset alone at its minimum length
 +    unmatched_core_resets();
