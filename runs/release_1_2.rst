@@ -491,6 +491,85 @@ configurations passed both checks with every slack equal to runs/signoff.csv:
    * - ``dea-1g25-base``, ``dea-1g25-narrow``
      - 0.01556, 0.0076; 0.016289, 0.006965
 
+ERROR clear edge and the UNMATCHED race
+---------------------------------------
+
+The release 1.2 testbench swept a label 3 pixel across a write of 1 to
+``ERROR`` bit 5 and passed when the outcome changed once, from cleared to
+kept, on both ``clk`` phases. It never checked where the change fell. A
+register slave whose clear beats an event in the same cycle, or whose clear
+arrives one ``clk`` cycle later, moves the change by one clock and still
+passed. The interface specification did not say at which ``clk`` edge a write
+to ``ERROR`` takes effect, so the race rule ("the event wins") had no cycle to
+refer to.
+
+The register slave registers the address and data pins, so a write is known
+one ``s_axi_aclk`` edge after the later of its two handshakes. The toggle of
+the clear changes at that edge, and the clear reaches the flags one ``clk``
+edge later. Counted on ``clk`` from the handshake edge ``T``, the flags clear
+at ``T + 3``, and a flag set at that edge stays set. For ``UNMATCHED`` this
+means that a pixel accepted at ``T + 2`` keeps the bit and one accepted at
+``T + 1`` is cleared. The specification now gives this rule in the ``ERROR``
+row of the register table, defines the edge at which a write is taken, and
+states the race in terms of that edge. The RTL is unchanged.
+
+The ``release_1_2`` test keeps its sweep and now requires the change at
+exactly that offset. A second part issues twelve writes of 1 to bit 5, with
+address and data together, the address last and the data last. It watches the
+AXI pins at the falling ``clk`` edge and places a label 3 pixel at 0 to 3
+clocks after the handshake, so that the crossing is tested on both ``clk``
+phases. Each trial checks that the handshake and the pixel landed where they
+were planned before it judges the bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Testbench before
+     - Testbench after
+   * - Release 1.2
+     - BENCH PASS
+     - BENCH PASS (``build/signoff-r12b-bench``)
+   * - Clear wins over an event in the same cycle
+     - BENCH PASS (``build/signoff-r12b-oldbench-clearwins``)
+     - BENCH FAIL, 5 errors (``build/signoff-r12b-clearwins-same-cycle``)
+   * - Clear one ``clk`` cycle later
+     - not run
+     - BENCH FAIL, 5 errors (``build/signoff-r12b-clearwins-one-later``)
+   * - Clear one ``clk`` cycle earlier
+     - not run
+     - BENCH FAIL, 5 errors (``build/signoff-r12b-clearwins-one-earlier``)
+   * - Release 1.1
+     - BENCH FAIL, 28 errors (``build/signoff-r12-bench-rtl11``)
+     - BENCH FAIL, 44 errors (``build/signoff-r12b-rtl11``)
+
+On release 1.2 the ``release_1_2`` run reads::
+
+   UNMATCHED sweep: pixels taken from 2 clocks after the clear keep the flag, up to 1 are cleared
+   check UNMATCHED set at the clk edge of its clear stays set       passed 3        failed 0
+   check UNMATCHED set one clk edge before its clear is cleared     passed 3        failed 0
+
+With the clear winning in the same cycle it reads::
+
+   UNMATCHED sweep: pixels taken from 3 clocks after the clear keep the flag, up to 2 are cleared
+   ERROR cycle 16434, UNMATCHED racing its clear by pixel-to-handshake offset: pixel taken 2 clocks after the handshake: UNMATCHED read 0
+   ERROR cycle 16822, UNMATCHED set at the clk edge of its clear stays set: shape 0: pixel taken 2 clocks after the handshake at cycle 16746, ERROR read 0x10
+
+Release 1.1 has no bit 5. There the checks that expect the bit kept fail and
+those that expect it cleared pass, which says nothing about the clear edge.
+
+After the patch was regenerated, the rtl files of the release 1.2 copy are
+byte-identical to those of the earlier build, so the released layouts keep
+their DEFs. The run ``build/signoff-r12b-full`` (lock, design, bench,
+coverage, mutants) passed: 635 of 637 lines and 336 of 337 branches were
+covered, and 30 of 30 mutants and 20 of 20 control mutants were caught. These
+are the figures of the release run before the change.
+
+The ``errors`` test sweeps bits 0 to 4 against their clear in the same loose
+way. With the clear winning in the same cycle that run still passed, so the
+edge is tested for bit 5 alone. Bits 0 to 4 share the flag register and its
+clear with bit 5.
+
 DRC draws
 ---------
 
@@ -517,23 +596,95 @@ the whole runs' own draw, listed by ``scripts/drc_windows.py`` (with
      - 0
      - 
    * - Release 1.2, base
-     - seed 1 and the whole run's
-     - 238 of 777 (30.6%)
+     - seeds 1, 3 and 4 and the whole run's
+     - 301 of 777 (38.7%), was 238 (30.6%)
      - 0
-     - 19, 84, 5 of 108 with wiring (13 removed)
+     - 24, 84, 0 of 108 with wiring (13 removed), was 19, 84, 5
    * - Release 1.2, narrow
-     - the whole run's
-     - 143 of 714 (20.0%)
+     - seeds 2 to 5 and the whole run's
+     - 325 of 714 (45.5%), was 143 (20.0%)
      - 0
-     - 18, 86, 9 of 113 with wiring (13 removed)
+     - 28, 85, 0 of 113 with wiring (13 removed), was 18, 86, 9
 
-The further draws on the release 1.2 layouts were stopped to give the
-machine to the clean-clone run, so not every rerouted net's windows were
-drawn. No draw reached five nets of base (``metal_eco_6``, ``metal_eco_7``,
-``metal_eco_8``, ``spare40_low0``, ``spare40_low1``) and nine of narrow
-(``metal_eco_7``, ``metal_eco_8``, ``metal_eco_10``, ``metal_eco_25``,
-``metal_eco_33``, ``spare22_low0``, ``spare37_low0``, ``spare40_low2``,
-``spare40_low3``). Those and the windows left out rest on the router's own
-check (0 violations) and on the sign-off ``routing`` check. The lists are in
+Further draws were run on the release 1.2 layouts one after another with
+``signoff run CONFIG --only drc --seed N -j 4 --out build/so-metal-LAYOUT-drcN``
+until every rerouted net lay in at least one drawn clip. Base took seeds 3
+and 4, and narrow took seeds 2 to 5. Seed 2 of base and seed 1 of narrow were
+not used, because their folders hold draws that were stopped before the check
+finished. Every draw passed with 0 violations on 156 windows of base or 143 of
+narrow. A draw took 17 to 21 minutes on 4 cores beside other runs (1041 s to
+1273 s in the drc check).
+
+The nets that no earlier draw reached were first reached by these draws:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Net
+     - First reached by
+     - In the drawn clips now (points)
+   * - base
+     - ``metal_eco_6``
+     - seed 3
+     - partly (9 of 10)
+   * - base
+     - ``metal_eco_7``
+     - seed 3
+     - wholly (4 of 4)
+   * - base
+     - ``metal_eco_8``
+     - seed 3
+     - wholly (10 of 10)
+   * - base
+     - ``spare40_low0``
+     - seed 4
+     - partly (78 of 81)
+   * - base
+     - ``spare40_low1``
+     - seed 4
+     - wholly (52 of 52)
+   * - narrow
+     - ``metal_eco_25``
+     - seed 2
+     - partly (21 of 22)
+   * - narrow
+     - ``metal_eco_7``
+     - seed 3
+     - wholly (4 of 4)
+   * - narrow
+     - ``metal_eco_8``
+     - seed 3
+     - partly (30 of 32)
+   * - narrow
+     - ``metal_eco_10``
+     - seed 3
+     - wholly (4 of 4)
+   * - narrow
+     - ``spare22_low0``
+     - seed 3
+     - wholly (49 of 49)
+   * - narrow
+     - ``spare40_low2``
+     - seed 3
+     - partly (58 of 61)
+   * - narrow
+     - ``spare40_low3``
+     - seed 3
+     - partly (51 of 52)
+   * - narrow
+     - ``metal_eco_33``
+     - seed 4
+     - wholly (4 of 4)
+   * - narrow
+     - ``spare37_low0``
+     - seed 5
+     - partly (68 of 69)
+
+A net counts as inside by the points of its DEF wiring (ends and bends), so
+a partly covered net still has wiring in windows that no draw checked. That
+wiring, on 84 nets of base and 85 of narrow, and the 476 windows of base and
+389 of narrow that were never drawn rest on the router's own check and on the
+sign-off ``routing`` check. The lists are in
 runs/drc_windows_1g25_spare_base.txt, runs/drc_windows_1g25_spare_narrow.txt,
 runs/drc_windows_1g25_metal_base.txt and runs/drc_windows_1g25_metal_narrow.txt.
