@@ -208,3 +208,80 @@ candidates run's frames are too short for a vertical window at 10 (H2),
 and the stalls run's frames of 32 lines give fewer line-end holds once
 the window takes 21 lines. Both are fixed in the derivative's patch
 (Bench at half-width 10).
+
+Bench at half-width 10
+----------------------
+
+The derivative's patch derives from the half-width that the ID register
+reads the ``candidates`` run's frame heights (``2 HW + 1`` lines for the
+straight axes, ``4 HW + 1`` for the diagonals) and ramp positions, places
+the hand-worked outer-candidate bands at ``HW`` (frames of ``4 HW + 8``
+lines), adds a check that those bands choose offsets ``HW - 2`` or ``HW``
+on every column, and makes the ``stalls`` run's frames ``2 HW + 16`` lines
+tall (8 holds stop the input at 8, 9 at 10). At 8 every frame but the
+horizontal ramps is the same as before.
+
+.. code-block:: text
+
+   HALF_WIDTH 10, read from the ID register
+   candidates: vertical, k = -10 to 10 chosen 140 9 201 73 9 9 73 73 9 9 9 9 9 73 73 9 9 73 201 9 137
+   check C1 every offset chosen, axis 0..3        passed 1  failed 0   (each)
+   check hand-worked outer candidates chosen      passed 6  failed 0
+
+The same bench passes on release 1.2 at 8 (a copy with the top's default at
+8, 16 of 16 bench items). With the heights set back to 17 and 33 lines at 10
+the run fails ("10 offsets never chosen on the vertical axis"), with the
+bands at their places for 8 the new check fails six times, and with the
+stalls frames at 32 lines the stalls run fails with 7 holds. At 10, lines
+99.7% (637 of 639) and branches 99.7% (336 of 337) are covered, 29 of 30
+mutants are caught and one is proved equivalent, and 20 of 20 control
+mutants are caught. That mutant (``dea_input.v:256``, ``core_reset`` held
+at 0 for ``error_event``) differs from the RTL only after a core reset of
+one clock, below the specified minimum of 4, so no bench check catches it.
+The worst latency the bench saw at 10 is 42 clocks beyond 20 lines, against
+46 by the derivation and 48 allowed.
+
+Sign-off
+--------
+
+The whole sign-off of the frozen layout with ``--record`` gave SIGNOFF PASS
+dea-hw10 with 28 checks passed (frozen, antenna, rebuilt, levels, faults
+and record not applicable):
+
+.. code-block:: text
+
+   figures: bench_pixels_per_clock=1 bench_cycles=90232 synth_cells=56942 die_area_um2=94695
+            cell_area_um2=11779 power_mw=176.04 setup_slack_ns=0.034171 hold_slack_ns=0.007843
+   SIGNOFF PASS dea-hw10: 28 passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Derivative
+   * - Setup, slow corner
+     - +34.2 ps, ``u_window.select_color[385]`` to ``u_cost.gradient[197]``
+   * - Hold, fast corner
+     - +7.8 ps, ``u_window.window_row[0].pixels[440]`` to the scan input of
+       ``u_window.window_row[8].label_register.labels[67]``
+   * - Cells, synthesized and placed
+     - 56,942 (sign-off count), 67,561 placed
+   * - Die, utilization
+     - 94,695 um2 (413.586 x 228.960 um), 43.8%
+   * - SLVT share
+     - 2.5% (1,687 of 67,561 cells, ``make check-vt``)
+   * - Power, IR drop
+     - 176.0 mW, 0.73% ``VDD`` and 0.82% ``VSS``
+   * - DRC
+     - 0 violations in six draws (seeds 1 to 5 and the whole run's), 459 of
+       966 windows (47.5%), listed in runs/drc_windows_hw10.txt
+
+Own checks on the final netlist and layout, all passing: ``make
+frozen-equivalence DERIVATIVE=hw10`` (EQUIVALENT register by register, the
+126 unused spare flops listed and counted) and its refusal of swapped
+inputs (NOT-EQUIVALENT, exit 1); ``make scan-shift`` through all 32 chains
+(125 to 724 flops, 1,450 cycles); ``make four-state``; ``make check-vt``;
+``make check-floorplan`` and its refusal of the part's netlist at 8; ``make
+check-spares`` (every logic cell within 43.6 um of each spare type, reach
+45 um) and its refusal of the layout with its spares taken out; ``make
+views`` with its checks; ``make power``.

@@ -13,6 +13,34 @@ dea-1g25-base,setup_slack_ns,0.01556
 dea-1g25-base,synth_cells,43781
 dea-1g25-base,timed_endpoints,71344
 dea-1g25-base,wire_length_um,502176
+dea-1g25-metal-base,bench_cycles,82036
+dea-1g25-metal-base,bench_pixels_per_clock,1
+dea-1g25-metal-base,cell_area_um2,9092.95
+dea-1g25-metal-base,core_area_um2,72319.6
+dea-1g25-metal-base,die_area_um2,74754.1
+dea-1g25-metal-base,excepted_endpoints,0
+dea-1g25-metal-base,exceptions,2
+dea-1g25-metal-base,hold_slack_ns,0.006516
+dea-1g25-metal-base,period_ns,0.8
+dea-1g25-metal-base,power_mw,147
+dea-1g25-metal-base,setup_slack_ns,0.022187
+dea-1g25-metal-base,synth_cells,43658
+dea-1g25-metal-base,timed_endpoints,71550
+dea-1g25-metal-base,wire_length_um,506534
+dea-1g25-metal-narrow,bench_cycles,82036
+dea-1g25-metal-narrow,bench_pixels_per_clock,1
+dea-1g25-metal-narrow,cell_area_um2,9094.42
+dea-1g25-metal-narrow,core_area_um2,66278.3
+dea-1g25-metal-narrow,die_area_um2,68584.3
+dea-1g25-metal-narrow,excepted_endpoints,0
+dea-1g25-metal-narrow,exceptions,2
+dea-1g25-metal-narrow,hold_slack_ns,0.00674
+dea-1g25-metal-narrow,period_ns,0.8
+dea-1g25-metal-narrow,power_mw,147.849
+dea-1g25-metal-narrow,setup_slack_ns,0.028763
+dea-1g25-metal-narrow,synth_cells,43658
+dea-1g25-metal-narrow,timed_endpoints,71558
+dea-1g25-metal-narrow,wire_length_um,508043
 dea-1g25-narrow,bench_cycles,82036
 dea-1g25-narrow,bench_pixels_per_clock,1
 dea-1g25-narrow,cell_area_um2,8920.55
@@ -27,6 +55,34 @@ dea-1g25-narrow,setup_slack_ns,0.016289
 dea-1g25-narrow,synth_cells,43781
 dea-1g25-narrow,timed_endpoints,71344
 dea-1g25-narrow,wire_length_um,501907
+dea-1g25-spare-base,bench_cycles,82036
+dea-1g25-spare-base,bench_pixels_per_clock,1
+dea-1g25-spare-base,cell_area_um2,9092.95
+dea-1g25-spare-base,core_area_um2,72319.6
+dea-1g25-spare-base,die_area_um2,74754.1
+dea-1g25-spare-base,excepted_endpoints,0
+dea-1g25-spare-base,exceptions,2
+dea-1g25-spare-base,hold_slack_ns,0.006573
+dea-1g25-spare-base,period_ns,0.8
+dea-1g25-spare-base,power_mw,146.996
+dea-1g25-spare-base,setup_slack_ns,0.022205
+dea-1g25-spare-base,synth_cells,43781
+dea-1g25-spare-base,timed_endpoints,71544
+dea-1g25-spare-base,wire_length_um,504485
+dea-1g25-spare-narrow,bench_cycles,82036
+dea-1g25-spare-narrow,bench_pixels_per_clock,1
+dea-1g25-spare-narrow,cell_area_um2,9094.42
+dea-1g25-spare-narrow,core_area_um2,66278.3
+dea-1g25-spare-narrow,die_area_um2,68584.3
+dea-1g25-spare-narrow,excepted_endpoints,0
+dea-1g25-spare-narrow,exceptions,2
+dea-1g25-spare-narrow,hold_slack_ns,0.006572
+dea-1g25-spare-narrow,period_ns,0.8
+dea-1g25-spare-narrow,power_mw,147.848
+dea-1g25-spare-narrow,setup_slack_ns,0.028828
+dea-1g25-spare-narrow,synth_cells,43781
+dea-1g25-spare-narrow,timed_endpoints,71552
+dea-1g25-spare-narrow,wire_length_um,506409
 dea-base,bench_cycles,82036
 dea-base,bench_pixels_per_clock,1
 dea-base,cell_area_um2,8971.42
@@ -69,6 +125,20 @@ dea-eco-narrow,setup_slack_ns,0.029302
 dea-eco-narrow,synth_cells,43500
 dea-eco-narrow,timed_endpoints,71344
 dea-eco-narrow,wire_length_um,495027
+dea-hw10,bench_cycles,90232
+dea-hw10,bench_pixels_per_clock,1
+dea-hw10,cell_area_um2,11779.4
+dea-hw10,core_area_um2,91937.5
+dea-hw10,die_area_um2,94694.7
+dea-hw10,excepted_endpoints,0
+dea-hw10,exceptions,2
+dea-hw10,hold_slack_ns,0.007843
+dea-hw10,period_ns,0.88889
+dea-hw10,power_mw,176.043
+dea-hw10,setup_slack_ns,0.034171
+dea-hw10,synth_cells,56942
+dea-hw10,timed_endpoints,95836
+dea-hw10,wire_length_um,658993
 dea-narrow,bench_cycles,82036
 dea-narrow,bench_pixels_per_clock,1
 dea-narrow,cell_area_um2,8961.84
@@ -83,59 +153,3 @@ dea-narrow,setup_slack_ns,0.029534
 dea-narrow,synth_cells,43528
 dea-narrow,timed_endpoints,71344
 dea-narrow,wire_length_um,494665
-dea-1g25-metal-base,bench_cycles,82036
-dea-1g25-metal-base,bench_pixels_per_clock,1
-dea-1g25-metal-base,cell_area_um2,9092.95
-dea-1g25-metal-base,core_area_um2,72319.6
-dea-1g25-metal-base,die_area_um2,74754.1
-dea-1g25-metal-base,excepted_endpoints,0
-dea-1g25-metal-base,exceptions,2
-dea-1g25-metal-base,hold_slack_ns,0.006516
-dea-1g25-metal-base,period_ns,0.8
-dea-1g25-metal-base,power_mw,147
-dea-1g25-metal-base,setup_slack_ns,0.022187
-dea-1g25-metal-base,synth_cells,43658
-dea-1g25-metal-base,timed_endpoints,71550
-dea-1g25-metal-base,wire_length_um,506534
-dea-1g25-metal-narrow,bench_cycles,82036
-dea-1g25-metal-narrow,bench_pixels_per_clock,1
-dea-1g25-metal-narrow,cell_area_um2,9094.42
-dea-1g25-metal-narrow,core_area_um2,66278.3
-dea-1g25-metal-narrow,die_area_um2,68584.3
-dea-1g25-metal-narrow,excepted_endpoints,0
-dea-1g25-metal-narrow,exceptions,2
-dea-1g25-metal-narrow,hold_slack_ns,0.00674
-dea-1g25-metal-narrow,period_ns,0.8
-dea-1g25-metal-narrow,power_mw,147.849
-dea-1g25-metal-narrow,setup_slack_ns,0.028763
-dea-1g25-metal-narrow,synth_cells,43658
-dea-1g25-metal-narrow,timed_endpoints,71558
-dea-1g25-metal-narrow,wire_length_um,508043
-dea-1g25-spare-base,bench_cycles,82036
-dea-1g25-spare-base,bench_pixels_per_clock,1
-dea-1g25-spare-base,cell_area_um2,9092.95
-dea-1g25-spare-base,core_area_um2,72319.6
-dea-1g25-spare-base,die_area_um2,74754.1
-dea-1g25-spare-base,excepted_endpoints,0
-dea-1g25-spare-base,exceptions,2
-dea-1g25-spare-base,hold_slack_ns,0.006573
-dea-1g25-spare-base,period_ns,0.8
-dea-1g25-spare-base,power_mw,146.996
-dea-1g25-spare-base,setup_slack_ns,0.022205
-dea-1g25-spare-base,synth_cells,43781
-dea-1g25-spare-base,timed_endpoints,71544
-dea-1g25-spare-base,wire_length_um,504485
-dea-1g25-spare-narrow,bench_cycles,82036
-dea-1g25-spare-narrow,bench_pixels_per_clock,1
-dea-1g25-spare-narrow,cell_area_um2,9094.42
-dea-1g25-spare-narrow,core_area_um2,66278.3
-dea-1g25-spare-narrow,die_area_um2,68584.3
-dea-1g25-spare-narrow,excepted_endpoints,0
-dea-1g25-spare-narrow,exceptions,2
-dea-1g25-spare-narrow,hold_slack_ns,0.006572
-dea-1g25-spare-narrow,period_ns,0.8
-dea-1g25-spare-narrow,power_mw,147.848
-dea-1g25-spare-narrow,setup_slack_ns,0.028828
-dea-1g25-spare-narrow,synth_cells,43781
-dea-1g25-spare-narrow,timed_endpoints,71552
-dea-1g25-spare-narrow,wire_length_um,506409
