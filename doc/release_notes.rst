@@ -1,6 +1,42 @@
 Release notes
 =============
 
+Derivative ``dea_hw10``
+-----------------------
+
+The derivative carries release 1.2's function at a search half-width of 10:
+twenty row SRAMs, a 21-pixel window and 21 candidates, at the 1.125 GHz
+part's clocks, port budgets, pin edges and layers, in an outline of its own
+with 60 groups of spare cells. The ID register's low byte reads 10 and
+``VERSION`` 0x00000102. Sources must leave ``2 HW W + 32`` clocks of
+vertical blanking (20,512 for a 1,024-pixel stripe), and the latency bound
+is 20 lines plus 48 clocks (46 by the derivation).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Derivative
+   * - Sign-off
+     - SIGNOFF PASS, 28 checks (``--record``)
+   * - Setup, hold
+     - +34.2 ps (slow), +7.8 ps (fast)
+   * - Cells, synthesized and placed
+     - 56,942 and 67,561
+   * - Die, utilization
+     - 413.586 x 228.960 um (94,695 um2), 43.8%
+   * - Power, IR drop
+     - 176.0 mW with 3 mW per SRAM, 0.82%
+
+The figures come from runs/dea_hw10.rst. The ``--release`` run and a
+clean-clone ``make signoff`` that includes the derivative are still to be
+recorded.
+
+The release 1.2 interface specification now states that a write to
+``ERROR`` takes effect at the third rising edge of ``clk`` after the write
+is taken, and that an event at that edge keeps its bit. The RTL and the
+released layouts are unchanged.
+
 Release 1.2 of the 1.25 GHz grade
 ---------------------------------
 

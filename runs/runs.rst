@@ -5,7 +5,7 @@ Every run that decided something, in order. Timing is at the slow corner for
 setup and the worse of the slow and fast corners for hold, in ``func``.
 Records: synthesis_half_width, first_placement, first_route, signoff_base,
 signoff_narrow, mutant_survivors, closure, frozen_netlist, release, eco,
-grade_1g25, release_1_2.
+grade_1g25, release_1_2, dea_hw10.
 
 .. list-table::
    :header-rows: 1
@@ -284,3 +284,21 @@ grade_1g25, release_1_2.
      - 0, whole run
      - 9,094
      - release_1_2
+   * - Derivative at half-width 10, first synthesis
+     - synthesis
+     - +6 ps (estimate)
+     -
+     -
+     -
+     -
+     - 8,528
+     - dea_hw10
+   * - Derivative, first full pass and sign-off (``--record``)
+     - sign-off, SIGNOFF PASS
+     - +34.2 ps
+     - 0
+     - +7.8 ps
+     - 0
+     - 0, six draws
+     - 11,779
+     - dea_hw10
