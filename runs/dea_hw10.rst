@@ -276,6 +276,18 @@ and record not applicable):
      - 0 violations in six draws (seeds 1 to 5 and the whole run's), 459 of
        966 windows (47.5%), listed in runs/drc_windows_hw10.txt
 
+The same layout with ``--release`` (``signoff run signoff/dea_hw10.toml
+--release``, own ``--out``) gave SIGNOFF PASS dea-hw10 with 29 checks: the
+28 above with the same figures (setup 0.034171 ns, hold 0.007843 ns,
+176.04 mW) and ``record``, 16 of 16 items equal to the record. Its DRC drew
+the whole run's 194 windows again (no new window, 0 violations;
+runs/drc_windows_hw10.txt lists it).
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS dea-hw10: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Own checks on the final netlist and layout, all passing: ``make
 frozen-equivalence DERIVATIVE=hw10`` (EQUIVALENT register by register, the
 126 unused spare flops listed and counted) and its refusal of swapped

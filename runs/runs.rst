@@ -302,3 +302,12 @@ grade_1g25, release_1_2, dea_hw10.
      - 0, six draws
      - 11,779
      - dea_hw10
+   * - Derivative, the same layout with ``--release``
+     - sign-off, SIGNOFF PASS (record 16 of 16)
+     - +34.2 ps
+     - 0
+     - +7.8 ps
+     - 0
+     - 0, whole run's draw again
+     - 11,779
+     - dea_hw10
