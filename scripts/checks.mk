@@ -15,22 +15,23 @@ CHECK_NETLIST ?= build/$(VARIANT)/4_detail_place.v
 CHECK_RESULTS = $(CHECK_BUILD)/$(VARIANT)
 
 # release 1.1 and the 1.25 GHz grade check the patched rtl and keep their
-# results apart
+# results apart; the patched copy's list is read once it exists (a check
+# that runs before then finds no rtl and fails)
 ifeq ($(DERIVATIVE),hw10)
 CHECK_BUILD = build/hw10/checks
 CHECK_RTL = $(addprefix build/hw10/source/,$(RTL_FILES))
 else ifeq ($(GRADE)/$(RELEASE),1g25/1.2)
 CHECK_BUILD = build/1g25/metal/checks
-CHECK_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("build/1g25/metal/design.json"))["files"]))')
+CHECK_RTL = $(if $(wildcard build/1g25/metal/design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("build/1g25/metal/design.json"))["files"]))'))
 else ifeq ($(GRADE)/$(SPARES),1g25/1)
 CHECK_BUILD = build/1g25/spare/checks
-CHECK_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("build/eco/design.json"))["files"]))')
+CHECK_RTL = $(if $(wildcard build/eco/design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("build/eco/design.json"))["files"]))'))
 else ifeq ($(GRADE),1g25)
 CHECK_BUILD = build/1g25/checks
-CHECK_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("build/eco/design.json"))["files"]))')
+CHECK_RTL = $(if $(wildcard build/eco/design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("build/eco/design.json"))["files"]))'))
 else ifeq ($(RELEASE),1.1)
 CHECK_BUILD = build/eco/checks
-CHECK_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("build/eco/design.json"))["files"]))')
+CHECK_RTL = $(if $(wildcard build/eco/design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("build/eco/design.json"))["files"]))'))
 else
 CHECK_BUILD = build/checks
 CHECK_RTL = $(RTL_FILES)
