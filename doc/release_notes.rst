@@ -18,7 +18,7 @@ is 20 lines plus 48 clocks (46 by the derivation).
    * - Figure
      - Derivative
    * - Sign-off
-     - SIGNOFF PASS, 28 checks (``--record``)
+     - SIGNOFF PASS, 28 checks (``--record``), 29 (``--release``)
    * - Setup, hold
      - +34.2 ps (slow), +7.8 ps (fast)
    * - Cells, synthesized and placed
@@ -28,9 +28,9 @@ is 20 lines plus 48 clocks (46 by the derivation).
    * - Power, IR drop
      - 176.0 mW with 3 mW per SRAM, 0.82%
 
-The figures come from runs/dea_hw10.rst. The ``--release`` run and a
-clean-clone ``make signoff`` that includes the derivative are still to be
-recorded.
+The figures come from runs/dea_hw10.rst: the clean-clone ``make signoff``
+of commit 7ff296a (114 of 114 steps, 149 min), which built the layout byte
+for byte as the workspace did, and the ``--release`` run of that layout.
 
 The release 1.2 interface specification now states that a write to
 ``ERROR`` takes effect at the third rising edge of ``clk`` after the write

@@ -297,3 +297,40 @@ inputs (NOT-EQUIVALENT, exit 1); ``make scan-shift`` through all 32 chains
 check-spares`` (every logic cell within 43.6 um of each spare type, reach
 45 um) and its refusal of the layout with its spares taken out; ``make
 views`` with its checks; ``make power``.
+
+Clean-clone ``make signoff``
+----------------------------
+
+``make signoff`` ran in a fresh clone of commit 7ff296a, beside the lock
+folder, with an empty build folder and an empty home folder, in 8,943 s
+(149 min 3 s), with the derivative's ``--release`` run of the workspace
+beside it for its first 20 minutes: 114 steps passed, 0 failed.
+
+.. code-block:: text
+
+   == signoff hw10/base
+   figures: bench_pixels_per_clock=1 bench_cycles=90232 synth_cells=56942 die_area_um2=94695
+            cell_area_um2=11779 power_mw=176.04 setup_slack_ns=0.034171 hold_slack_ns=0.007843
+   SIGNOFF PASS dea-hw10: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   signoff: 114 passed, 0 failed
+   exit 0 after 8943 s
+
+It synthesized the derivative to the frozen netlist (56,962 cells, 22,433
+registers, the sum in ``flow/frozen_netlist_hw10.sha256``) and built its
+layout with the same DEF and netlist as the workspace, byte for byte; its
+GDS differs only in the date stamps of its library and structure records.
+Its whole run with ``--record`` gave the figures above, which are those of
+the workspace runs, and rewrote runs/signoff.csv with no change. The
+derivative's own checks in that run: views with their checks (liberty
+delays slow 455.6, typical 326.4, fast 252.0 ps), four-state, power by
+group, frozen equivalence (126 unused spare flops) and its refusal
+(NOT-EQUIVALENT), scan shift (32 chains of 125 to 724 flops, 1,450 cycles
+intact), check-vt (SLVT 2.5% of 67,561 cells), check-floorplan (43.82%,
+aspect 1.822, 20 SRAMs), check-spares (1,086 cells in 60 groups, farthest
+logic cell 43.6 um), the refusal of the layout without spares and the
+refusal of the part's netlist at 8 (16 SRAMs in the netlist). The same run
+rebuilt every earlier release: the six released layouts equal their
+recorded sums, their ``sdc`` and ``slack`` figures equal the record, and
+the spare base and release 1.2 of both revisions gave SIGNOFF PASS (29
+checks) with the recorded slacks.
+

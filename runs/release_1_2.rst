@@ -491,6 +491,12 @@ configurations passed both checks with every slack equal to runs/signoff.csv:
    * - ``dea-1g25-base``, ``dea-1g25-narrow``
      - 0.01556, 0.0076; 0.016289, 0.006965
 
+The clean-clone ``make signoff`` of commit 7ff296a, which adds the
+derivative (runs/dea_hw10.rst; 114 of 114 steps in 8,943 s), built the
+same spare base and release 1.2 DEFs, gave the same four SIGNOFF PASS
+verdicts and slacks, the same ``sdc`` and ``slack`` figures of the six
+released configurations, and rewrote runs/signoff.csv with no change.
+
 ERROR clear edge and the UNMATCHED race
 ---------------------------------------
 

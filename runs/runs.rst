@@ -311,3 +311,14 @@ grade_1g25, release_1_2, dea_hw10.
      - 0, whole run's draw again
      - 11,779
      - dea_hw10
+   * - Clean-clone ``make signoff`` of 7ff296a, every level with the
+       derivative (114 of 114 steps, 149 min)
+     - sign-off, SIGNOFF PASS on the spare base, release 1.2 and the
+       derivative
+     - +34.2 ps (derivative)
+     - 0
+     - +7.8 ps
+     - 0
+     - 0, whole run's draw
+     - 11,779
+     - dea_hw10
