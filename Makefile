@@ -124,8 +124,31 @@ GRADE_ENV = SPARES=1 DERIVATIVE=hw10
 FLOOR_CONFIG = flow/config_hw10.tcl
 endif
 
-# layouts with spare groups: the grade's spare base and the derivative
-WITH_SPARES = $(if $(filter hw10,$(DERIVATIVE))$(filter 1g25/1,$(GRADE)/$(SPARES)),1,0)
+# the grade's low-power build (LOWPOWER=1) is release 1.2's function with
+# gated row memory clocks and window words loaded once a word period: the
+# low-power patch applied after the 1.1 and 1.2 patches, synthesized into a
+# frozen netlist of its own and laid out afresh in release 1.1's outlines,
+# with spares as in the spare base
+LOWPOWER ?= 0
+ifeq ($(filter 0 1,$(LOWPOWER)),)
+$(error LOWPOWER must be 0 or 1)
+endif
+LP_BUILD = $(GRADE_BUILD)/lp
+LP_SYNTH_DIR = $(LP_BUILD)/synth
+ifeq ($(LOWPOWER),1)
+ifneq ($(GRADE)/$(RELEASE)/$(SPARES)/$(DERIVATIVE),1g25/1.2/0/none)
+$(error the low-power build is release 1.2 of the 1g25 grade with its own spares: give GRADE=1g25 RELEASE=1.2 and no SPARES or DERIVATIVE)
+endif
+RESULTS = $(LP_BUILD)/$(VARIANT)
+RELEASE_SYNTH = $(LP_SYNTH_DIR)/dea.v
+ROUTED = 6_eco
+FROZEN_SUM = flow/frozen_netlist_1g25_lp.sha256
+GRADE_ENV = $(GRADE_VARS) SPARES=1 LOWPOWER=1
+endif
+
+# layouts with spare groups: the grade's spare base, the derivative and the
+# low-power build
+WITH_SPARES = $(if $(filter hw10,$(DERIVATIVE))$(filter 1g25/1,$(GRADE)/$(SPARES))$(filter 1,$(LOWPOWER)),1,0)
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
@@ -297,6 +320,55 @@ $(HW10_SYNTH_DIR)/dea.v: $(call stamp,$(HW10_RTL_FILES) $(HW10_SYNTH_DIR)/rtl.f 
 		|| { tail -20 $(HW10_SYNTH_DIR)/synth.log; exit 1; }
 	$(SYNTH_SUMMARY) $(HW10_SYNTH_DIR)/synth.log
 
+# the low-power build: the 1.1, 1.2 and low-power patches applied to a
+# copy in order, with the documents that describe its clocking and power;
+# its description is release 1.2's, with the grade's clocks
+LP_COPY = $(LP_BUILD)/source
+LP_PATCH = eco/dea_1g25_lp.patch
+LP_COPIED = $(METAL_COPIED) doc/microarchitecture.rst doc/plan.rst doc/power.rst
+
+.PHONY: lp-source lp-synth
+lp-source: $(LP_BUILD)/design.json
+lp-synth: $(LP_SYNTH_DIR)/dea.v
+
+$(LP_BUILD)/design.json: $(call stamp,$(ECO_PATCH) $(METAL_PATCH) $(LP_PATCH) $(LP_COPIED) scripts/eco_design.py \
+		scripts/grade_design.py scripts/lp_patch_files.py $(GRADE_MODES))
+	rm -rf $(LP_COPY)
+	mkdir -p $(LP_COPY)
+	python3 scripts/lp_patch_files.py $(LP_PATCH)
+	cp -r --parents $(LP_COPIED) $(LP_COPY)/
+	for patch in $(ECO_PATCH) $(METAL_PATCH) $(LP_PATCH); do \
+		patch -p1 -d $(LP_COPY) --no-backup-if-mismatch --forward --quiet < $$patch || exit 1; done
+	python3 scripts/eco_design.py $(LP_COPY) $(LP_BUILD)/patched.json
+	python3 scripts/grade_design.py $(LP_BUILD)/patched.json $(GRADE_MODES) $@
+
+$(LP_SYNTH_DIR)/rtl.f: $(call stamp,$(LP_BUILD)/design.json)
+	@mkdir -p $(@D)
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(LP_BUILD)/design.json > $@
+
+LP_RTL_FILES = $(addprefix $(LP_COPY)/,$(RTL_FILES))
+$(LP_RTL_FILES): $(LP_BUILD)/design.json ;
+
+$(LP_SYNTH_DIR)/dea.v: $(call stamp,$(LP_RTL_FILES) $(LP_SYNTH_DIR)/rtl.f tools/synth.tcl constraints/func.sdc) \
+		$(GRADE_SYNTH_DIR)/settings
+	@mkdir -p $(@D)
+	$(GRADE_VARS) PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_DIR=$(LP_SYNTH_DIR) HALF_WIDTH=$(HALF_WIDTH) THREADS=$(THREADS) \
+		RTL_LIST=$(LP_SYNTH_DIR)/rtl.f $(SYNTHESIZE) > $(LP_SYNTH_DIR)/synth.log 2>&1 \
+		|| { tail -20 $(LP_SYNTH_DIR)/synth.log; exit 1; }
+	$(SYNTH_SUMMARY) $(LP_SYNTH_DIR)/synth.log
+
+# the low-power patch may touch the rtl and the documents of its clocking
+# and power, and no file of the bench, the model, the bench data or the
+# design description; the check must refuse a patch that touches the bench
+.PHONY: lp-patch-broken
+lp-patch-broken:
+	@mkdir -p $(LP_BUILD)
+	{ cat $(LP_PATCH); printf '%s\n' 'diff -ru a/tb/dea_tb.sv b/tb/dea_tb.sv' '--- a/tb/dea_tb.sv' '+++ b/tb/dea_tb.sv' \
+		'@@ -1,1 +1,1 @@' '-x' '+y'; } > $(LP_BUILD)/bench_patch.patch
+	if python3 scripts/lp_patch_files.py $(LP_BUILD)/bench_patch.patch > $(LP_BUILD)/lp_patch_broken.log 2>&1; then \
+		echo "the patch check passed a low-power patch that touches the bench" >&2; exit 1; fi
+	grep -h "^FAIL" $(LP_BUILD)/lp_patch_broken.log
+
 # layout stages, each from the database of the one before
 FLOW_ENV = $(GRADE_ENV) OUTLINE="$(OUTLINE_LAYOUTS)" PLATFORM_DIR=$(PLATFORM_DIR) RESULTS=$(RESULTS) VARIANT=$(VARIANT) THREADS=$(THREADS) \
 	NETLIST=$(RELEASE_SYNTH) ROUTED=$(ROUTED)
@@ -429,7 +501,7 @@ endif
 # revision. The logic difference gives the new logic as a module, which
 # synthesis maps onto the spare gates alone, and the patch ties the mapped
 # gates to the layout; the stage then takes spares for them
-ifeq ($(RELEASE)/$(GRADE),1.2/1g25)
+ifeq ($(RELEASE)/$(GRADE)/$(LOWPOWER),1.2/1g25/0)
 SPARE_RESULTS = $(SPARE_BUILD)/$(VARIANT)
 PATCH_DIR = $(RESULTS)/patch
 SPARE_GATE_TYPES := $(shell echo 'source flow/config.tcl; puts [lsort -unique $$spare_gates]' | tclsh)
@@ -603,6 +675,9 @@ check-views-broken: views
 ifeq ($(DERIVATIVE),hw10)
 POWER_RUN ?= $(BUILD)/signoff/dea-hw10
 POWER_DIR = $(HW10_BUILD)/power/$(VARIANT)
+else ifeq ($(GRADE)/$(RELEASE)/$(LOWPOWER),1g25/1.2/1)
+POWER_RUN ?= $(BUILD)/signoff/dea-1g25-lp-$(VARIANT)
+POWER_DIR = $(LP_BUILD)/power/$(VARIANT)
 else ifeq ($(GRADE)/$(RELEASE),1g25/1.2)
 POWER_RUN ?= $(BUILD)/signoff/dea-1g25-metal-$(VARIANT)
 POWER_DIR = $(METAL_BUILD)/power/$(VARIANT)
@@ -654,6 +729,8 @@ signoff:
 # constraints and taps of the placed design, by the sign-off command
 ifeq ($(DERIVATIVE),hw10)
 EARLY_CONFIG = signoff/dea_hw10.toml
+else ifeq ($(LOWPOWER),1)
+EARLY_CONFIG = $(if $(filter narrow,$(VARIANT)),signoff/dea_1g25_lp_narrow.toml,signoff/dea_1g25_lp.toml)
 else ifeq ($(GRADE),1g25)
 EARLY_CONFIG = $(if $(filter narrow,$(VARIANT)),signoff/dea_1g25_narrow.toml,signoff/dea_1g25.toml)
 else

@@ -1,0 +1,17 @@
+# low-power build of the 1.25 GHz grade, base revision: release 1.2's function
+# with gated row memory clocks and window words loaded once a word period,
+# synthesized into a frozen netlist of its own and laid out afresh with spare
+# groups in the base outline of release 1.1, with a bound on power
+include = ["signoff/dea_1g25_lp.limits.toml", "signoff/dea.common.toml", "signoff/dea_1g25.modes.toml"]
+name = "dea-1g25-lp-base"
+design = "build/1g25/lp/design.json"
+
+[files]
+synth = "build/1g25/lp/synth/dea.v"
+def = "build/1g25/lp/base/final.def"
+gds = "build/1g25/lp/base/final.gds"
+
+# the soc slot stays release 1.1's
+[frozen]
+start = "build/eco/base/final.def"
+keep = ["outline", "pins", "pin_order"]
