@@ -20,6 +20,10 @@ CHECK_RESULTS = $(CHECK_BUILD)/$(VARIANT)
 ifeq ($(DERIVATIVE),hw10)
 CHECK_BUILD = build/hw10/checks
 CHECK_RTL = $(addprefix build/hw10/source/,$(RTL_FILES))
+else ifeq ($(LOWPOWER),1)
+CHECK_BUILD = build/1g25/lp/checks
+CHECK_DESIGN = build/1g25/lp/design.json
+CHECK_RTL = $(if $(wildcard build/1g25/lp/design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("build/1g25/lp/design.json"))["files"]))'))
 else ifeq ($(GRADE)/$(RELEASE),1g25/1.2)
 CHECK_BUILD = build/1g25/metal/checks
 CHECK_RTL = $(if $(wildcard build/1g25/metal/design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("build/1g25/metal/design.json"))["files"]))'))
@@ -147,5 +151,50 @@ check-vt-broken: $(CHECK_NETLIST)
 	if tclsh scripts/check_vt.tcl $(CHECK_RESULTS)/slvt.v $(SLVT_LIMIT) > $(CHECK_RESULTS)/check_vt_broken.log; then \
 		cat $(CHECK_RESULTS)/check_vt_broken.log; echo "check-vt passed a netlist of mostly SLVT cells" >&2; exit 1; fi
 	cat $(CHECK_RESULTS)/check_vt_broken.log
+
+# row memory clocks of the low-power build. The bench's workload runs on the
+# netlist beside a monitor that counts the rising edges at each memory's clk
+# pin against the clocks with its ce_in high
+CHECK_DESIGN ?= design.json
+SRAM_CLOCK_RESULTS = $(CHECK_RESULTS)/sram_clock
+SRAM_CLOCK_BROKEN = $(CHECK_RESULTS)/sram_clock_broken
+SRAM_CLOCK_BENCH = $(if $(wildcard $(CHECK_DESIGN)),$(shell python3 -c 'import json, sys; bench = json.load(open(sys.argv[1]))["bench"]; \
+	print(" ".join(["+incdir+" + path for path in bench["inc"]] + bench["files"]))' $(CHECK_DESIGN)))
+SRAM_CLOCK_PERIOD = $(if $(wildcard $(CHECK_DESIGN)),$(shell python3 -c 'import json, sys; \
+	print([clock for clock in json.load(open(sys.argv[1]))["clocks"] if clock["port"] == "clk"][0]["period_ns"])' $(CHECK_DESIGN)))
+SRAM_CLOCK_TEST = +test=workload +seed=1 +period_ns=$(SRAM_CLOCK_PERIOD)
+
+# $(call sram_clock_build,NETLIST,FOLDER) writes the monitor's probes of the
+# gated memories of NETLIST and the file list, and $(call sram_clock_run,FOLDER)
+# runs the workload
+define sram_clock_build
+	mkdir -p $(2)
+	python3 scripts/sram_clock_monitor.py $(1) $(2)/sram_clock_probes.sv
+	@[ -n "$(SRAM_CLOCK_PERIOD)" ] || { echo "no bench or clk period in $(CHECK_DESIGN)" >&2; exit 1; }
+	printf '%s\n' $(SRAM_CLOCK_BENCH) tests/sram_clock/sram_clock_monitor.sv $(2)/sram_clock_probes.sv \
+		$(CELL_MODELS) $(MEMORY_MODEL) $(1) > $(2)/files.f
+endef
+
+sram_clock_run = $(call simulate_netlist,dea_tb sram_clock_probes,$(1),$(SRAM_CLOCK_TEST)) > $(1)/run.log 2>&1
+
+.PHONY: sram-clock sram-clock-broken
+sram-clock: $(CHECK_NETLIST) $(CELL_MODELS) $(MEMORY_MODEL) tests/sram_clock/sram_clock_monitor.sv
+	$(call sram_clock_build,$(CHECK_NETLIST),$(SRAM_CLOCK_RESULTS))
+	$(call sram_clock_run,$(SRAM_CLOCK_RESULTS)) \
+		|| { grep -h "^FAIL\|^sram clock\|^BENCH\|^ERROR" $(SRAM_CLOCK_RESULTS)/run.log; exit 1; }
+	grep -h "^sram clock:\|^BENCH" $(SRAM_CLOCK_RESULTS)/run.log
+	grep -q "^BENCH PASS" $(SRAM_CLOCK_RESULTS)/run.log || { echo "sram-clock: the bench failed on $(CHECK_NETLIST)" >&2; exit 1; }
+
+# the check must fail on a copy with the clock gate of memory 0 held open,
+# and on that memory alone
+sram-clock-broken: $(CHECK_NETLIST) $(CELL_MODELS) $(MEMORY_MODEL) tests/sram_clock/sram_clock_monitor.sv
+	mkdir -p $(SRAM_CLOCK_BROKEN)
+	python3 scripts/sram_clock_monitor.py --bypass 0 $(CHECK_NETLIST) $(SRAM_CLOCK_BROKEN)/bypassed.v
+	$(call sram_clock_build,$(SRAM_CLOCK_BROKEN)/bypassed.v,$(SRAM_CLOCK_BROKEN))
+	if $(call sram_clock_run,$(SRAM_CLOCK_BROKEN)); then \
+		echo "sram-clock passed a netlist with the clock gate of memory 0 bypassed" >&2; exit 1; fi
+	grep -h "^FAIL sram clock\|^sram clock: .* memories pass\|^BENCH" $(SRAM_CLOCK_BROKEN)/run.log
+	grep -q "^FAIL sram clock 0: .* edges with ce_in not high" $(SRAM_CLOCK_BROKEN)/run.log
+	[ "$$(grep -c '^FAIL sram clock [0-9]*:' $(SRAM_CLOCK_BROKEN)/run.log)" -eq 1 ]
 
 .DEFAULT_GOAL := $(checks_default_goal)
