@@ -234,10 +234,14 @@ the run fails ("10 offsets never chosen on the vertical axis"), with the
 bands at their places for 8 the new check fails six times, and with the
 stalls frames at 32 lines the stalls run fails with 7 holds. At 10, lines
 99.7% (637 of 639) and branches 99.7% (336 of 337) are covered, 29 of 30
-mutants are caught and one is proved equivalent, and 20 of 20 control
-mutants are caught. That mutant (``dea_input.v:256``, ``core_reset`` held
-at 0 for ``error_event``) differs from the RTL only after a core reset of
-one clock, below the specified minimum of 4, so no bench check catches it.
+mutants are caught, and 20 of 20 control mutants are caught. The sign-off
+run's mutants/mutants.csv gives mutant 29 (``dea_input.v:256``,
+``core_reset`` held at 0 for ``error_event``) the verdict ``survived``. It
+differs from the RTL only after a core reset of one clock, below the
+specified minimum of 4, and no bench check catches it, so it is listed as a
+surviving mutant. A further mutant, 21 (``dea_input.v:209``, ``core_reset``
+held at 0 for ``frame_ending``), was proved equivalent and is not counted
+among the 30.
 The worst latency the bench saw at 10 is 42 clocks beyond 20 lines, against
 46 by the derivation and 48 allowed.
 
