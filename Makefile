@@ -641,6 +641,28 @@ insertion-delays: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/dea_$(corner).spef)
 		grep -h "^insertion delay" $(RESULTS)/logs/insertion_delays_$$corner.log; \
 	done
 
+# row memory clocks at each corner: the lead over the input registers, the
+# clock pin's transition and the inputs' hold, and in the low-power build the
+# gate that each clock passes, one session a corner
+.PHONY: memory-clocks
+memory-clocks: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/dea_$(corner).spef)
+	for corner in $(VIEW_CORNERS); do \
+		CORNER=$$corner $(FLOW_ENV) $(ROUTER) flow/memory_clocks.tcl > $(RESULTS)/logs/memory_clocks_$$corner.log 2>&1 \
+			|| { grep -h "^FAIL\|^Error" $(RESULTS)/logs/memory_clocks_$$corner.log; exit 1; }; \
+		grep -h "^memory clocks:" $(RESULTS)/logs/memory_clocks_$$corner.log; \
+	done
+
+# the low-power check must refuse the spare base of the same revision,
+# whose memories are clocked without gates
+.PHONY: memory-clocks-broken
+memory-clocks-broken: $(SPARE_BUILD)/$(VARIANT)/views/dea_fast.spef
+	@mkdir -p $(RESULTS)/logs
+	if CORNER=fast $(FLOW_ENV) RESULTS=$(SPARE_BUILD)/$(VARIANT) LOWPOWER=1 $(ROUTER) flow/memory_clocks.tcl \
+		> $(RESULTS)/logs/memory_clocks_broken.log 2>&1; then \
+		echo "memory-clocks passed the spare base's ungated memories" >&2; exit 1; fi
+	grep -c "^FAIL  memory clocks: .* is not clocked through .*u_clock_gate.gate" $(RESULTS)/logs/memory_clocks_broken.log
+	grep -h "^FAIL" $(RESULTS)/logs/memory_clocks_broken.log | head -2
+
 # the check must fail on broken views: color_tvalid as an output in the
 # abstract, the fast model and the pin order, a wrong abstract size, a band
 # closed in the abstract, a port missing from the fast model, a pin listed

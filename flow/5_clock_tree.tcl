@@ -129,19 +129,79 @@ proc free_tree {port} {
 set stage_delay 32.0
 set memory_buffer BUFx6f_ASAP7_75t_L
 set repeater BUFx4f_ASAP7_75t_L
-foreach memory [row_memories] {
-    set pin [$memory findITerm clk]
-    set net [$pin getNet]
-    $pin disconnect
-    while {[set buffer [driver $net]] ne "" && [llength [$net getITerms]] == 1} {
+
+# a single-load net's buffers back to its first driver that is not a buffer
+proc strip_buffers {net} {
+    while {[set buffer [driver $net]] ne "" && [llength [$net getITerms]] == 1
+           && [regexp {^(BUF|INV)} [[$buffer getMaster] getName]]} {
         set input [[$buffer findITerm A] getNet]
         odb::dbInst_destroy $buffer
         odb::dbNet_destroy $net
         set net $input
     }
+    return $net
+}
+
+# in the low-power build each memory's clock comes through its own clock
+# gate, which is taken off the tree with the memory and hung at the head of
+# the memory's early branch: it drives the branch's first repeater, and the
+# branch is chosen earlier by the gate's delay, so the lead at the memory pin
+# stays. The gate's output net keeps its name, so the memory pin never sees
+# the ungated clock
+set low_power [info exists ::env(LOWPOWER)]
+set memory_gate_delay 0.0
+foreach memory [row_memories] {
+    set pin [$memory findITerm clk]
+    set net [$pin getNet]
+    $pin disconnect
+    if {!$low_power} {
+        strip_buffers $net
+        continue
+    }
+    set net [strip_buffers $net]
+    set gate [driver $net]
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]] || [llength [$net getITerms]] != 1} {
+        error "[$memory getName] is not clocked through a clock gate of its own"
+    }
+    set memory_gate([$memory getName]) $gate
+    set gate_clock [$gate findITerm CLK]
+    set gate_net [$gate_clock getNet]
+    $gate_clock disconnect
+    strip_buffers $gate_net
 }
 estimate_parasitics -placement
 set free_buffers [free_tree clk]
+
+# a branch is chosen with room for the gate's delay into its first
+# repeater at the slow corner, and the delay buffers behind the gate then
+# trim the lead at the memory pin to the plan's, as without a gate. The
+# gate's delay leaves only the tree's first levels early enough, so the
+# repeaters stand further apart
+if {$low_power} {
+    set memory_gate_delay 55.0
+    set repeater_span 60.0
+    set stage_delay 38.0
+    puts [format "clock tree: memory gates taken off the tree, %.1f ps allowed for each" $memory_gate_delay]
+}
+
+# the latest buffer of the free tree from which a branch to x, y reaches
+# the memory by the target, with its number of repeaters
+proc early_tap {x y target} {
+    set chosen ""
+    set chain 0
+    foreach buffer $::free_buffers {
+        lassign [$buffer getLocation] buffer_x buffer_y
+        set distance [expr {(abs($buffer_x - $x) + abs($buffer_y - $y)) / double($::dbu)}]
+        set stages [expr {max(1, int(ceil($distance / $::repeater_span)))}]
+        set estimate [expr {[arrival [$buffer getName]/Y] + $::memory_gate_delay + $stages * $::stage_delay}]
+        if {$estimate <= $target && ($chosen eq "" || $estimate > $best)} {
+            set best $estimate
+            set chosen $buffer
+            set chain $stages
+        }
+    }
+    list $chosen $chain
+}
 
 set row 0
 foreach memory [row_memories] {
@@ -151,44 +211,78 @@ foreach memory [row_memories] {
     set target [expr {$input_arrival - $memory_lead - 10.0}]
     lassign [$pin getAvgXY] found x y
 
-    set chosen ""
-    foreach buffer $free_buffers {
-        lassign [$buffer getLocation] buffer_x buffer_y
-        set distance [expr {(abs($buffer_x - $x) + abs($buffer_y - $y)) / double($dbu)}]
-        set stages [expr {max(1, int(ceil($distance / $repeater_span)))}]
-        set estimate [expr {[arrival [$buffer getName]/Y] + $stages * $stage_delay}]
-        if {$estimate <= $target && ($chosen eq "" || $estimate > $best)} {
-            set best $estimate
-            set chosen $buffer
-            set chain $stages
+    # a low-power branch that comes out shorter than the spare base's
+    # shortest lead is taken down and hung again on an earlier buffer, by
+    # the shortfall, while there is one
+    set shortfall 0.0
+    for {set attempt 0} {$attempt < ($low_power ? 4 : 1)} {incr attempt} {
+        lassign [early_tap $x $y [expr {$target - $shortfall}]] chosen chain
+        if {$chosen eq ""} {
+            error "no buffer of the free tree is early enough for $name"
         }
-    }
-    if {$chosen eq ""} {
-        error "no buffer of the free tree is early enough for $name"
-    }
 
-    $pin connect [[$chosen findITerm Y] getNet]
-    lassign [$chosen getLocation] tap_x tap_y
-    set load $name/clk
-    for {set stage 0} {$stage < $chain} {incr stage} {
-        set share [expr {($stage + 0.5) / $chain}]
-        set location [microns [list [expr {$x + ($tap_x - $x) * $share}] [expr {$y + ($tap_y - $y) * $share}]]]
-        set cell [expr {$stage ? $repeater : $memory_buffer}]
-        set inserted [insert_buffer -load_pins [list $load] -buffer_cell $cell -location $location \
-            -buffer_name memory${row}_clock -net_name memory${row}_clock]
-        set load [$inserted getName]/A
-    }
-    estimate_parasitics -placement
+        lassign [$chosen getLocation] tap_x tap_y
+        set inserted {}
+        if {$low_power} {
+            set gate $memory_gate($name)
+            [$gate findITerm CLK] connect [[$chosen findITerm Y] getNet]
+            $gate setLocation $tap_x $tap_y
+            $gate setPlacementStatus PLACED
+            $pin connect [[$gate findITerm GCLK] getNet]
+        } else {
+            $pin connect [[$chosen findITerm Y] getNet]
+        }
+        set load $name/clk
+        for {set stage 0} {$stage < $chain} {incr stage} {
+            set share [expr {($stage + 0.5) / $chain}]
+            set location [microns [list [expr {$x + ($tap_x - $x) * $share}] [expr {$y + ($tap_y - $y) * $share}]]]
+            set cell [expr {$stage ? $repeater : $memory_buffer}]
+            set buffer [insert_buffer -load_pins [list $load] -buffer_cell $cell -location $location \
+                -buffer_name memory${row}_clock -net_name memory${row}_clock]
+            lappend inserted $buffer
+            set load [$buffer getName]/A
+        }
 
-    set delays 0
-    while {$input_arrival - [arrival $name/clk] > $memory_lead + 8} {
-        insert_buffer -load_pins [list $load] -buffer_cell $leaf_buffer -location $location \
-            -buffer_name memory${row}_delay -net_name memory${row}_delay
+        # the gate drives a repeater beside it, not the wire of a span
+        if {$low_power} {
+            set location [microns [list $tap_x $tap_y]]
+            set buffer [insert_buffer -load_pins [list $load] -buffer_cell $repeater -location $location \
+                -buffer_name memory${row}_clock -net_name memory${row}_clock]
+            lappend inserted $buffer
+            set load [$buffer getName]/A
+        }
         estimate_parasitics -placement
-        incr delays
+
+        set delays 0
+        while {$input_arrival - [arrival $name/clk] > $memory_lead + 8} {
+            lappend inserted [insert_buffer -load_pins [list $load] -buffer_cell $leaf_buffer -location $location \
+                -buffer_name memory${row}_delay -net_name memory${row}_delay]
+            estimate_parasitics -placement
+            incr delays
+        }
+        set lead [expr {$input_arrival - [arrival $name/clk]}]
+        if {!$low_power || $lead >= $memory_lead - 12 || $attempt == 3} break
+        set earlier [lindex [early_tap $x $y [expr {$target - $shortfall - ($memory_lead - $lead)}]] 0]
+        if {$earlier eq "" || $earlier eq $chosen} break
+
+        puts [format "clock tree: %s clocked %.1f ps ahead on %s, hung again" $name $lead [$chosen getName]]
+        set shortfall [expr {$shortfall + $memory_lead - $lead}]
+        $pin disconnect
+        foreach buffer $inserted {
+            set buffer [$block findInst [$buffer getName]]
+            set output [[$buffer findITerm Y] getNet]
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $output
+        }
+        [$gate findITerm CLK] disconnect
+        estimate_parasitics -placement
     }
     puts [format "clock tree: %s clocked %.1f ps ahead of its input registers, %d repeaters, %d delay buffers" \
-        $name [expr {$input_arrival - [arrival $name/clk]}] $chain $delays]
+        $name $lead [expr {$chain + $low_power}] $delays]
+    if {$low_power} {
+        puts [format "clock tree: gate %s at %.1f ps, %.1f ps ahead of %s/clk" [$gate getName] \
+            [arrival [$gate getName]/GCLK] [expr {[arrival $name/clk] - [arrival [$gate getName]/CLK]}] $name]
+    }
     incr row
 }
 detailed_placement
