@@ -6,8 +6,9 @@ export TMPDIR=/tmp
 # Every level from a clean checkout: releases 1.0 and 1.1 of the 1.125 GHz
 # part, the 1.25 GHz grade, its spare base and release 1.2, the metal-only
 # ECO on the spare base, both revisions each, and the half-width 10
-# derivative in its one outline. The spare base, release 1.2 and the
-# derivative get the whole sign-off. The released layouts (1.0, 1.1 and the grade) are
+# derivative in its one outline, and the grade's low-power build in both
+# outlines. The spare base, release 1.2, the derivative and the low-power
+# build get the whole sign-off. The released layouts (1.0, 1.1 and the grade) are
 # rebuilt and their final layouts compared with the SHA-256 sums recorded at
 # their release (runs/release_layouts.sha256), and their constraints and
 # slack are judged again under the configurations as they stand;
@@ -52,6 +53,7 @@ level_args[1g25]="RELEASE=1.1 GRADE=1g25"
 level_args[spare]="RELEASE=1.1 GRADE=1g25 SPARES=1"
 level_args[1.2]="RELEASE=1.2 GRADE=1g25"
 level_args[hw10]="DERIVATIVE=hw10"
+level_args[lp]="RELEASE=1.2 GRADE=1g25 LOWPOWER=1"
 declare -A level_build
 level_build[1.0]=build
 level_build[1.1]=build/eco
@@ -59,11 +61,12 @@ level_build[1g25]=build/1g25
 level_build[spare]=build/1g25/spare
 level_build[1.2]=build/1g25/metal
 level_build[hw10]=build/hw10
+level_build[lp]=build/1g25/lp
 
 # levels signed off in full by every run; the others are released
 variants=(base narrow)
-levels=(1.0 1.1 1g25 spare 1.2 hw10)
-full_levels=(spare 1.2 hw10)
+levels=(1.0 1.1 1g25 spare 1.2 hw10 lp)
+full_levels=(spare 1.2 hw10 lp)
 declare -A built
 
 # the derivative has one outline
@@ -78,6 +81,8 @@ run "synthesis 1.1" make eco-synth
 run "synthesis 1g25" make grade-source grade-synth ${level_args[1g25]}
 run "synthesis 1.2" make metal-source metal-synth ${level_args[1.2]}
 run "synthesis hw10" make hw10-source hw10-synth ${level_args[hw10]}
+run "synthesis lp" make lp-source lp-synth ${level_args[lp]}
+run "lp-patch-refusal" make lp-patch-broken ${level_args[lp]}
 
 # release 1.0 of both revisions from the frozen netlist, release 1.1 of each
 # by the functional ECO on its routed release 1.0 database, the grade and
@@ -92,7 +97,7 @@ for level in "${levels[@]}"; do
         needs=
         if [ "$level" = 1.1 ] && [ "${built[1.0/$variant]}" -eq 0 ]; then
             needs=1.0/$variant
-        elif [ "$level" = 1g25 ] || [ "$level" = spare ]; then
+        elif [ "$level" = 1g25 ] || [ "$level" = spare ] || [ "$level" = lp ]; then
             if [ "${built[1.1/base]}" -eq 0 ] || [ "${built[1.1/narrow]}" -eq 0 ]; then
                 needs="1.1/base or 1.1/narrow"
             fi
@@ -142,6 +147,8 @@ config[spare/narrow]=signoff/dea_1g25_spare_narrow.toml
 config[1.2/base]=signoff/dea_1g25_metal.toml
 config[1.2/narrow]=signoff/dea_1g25_metal_narrow.toml
 config[hw10/base]=signoff/dea_hw10.toml
+config[lp/base]=signoff/dea_1g25_lp.toml
+config[lp/narrow]=signoff/dea_1g25_lp_narrow.toml
 for level in "${levels[@]}"; do
     for variant in $(level_variants "$level"); do
         key=$level/$variant
@@ -205,7 +212,7 @@ done
 # spare reach of the layouts with spares and its refusal of the grade's and
 # of the derivative's without its spares, and the changes of release 1.2
 # against its spare base, from the DEFs
-for level in spare 1.2 hw10; do
+for level in spare 1.2 hw10 lp; do
     for variant in $(level_variants "$level"); do
         key=$level/$variant
         if [ "${built[$key]}" -eq 1 ]; then
@@ -216,11 +223,13 @@ for level in spare 1.2 hw10; do
     done
 done
 for variant in "${variants[@]}"; do
-    if [ "${built[spare/$variant]}" -eq 1 ] && [ "${built[1g25/$variant]}" -eq 1 ]; then
-        run "spares-refusal $variant" make check-spares-broken VARIANT="$variant" ${level_args[spare]}
-    else
-        skip "spares-refusal $variant" "spare/$variant or 1g25/$variant"
-    fi
+    for level in spare lp; do
+        if [ "${built[$level/$variant]}" -eq 1 ] && [ "${built[1g25/$variant]}" -eq 1 ]; then
+            run "spares-refusal $level/$variant" make check-spares-broken VARIANT="$variant" ${level_args[$level]}
+        else
+            skip "spares-refusal $level/$variant" "$level/$variant or 1g25/$variant"
+        fi
+    done
     if [ "${built[1.2/$variant]}" -eq 1 ]; then
         run "metal-changes $variant" make metal-changes VARIANT="$variant" ${level_args[1.2]}
     else
@@ -236,8 +245,22 @@ else
     skip "half-width-refusal hw10" hw10/base
 fi
 
+# the low-power build's row memory clocks: edges against chip enables on
+# the workload and the refusal of a bypassed gate, and the lead, transition
+# and input hold at each corner
+for variant in "${variants[@]}"; do
+    key=lp/$variant
+    for check in sram-clock sram-clock-broken memory-clocks memory-clocks-broken; do
+        if [ "${built[$key]}" -eq 1 ]; then
+            run "$check $key" make "$check" VARIANT="$variant" ${level_args[lp]} CHECK_NETLIST=build/1g25/lp/$variant/final.v
+        else
+            skip "$check $key" "$key"
+        fi
+    done
+done
+
 # the grade's floorplan check must refuse the other revision's slot
-for level in 1g25 spare 1.2; do
+for level in 1g25 spare 1.2 lp; do
     for variant in "${variants[@]}"; do
         if [ "${built[$level/$variant]}" -eq 1 ]; then
             run "slot-refusal $level/$variant" make check-floorplan-slot-broken VARIANT="$variant" ${level_args[$level]}
