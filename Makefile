@@ -724,7 +724,7 @@ power:
 	@mkdir -p $(POWER_DIR)
 	$(POWER_ENV) SIGNOFF_RUN=$(POWER_RUN) POWER_DIR=$(POWER_DIR) $(VIEWER) scripts/power.tcl \
 		> $(POWER_DIR)/power.log 2>&1 || { tail -20 $(POWER_DIR)/power.log; exit 1; }
-	grep -h "^clock trees:\|^grouping:\|^power:\|^gating:\|^open gates:" $(POWER_DIR)/power.log
+	grep -h "^clock trees:\|^grouping:\|^power:\|^gating:\|^memory gating: mean\|^open gates:" $(POWER_DIR)/power.log
 
 # the report must refuse a run whose activity leaves out the cost stage gates
 POWER_BROKEN = $(POWER_DIR)_broken

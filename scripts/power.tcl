@@ -332,6 +332,38 @@ foreach name $gates {
 close $table
 puts [format "gating: mean closed share %.1f%% over %d gates" [expr {100 * $closed_sum / [llength $gates]}] [llength $gates]]
 
+# row memory clock gates of the low-power build, each with the activity of
+# its memory's clock and chip enable pins
+set memory_gates {}
+foreach name [array names kind] {
+    if {$kind($name) eq "gate" && [string match *.u_row_memory.u_clock_gate.gate $name]} {
+        lappend memory_gates $name
+    }
+}
+set memory_gates [lsort -dictionary $memory_gates]
+if {[llength $memory_gates]} {
+    set table [open $output/memory_gating.tsv w]
+    puts $table "gate\tclock_density\tgated_density\tenable_duty\tmemory_clock_density\tchip_enable_duty\tclosed_share"
+    set closed_sum 0.0
+    foreach name $memory_gates {
+        lassign [pin_activity $instance($name) CLK] - clock_density
+        lassign [pin_activity $instance($name) GCLK] - gated_density
+        lassign [pin_activity $instance($name) ENA] - - enable_duty
+        set memory [string map {u_clock_gate.gate u_memory} $name]
+        lassign [pin_activity $instance($memory) clk] - memory_density
+        lassign [pin_activity $instance($memory) ce_in] - - chip_enable_duty
+        set closed [expr {1.0 - $gated_density / $clock_density}]
+        set closed_sum [expr {$closed_sum + $closed}]
+        puts $table [join [list [string map {\\ {}} $name] $clock_density $gated_density $enable_duty $memory_density \
+            $chip_enable_duty $closed] \t]
+        puts [format "memory gating: %-48s enable high %5.2f%%, ce_in high %5.2f%%, closed on %5.2f%% of clocks" \
+            [string map {\\ {}} $name] [expr {100 * $enable_duty}] [expr {100 * $chip_enable_duty}] [expr {100 * $closed}]]
+    }
+    close $table
+    puts [format "memory gating: mean closed share %.2f%% over %d gates" \
+        [expr {100 * $closed_sum / [llength $memory_gates]}] [llength $memory_gates]]
+}
+
 # scratch case with the gates held open. Every pin on a gated clock net takes
 # the activity of its gate's clock pin, and the enable stays high.
 set affected {}
