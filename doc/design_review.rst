@@ -16,7 +16,9 @@ change through the hold budget, the margin, the reset rules, the
 equivalence proofs and the clock tree, and rows H1 to H5 from working the
 half-width 10 derivative through the limits, the synthesis table, the
 latency derivation, the RTL's use of ``HALF_WIDTH``, the bench and the
-makefile.
+makefile, and rows P1 to P4 from working the grade's low-power build
+through the clock tree stage, the SRAM clock pin, the power estimate and the
+bench.
 
 Bench runs are named by their ``+test`` plusarg. Checks inside a run are named
 after the review row.
@@ -428,3 +430,47 @@ after the review row.
      - Congestion by layer at global routing, M6 over the macros, and the
        slack of the channel-to-spine and outer-channel paths placed and
        routed (runs/dea_hw10.rst).
+   * - P1
+     - Balancing the gated SRAM clocks with the channel registers would
+       remove the lead that meets the SRAM input hold of 50 ps at every
+       corner, and the stage deletes single-load drivers of an SRAM clock net
+       through their pin A, which a clock gate does not have.
+     - high
+     - The gate is taken off the tree with its SRAM and hung at the head of
+       the SRAM's early branch, next to an early buffer of the free tree,
+       chosen earlier by the gate's delay, so the lead at the pin stays. The
+       stage does this only in the low-power build.
+     - ``make memory-clocks LOWPOWER=1`` at SS, TT and FF of both revisions:
+       each SRAM clocked through its own gate and at least one buffer, its
+       lead, clock transition and input hold, and the gate's enable slack;
+       ``make memory-clocks-broken`` refuses the spare base's ungated SRAMs;
+       the earlier layouts equal their recorded sums in ``make signoff``.
+   * - P2
+     - An ``ICGx1`` cannot drive the 25 fF SRAM clock pin: about 268 ps of
+       transition at SS, over the SRAM view's 227 ps.
+     - medium
+     - The gate drives a repeater placed beside it, and the branch ends in a
+       ``BUFx6f`` at the SRAM. The buffers count in the gates' cost.
+     - The ``clocks`` and ``electrical`` items of both sign-offs, and the
+       transition at every SRAM clock pin in ``make memory-clocks``
+       (runs/dea_1g25_lp.rst).
+   * - P3
+     - The plan's estimate left out the gates' power, so narrow would have
+       cleared 135 mW by 0.3 mW while two layouts of one netlist put the
+       clock trees 1.45 mW apart.
+     - medium
+     - A second measure, the window words in the pin channels loaded once a
+       word period behind a pixel select, with its own estimate written from
+       the spare base's power by register before the RTL changed.
+     - Power by group of both revisions against the spare base, each
+       measure's estimate beside its measured saving (runs/dea_1g25_lp.rst).
+   * - P4
+     - A bench assertion cannot check the gating: the function does not
+       change, so a bypassed or misplaced gate passes the bench and a
+       gate-level run.
+     - low
+     - A check on the final netlist's workload: each SRAM's rising clock
+       edges against its clocks with ``ce_in`` high, with the closed share.
+     - ``make sram-clock`` on both final netlists, and ``make
+       sram-clock-broken``, which sees a copy with SRAM 0's gate bypassed
+       fail on SRAM 0 alone.

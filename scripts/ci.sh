@@ -50,6 +50,19 @@ run hw10-early make early DERIVATIVE=hw10
 run hw10-floorplan make check-floorplan DERIVATIVE=hw10
 run hw10-floorplan-refusal make check-floorplan-half-width-broken DERIVATIVE=hw10
 
+# the grade's low-power build: its copy with the low-power patch, the patch
+# check's refusal of a bench change, the locked bench at 0.8 ns with coverage
+# and mutants of its rtl, and its flow through placement in release 1.1's
+# outlines, which are built first, with the floorplan check
+lp="GRADE=1g25 RELEASE=1.2 LOWPOWER=1"
+run lp-source make lp-source $lp
+run lp-patch-refusal make lp-patch-broken $lp
+run lp-bench signoff run signoff/dea_1g25_lp.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-lp
+for variant in base narrow; do
+    run "lp-placement $variant" make place VARIANT=$variant $lp
+    run "lp-floorplan $variant" make check-floorplan VARIANT=$variant $lp
+done
+
 # synthesis and the flow through placement, which stops on an unconstrained
 # endpoint, a constraint that matches nothing, a misplaced macro or an
 # unconnected supply
