@@ -69,6 +69,7 @@ proc mean_arrival {pins} {
 }
 
 set leads {}
+set insertions {}
 set worst_hold ""
 foreach memory [row_memories] {
     set name [$memory getName]
@@ -79,8 +80,10 @@ foreach memory [row_memories] {
     }
     set register_arrival [mean_arrival [get_pins [lmap register $registers { string cat [$register getName] /CLK }]]]
     set clock_pin [get_pins $name/clk]
-    set lead [expr {$register_arrival - [get_property $clock_pin arrival_max_rise]}]
+    set insertion [get_property $clock_pin arrival_max_rise]
+    set lead [expr {$register_arrival - $insertion}]
     lappend leads $lead
+    lappend insertions $insertion
     set slew [get_property $clock_pin slew_max]
 
     # worst hold of the memory's data, address and control inputs
@@ -97,8 +100,8 @@ foreach memory [row_memories] {
         set worst_hold $hold
         set worst_pin $hold_pin
     }
-    set line [format "memory clock: %s %s lead %.1f ps, clock transition %.1f ps, input hold %.1f ps at %s" \
-        $corner $name $lead $slew $hold [lindex [split $hold_pin /] end]]
+    set line [format "memory clock: %s %s insertion %.1f ps, lead %.1f ps, clock transition %.1f ps, input hold %.1f ps at %s" \
+        $corner $name $insertion $lead $slew $hold [lindex [split $hold_pin /] end]]
     if {$slew > $slew_limit} {
         fail "$name clock transition $slew ps over $slew_limit ps"
     }
@@ -133,8 +136,10 @@ foreach memory [row_memories] {
 }
 
 set leads [lsort -real $leads]
-puts [format "memory clocks: %s, %d memories, lead %.1f to %.1f ps, worst input hold %.1f ps at %s" \
-    $corner [llength $leads] [lindex $leads 0] [lindex $leads end] $worst_hold $worst_pin]
+set insertions [lsort -real $insertions]
+puts [format "memory clocks: %s, %d memories, insertion %.1f to %.1f ps, lead %.1f to %.1f ps, worst input hold %.1f ps at %s" \
+    $corner [llength $leads] [lindex $insertions 0] [lindex $insertions end] [lindex $leads 0] [lindex $leads end] \
+    $worst_hold $worst_pin]
 if {$failures} {
     error "$failures memory clock checks failed at the $corner corner"
 }
