@@ -647,3 +647,139 @@ logic and spare cells). Every logic cell lies within 43.6 um of a spare of
 each type. As in the spare base, the SoC's netlist checks must accept open
 outputs on instances named ``spareG_N_CELL`` and ties named
 ``spareG_tieN``.
+
+Low-power build of the grade
+----------------------------
+
+The low-power build ``dea_1g25_lp`` keeps release 1.2's ports, pins, pin
+order, outline, supply pins, bands, port budgets and behaviour in each
+revision, and ``VERSION`` reads 0x00000102, so firmware cannot tell it from
+release 1.2. ``make final views GRADE=1g25 RELEASE=1.2 LOWPOWER=1`` writes
+its views in ``build/1g25/lp/VARIANT/views`` and checks them against its
+final DEF and GDS. Its netlist holds spare groups as the spare base's does,
+with the same names. Figures here are of the layouts that its whole
+sign-off runs judged (runs/dea_1g25_lp.rst).
+
+Each row SRAM is clocked through a clock gate of its own, so its clock pin
+sees a rising edge only in the clocks in which its ``ce_in`` is high (74.9%
+of the clocks on the workload). The SRAM clocks still lead their input
+registers, by 47 to 76 ps at SS and 32 to 54 ps at FF, and every SRAM input
+meets its 50 ps hold. The insertion delays at the SRAM clock pins and at the
+registers of each clock (``make memory-clocks`` and ``make
+insertion-delays`` with ``GRADE=1g25 RELEASE=1.2 LOWPOWER=1``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Revision
+     - Slow
+     - Typical
+     - Fast
+   * - SRAM clock pins
+     - base
+     - 249.6 to 280.7 ps
+     - 182.2 to 200.0 ps
+     - 141.5 to 158.4 ps
+   * - ``clk`` registers, mean
+     - base
+     - 296.7 ps
+     - 219.6 ps
+     - 176.3 ps
+   * - ``s_axi_aclk`` registers, mean
+     - base
+     - 304.2 ps
+     - 220.3 ps
+     - 171.0 ps
+   * - SRAM clock pins
+     - narrow
+     - 244.2 to 276.3 ps
+     - 175.0 to 202.3 ps
+     - 136.6 to 160.7 ps
+   * - ``clk`` registers, mean
+     - narrow
+     - 293.7 ps
+     - 218.6 ps
+     - 176.4 ps
+   * - ``s_axi_aclk`` registers, mean
+     - narrow
+     - 295.7 ps
+     - 214.4 ps
+     - 166.9 ps
+
+The 40 ps rule between the two clock pins is unchanged.
+
+Port timing (flow's timer on the extracted wires, worst setup slack of each
+class, ``make path-classes``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Base
+     - Narrow
+   * - Stream inputs
+     - +24.4 ps (``color_tvalid``)
+     - +19.8 ps (``depth_tvalid``)
+   * - Stream outputs and readys
+     - +198.9 ps
+     - +215.1 ps
+   * - ``s_axi_*``
+     - +542.4 ps
+     - +539.3 ps
+
+Power on the workload bench at the typical corner, with the 3 mW of each
+SRAM that the limits add, by group of the power report (``make power``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Base
+     - Narrow
+   * - Row SRAMs (Liberty)
+     - 43.30 mW
+     - 43.32 mW
+   * - Clock trees
+     - 11.00 mW
+     - 10.98 mW
+   * - Window
+     - 20.38 mW
+     - 20.36 mW
+   * - Cost unit, spares, rest
+     - 5.61 mW
+     - 5.51 mW
+   * - Liberty power
+     - 80.29 mW
+     - 80.18 mW
+   * - With 3 mW for each SRAM
+     - 128.3 mW
+     - 128.2 mW
+   * - Static IR drop, ``VDD``, ``VSS``
+     - 0.73%, 0.87%
+     - 0.73%, 0.81%
+
+Spare population, for a later metal change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Narrow
+   * - Groups (with register slave flops in reach)
+     - 49 (6)
+     - 48 (4)
+   * - Spare cells and ties
+     - 965 and 116
+     - 904 and 108
+   * - Spare flops
+     - 110
+     - 104
+   * - Farthest logic cell from a spare of each type
+     - 44.6 um
+     - 41.4 um
+
+Scan: 16,818 (base) and 16,812 (narrow) flops in 32 chains, 31 of the
+``clk`` domain of 538 or 539 flops and one of ``s_axi_aclk`` (131 and 127),
+with the spare flops among them.

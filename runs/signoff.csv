@@ -13,6 +13,34 @@ dea-1g25-base,setup_slack_ns,0.01556
 dea-1g25-base,synth_cells,43781
 dea-1g25-base,timed_endpoints,71344
 dea-1g25-base,wire_length_um,502176
+dea-1g25-lp-base,bench_cycles,82036
+dea-1g25-lp-base,bench_pixels_per_clock,1
+dea-1g25-lp-base,cell_area_um2,9002.55
+dea-1g25-lp-base,core_area_um2,72319.6
+dea-1g25-lp-base,die_area_um2,74754.1
+dea-1g25-lp-base,excepted_endpoints,0
+dea-1g25-lp-base,exceptions,2
+dea-1g25-lp-base,hold_slack_ns,0.007873
+dea-1g25-lp-base,period_ns,0.8
+dea-1g25-lp-base,power_mw,128.288
+dea-1g25-lp-base,setup_slack_ns,0.028147
+dea-1g25-lp-base,synth_cells,41408
+dea-1g25-lp-base,timed_endpoints,71832
+dea-1g25-lp-base,wire_length_um,507136
+dea-1g25-lp-narrow,bench_cycles,82036
+dea-1g25-lp-narrow,bench_pixels_per_clock,1
+dea-1g25-lp-narrow,cell_area_um2,8961.33
+dea-1g25-lp-narrow,core_area_um2,66278.3
+dea-1g25-lp-narrow,die_area_um2,68584.3
+dea-1g25-lp-narrow,excepted_endpoints,0
+dea-1g25-lp-narrow,exceptions,2
+dea-1g25-lp-narrow,hold_slack_ns,0.006606
+dea-1g25-lp-narrow,period_ns,0.8
+dea-1g25-lp-narrow,power_mw,128.178
+dea-1g25-lp-narrow,setup_slack_ns,0.021337
+dea-1g25-lp-narrow,synth_cells,41408
+dea-1g25-lp-narrow,timed_endpoints,71820
+dea-1g25-lp-narrow,wire_length_um,508184
 dea-1g25-metal-base,bench_cycles,82036
 dea-1g25-metal-base,bench_pixels_per_clock,1
 dea-1g25-metal-base,cell_area_um2,9092.95
