@@ -1,6 +1,61 @@
 Release notes
 =============
 
+Low-power build of the 1.25 GHz grade
+-------------------------------------
+
+The low-power build ``dea_1g25_lp`` carries release 1.2's function, ports,
+pins, outlines and timing, and ``VERSION`` reads 0x00000102, so firmware
+cannot tell it from release 1.2. It draws 128.3 mW (base) and 128.2 mW
+(narrow) on the workload, against release 1.2's 147.0 and 147.8 mW, in a
+new full-layer layout of both revisions with spare groups as in the spare
+base.
+
+Two measures make the saving. Each row SRAM is clocked through a gate of
+its own, enabled by a copy of the chip-enable register, so it sees no clock
+edge in the idle slot of its word period or in a slot with a bubble (25.1%
+of the clocks on the workload). The gate stands at the head of the SRAM's
+early clock branch, so the SRAM keeps its clock lead over its input
+registers and every SRAM input meets its hold. The window word registers in
+the pin channels load once a word period behind a four-way pixel select
+instead of shifting every step. Neither adds a stage: the latency stays 42
+clocks by the derivation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Narrow
+   * - Sign-off
+     - SIGNOFF PASS, 29 checks (``--record``)
+     - SIGNOFF PASS, 29 checks (``--record``)
+   * - Power on the workload (goal 135 mW)
+     - 128.3 mW (release 1.2: 147.0 mW)
+     - 128.2 mW (release 1.2: 147.8 mW)
+   * - Saving of the SRAM clock gates, of the window words
+     - 15.2 mW, 2.6 mW
+     - 15.0 mW, 2.6 mW
+   * - Setup, hold
+     - +28.1 ps (slow), +7.9 ps (fast)
+     - +21.3 ps (slow), +6.6 ps (fast)
+   * - SRAM clock lead at SS, worst SRAM input hold at FF
+     - 47.2 to 73.4 ps, +8.2 ps
+     - 46.9 to 76.0 ps, +11.2 ps
+   * - Cells synthesized, in the final netlist
+     - 41,424, 50,988
+     - 41,424, 51,085
+   * - Utilization, SLVT share
+     - 44.0%, 4.7%
+     - 47.9%, 3.0%
+   * - IR drop, ``VDD`` and ``VSS``
+     - 0.73%, 0.87%
+     - 0.73%, 0.81%
+
+The SRAM clock pins' insertion delays and the other figures for the SoC are
+in the integration notes (Low-power build of the grade), and the run record
+is runs/dea_1g25_lp.rst.
+
 Derivative ``dea_hw10``
 -----------------------
 

@@ -322,3 +322,50 @@ grade_1g25, release_1_2, dea_hw10.
      - 0, whole run's draw
      - 11,779
      - dea_hw10
+   * - Low-power build, first synthesis at 0.8 ns
+     - synthesis
+     - +3 ps (estimate)
+     -
+     -
+     -
+     -
+     - 28,821 (Liberty)
+     - dea_1g25_lp
+   * - Low-power build, clock tree with the gates on the early branches,
+       first attempt (repeaters every 30 um)
+     - clock tree, stopped: no buffer of the free tree early enough for two
+       SRAMs in each revision
+     -
+     -
+     -
+     -
+     -
+     -
+     - dea_1g25_lp
+   * - Low-power build, first full pass, base and narrow, ``--only power``
+     - power, 128.29 and 128.18 mW
+     -
+     -
+     -
+     -
+     -
+     -
+     - dea_1g25_lp
+   * - Low-power build, base, sign-off (``--record``)
+     - sign-off, SIGNOFF PASS
+     - +28.1 ps
+     - 0
+     - +7.9 ps
+     - 0
+     - 0, whole run's draw
+     - 9,003
+     - dea_1g25_lp
+   * - Low-power build, narrow, sign-off (``--record``)
+     - sign-off, SIGNOFF PASS
+     - +21.3 ps
+     - 0
+     - +6.6 ps
+     - 0
+     - 0, whole run's draw
+     - 8,961
+     - dea_1g25_lp
