@@ -681,6 +681,11 @@ insertion-delays`` with ``GRADE=1g25 RELEASE=1.2 LOWPOWER=1``):
      - 249.6 to 280.7 ps
      - 182.2 to 200.0 ps
      - 141.5 to 158.4 ps
+   * - SRAM clock lead over the SRAM's input registers
+     - base
+     - 47.2 to 73.4 ps
+     - 38.8 to 59.1 ps
+     - 32.0 to 52.7 ps
    * - ``clk`` registers, mean
      - base
      - 296.7 ps
@@ -696,6 +701,11 @@ insertion-delays`` with ``GRADE=1g25 RELEASE=1.2 LOWPOWER=1``):
      - 244.2 to 276.3 ps
      - 175.0 to 202.3 ps
      - 136.6 to 160.7 ps
+   * - SRAM clock lead over the SRAM's input registers
+     - narrow
+     - 46.9 to 76.0 ps
+     - 39.5 to 61.6 ps
+     - 33.8 to 54.4 ps
    * - ``clk`` registers, mean
      - narrow
      - 293.7 ps
