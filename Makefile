@@ -135,6 +135,11 @@ $(error LOWPOWER must be 0 or 1)
 endif
 LP_BUILD = $(GRADE_BUILD)/lp
 LP_SYNTH_DIR = $(LP_BUILD)/synth
+
+# the flow reads these switches from its environment, which gets them from
+# each level's settings alone, never from make's command line: a sub-make
+# that builds another level would otherwise hand them on
+unexport SPARES LOWPOWER DERIVATIVE
 ifeq ($(LOWPOWER),1)
 ifneq ($(GRADE)/$(RELEASE)/$(SPARES)/$(DERIVATIVE),1g25/1.2/0/none)
 $(error the low-power build is release 1.2 of the 1g25 grade with its own spares: give GRADE=1g25 RELEASE=1.2 and no SPARES or DERIVATIVE)
@@ -569,9 +574,11 @@ $(RESULTS)/8_metal_eco.odb: $(call stamp,flow/8_metal_eco.tcl $(FLOW_COMMON) $(R
 endif
 
 # the grade's outlines come from release 1.1's layouts
+# the outlines are built without the low-power build's switch, which a
+# sub-make would otherwise take from the command line
 ifeq ($(GRADE),1g25)
 $(OUTLINE_LAYOUTS):
-	$(MAKE) final VARIANT=$(notdir $(@D)) RELEASE=1.1 GRADE=1g125
+	$(MAKE) final VARIANT=$(notdir $(@D)) RELEASE=1.1 GRADE=1g125 LOWPOWER=0
 endif
 
 # hand-off views: netlist and DEF by the router, the GDS by KLayout from the
