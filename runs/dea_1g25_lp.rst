@@ -509,6 +509,10 @@ record not applicable), the power goal of at most 135 mW among the goals:
      - 49, 965 and 116
      - 48, 904 and 108
 
+The same layouts with ``--release`` gave SIGNOFF PASS with 30 checks in each
+revision (antenna, rebuilt, levels and faults not applicable), ``record``
+finding 16 of 16 items equal to the figures above.
+
 Own checks on both final netlists and layouts, all passed (``make ...
 GRADE=1g25 RELEASE=1.2 LOWPOWER=1 CHECK_NETLIST=build/1g25/lp/VARIANT/final.v
 CHECK_LAYOUT=final``):
