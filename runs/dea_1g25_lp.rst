@@ -558,3 +558,34 @@ CHECK_LAYOUT=final``):
 The ``sram-clock`` run is the locked bench's workload on the final netlist
 with the kit's cell models, and the bench passes on it too (``BENCH
 PASS``).
+
+DRC draws
+---------
+
+Each revision's layout was checked by the DRC deck in five draws: the whole
+runs' draw (the same windows with ``--record`` and ``--release``) and
+``signoff run CONFIG --only drc --seed N --out build/so-lp-VARIANT-drcN``
+for seeds 1 to 4, beside other runs. No draw found a violation
+(scripts/drc_windows.py lists the windows of each draw):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Draws
+     - Windows drawn each
+     - Windows covered
+     - List
+   * - Base
+     - 5
+     - 156
+     - 313 of 777 (40.3%)
+     - runs/drc_windows_1g25_lp_base.txt
+   * - Narrow
+     - 5
+     - 143
+     - 305 of 714 (42.7%)
+     - runs/drc_windows_1g25_lp_narrow.txt
+
+The windows not drawn, 59.7% (base) and 57.3% (narrow) of each die, are
+unchecked by the deck. The router reported no violation in either layout.
