@@ -589,3 +589,22 @@ for seeds 1 to 4, beside other runs. No draw found a violation
 
 The windows not drawn, 59.7% (base) and 57.3% (narrow) of each die, are
 unchecked by the deck. The router reported no violation in either layout.
+
+Clean-clone ``make signoff``
+----------------------------
+
+``make signoff`` ran in a fresh clone of commit 5adc6d0, beside the lock
+folder, with an empty build folder and an empty home folder, in 13,398 s
+(223 min), with the ``--release`` runs, DRC draws and CI of the workspace
+beside it: 147 steps passed, 0 failed. It built both revisions of the
+low-power build with final DEFs and netlists byte-identical to the
+workspace's (DEF SHA-256 ``38dfb9ab...`` base, ``5a4a665b...`` narrow), and
+the spare base, release 1.2 and the derivative byte-identical to theirs,
+so the clock tree stage's low-power switch left the earlier builds as they
+were. The six released layouts equalled their recorded sums. The whole runs
+with ``--record`` gave SIGNOFF PASS on the low-power build of both
+revisions (29 checks) with the figures above, and rewrote runs/signoff.csv
+with no change against the workspace's record. Its power reports gave
+80.288 and 80.178 mW of Liberty power, and every own check of the
+low-power build passed with the figures above, each refusal failing as it
+should.

@@ -369,3 +369,23 @@ grade_1g25, release_1_2, dea_hw10.
      - 0, whole run's draw
      - 8,961
      - dea_1g25_lp
+   * - Low-power build, both revisions, ``--release``
+     - sign-off, SIGNOFF PASS (record 16 of 16)
+     - +28.1, +21.3 ps
+     - 0
+     - +7.9, +6.6 ps
+     - 0
+     - 0, whole run's draw and four more each
+     - 9,003, 8,961
+     - dea_1g25_lp
+   * - Clean-clone ``make signoff`` of 5adc6d0, every level with the
+       low-power build (147 of 147 steps, 223 min)
+     - sign-off, SIGNOFF PASS on the spare base, release 1.2, the
+       derivative and the low-power build
+     - +28.1, +21.3 ps (low-power)
+     - 0
+     - +7.9, +6.6 ps
+     - 0
+     - 0, whole run's draw
+     - 9,003, 8,961
+     - dea_1g25_lp
