@@ -1,0 +1,207 @@
+Eight-SRAM derivative of the 1.25 GHz grade
+===========================================
+
+The derivative ``dea_1g25_m8`` is the low-power build with its sixteen
+``fakeram_256x128`` row SRAMs replaced by eight ``fakeram7_256x256``
+(33.25 x 84 um). SRAM k holds row 2k in bits 127:0 and row 2k+1 in bits
+255:128 of one word, at one address, and keeps the slot schedule of the row
+SRAMs. In every word period slot 0 reads the window word of both rows, slot 1
+reads their cascade word, slot 2 is idle and slot 3 writes the whole word.
+The window word, cascade word and label tail registers stay per row. Each
+SRAM has one clock gate, enabled by a copy of the chip-enable register kept
+for that SRAM, so eight gates and eight copies take the place of sixteen.
+Both revisions are built with ``make final views DERIVATIVE=m8 VARIANT=base``
+or ``VARIANT=narrow`` and signed off with signoff/dea_1g25_m8.toml and
+signoff/dea_1g25_m8_narrow.toml. The goal is at most 135 mW on the workload
+in each revision, as for the low-power build.
+
+Power estimate
+--------------
+
+The estimate was written from the measured power of the low-power build
+before the RTL changed. Its figures come from the power report by group of
+the low-power build's whole sign-off runs (``make power GRADE=1g25
+RELEASE=1.2 LOWPOWER=1 VARIANT=...`` on ``build/signoff/dea-1g25-lp-base``
+and ``dea-1g25-lp-narrow``, typical corner, 0.8 ns, workload activity), and
+from the instance power and pin activity of the same runs
+(``power/instances.tsv`` and ``activity/activity.tcl``).
+
+The sign-off power item adds a fixed power for each SRAM to the Liberty
+power. That is 16 x 3 mW in the low-power build and 8 x 6 mW in the
+derivative, 48 mW in both, so the item moves with the Liberty power alone.
+
+Row SRAMs
+~~~~~~~~~
+
+The two Liberty views differ in word width and area only (1,375.9 and
+2,751.9 um2). Both charge 1.345 pJ on each edge of ``clk``, rise and fall,
+0.013 pJ on each transition of an input pin and 128.9 uW of leakage. Each
+SRAM clock pin of the low-power build sees 1.873e9 edges a second, two in
+each of the 74.91% of clocks in which its gate is open.
+
+The internal power of every SRAM in the power run is that of its clock pin
+plus the transitions of ``ce_in`` and ``we_in`` at 0.013 pJ (SRAM 3 draws
+2.5352 mW = 2.5190 + 0.0081 + 0.0081). The bus pins ``addr_in`` and
+``wd_in`` are charged nothing, although the views give them the same energy.
+At their activity they would add 0.36 and 1.41 mW to the low-power build.
+Their count of transitions stays about the same for ``wd_in`` and halves for
+``addr_in`` in the derivative.
+
+The SRAM group scales as follows:
+
+* Clock pins. Eight pins see the same 1.873e9 edges a second. The kit's view
+  gives them 20.152 mW, half the power of sixteen. With the clock energy
+  scaled by the bits of an access (2.690 pJ an edge) they draw 40.304 mW, the
+  same as sixteen.
+* ``ce_in`` and ``we_in``. Each SRAM keeps the enables of the row SRAMs with
+  their transitions, on half the pins.
+* Read data. SRAM k reads at the address and in the slots in which rows 2k
+  and 2k+1 were read, so each of the 2,048 read data bits carries the
+  sequence it had, in half the reads at twice the width. The loads in the
+  channels stay, and the switching is taken as about the same. The wires
+  from the pins of the wider macro are a judgement.
+* Leakage. The view gives 128.9 uW for each SRAM, 1.031 mW for eight with
+  either clock energy. If leakage were scaled by the bits as well, the
+  second figure would gain 1.03 mW.
+
+.. list-table:: Estimate of the SRAM group, typical corner (mW)
+   :header-rows: 1
+
+   * - Part
+     - Low-power build, 16 SRAMs
+     - Kit's view, 8 SRAMs
+     - Scaled clock energy, 8 SRAMs
+   * - Clock pins
+     - 40.304
+     - 20.152
+     - 40.304
+   * - ``ce_in`` and ``we_in``
+     - 0.260
+     - 0.130
+     - 0.130
+   * - Read data switching, base and narrow
+     - 0.669, 0.697
+     - about 0.67, 0.70
+     - about 0.67, 0.70
+   * - Leakage
+     - 2.062
+     - 1.031
+     - 1.031
+   * - Group, base
+     - 43.295
+     - 21.98
+     - 42.13
+   * - Group, narrow
+     - 43.323
+     - 22.01
+     - 42.16
+   * - Change
+     -
+     - -21.31
+     - -1.16
+
+The read data switching is what remained after the gates removed the
+unknown read data of closed clocks (Low-power build of the 1.25 GHz grade,
+Power measured against the spare base). The derivative keeps the gate share
+of 25.09%, so no such toggles return.
+
+Clock trees and row buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every SRAM clock pin is driven through its gate and a branch of buffers
+(``memoryN_clock`` and ``memoryN_delay``). The sixteen branches take
+0.462 mW (base) and 0.420 mW (narrow) in their buffers, and the sixteen gates
+0.033 mW. Eight branches and eight gates are taken as half of that, about
+-0.25 mW (base) and -0.23 mW (narrow). The tree to the channel registers is
+otherwise unchanged. Note that a new placement can move the clock trees
+further than this. The spare base's trees came out 0.40 mW under and
+1.45 mW over those of the grade with nearly the same leaves (Power, Spare base
+and release 1.2).
+
+The row buffer's channel registers are counted in the rest, because the
+power report groups registers by the unit in their name (``u_row_buffer``),
+and the window group holds the window unit alone. The channels keep their
+register count. The ``clock_enable`` copies fall from 16 to 8 and save
+0.022 mW (base) and 0.021 mW (narrow) of their measured 0.044 and 0.043 mW.
+Eight SRAMs also load their drivers with half the ``addr_in``, ``ce_in`` and
+``we_in`` pins (5 fF each), about 0.03 mW less switching at the activity of
+these pins, while the 2,048 ``wd_in`` nets stay. The rest is taken as about
+-0.05 mW. The window, the cost unit and the spares do not change.
+
+Expected power
+~~~~~~~~~~~~~~
+
+.. list-table:: Expected power on the workload, typical corner (mW)
+   :header-rows: 1
+
+   * - Group
+     - Low-power, base
+     - Derivative, base, kit's view
+     - Derivative, base, scaled clock energy
+     - Low-power, narrow
+     - Derivative, narrow, kit's view
+     - Derivative, narrow, scaled clock energy
+   * - Row SRAMs
+     - 43.295
+     - 21.98
+     - 42.13
+     - 43.323
+     - 22.01
+     - 42.16
+   * - Clock trees
+     - 11.002
+     - about 10.75
+     - about 10.75
+     - 10.982
+     - about 10.75
+     - about 10.75
+   * - Window
+     - 20.380
+     - 20.38
+     - 20.38
+     - 20.359
+     - 20.36
+     - 20.36
+   * - Cost unit
+     - 0.153
+     - 0.15
+     - 0.15
+     - 0.144
+     - 0.14
+     - 0.14
+   * - Spares
+     - 0.164
+     - 0.16
+     - 0.16
+     - 0.157
+     - 0.16
+     - 0.16
+   * - Rest (row buffer channels, input, output, register slave)
+     - 5.294
+     - about 5.24
+     - about 5.24
+     - 5.213
+     - about 5.16
+     - about 5.16
+   * - All (Liberty)
+     - 80.288
+     - 58.68
+     - 78.83
+     - 80.178
+     - 58.59
+     - 78.74
+   * - Power item, with 48 mW of fixed SRAM power
+     - 128.29
+     - 106.7
+     - 126.8
+     - 128.18
+     - 106.6
+     - 126.7
+
+With the kit's view the derivative comes to about 107 mW in each revision,
+28 mW under the goal of 135 mW. The sign-off power item is computed with
+that view and should come out near it. With the clock energy scaled by the
+bits of an access it comes to about 127 mW, 8 mW under the goal, and that is
+the figure to judge the goal by, because a 256 x 256 macro senses and writes
+twice the columns on each access. The 20.15 mW between the two figures is
+SRAM clock energy alone.
