@@ -1,4 +1,5 @@
 set platform $env(PLATFORM_DIR)
+source flow/config.tcl
 set out $env(SYNTH_DIR)
 set half_width $env(HALF_WIDTH)
 
@@ -13,13 +14,13 @@ foreach vt {LVT RVT SLVT} {
 foreach lib $libs {
     read_liberty $lib
 }
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+read_liberty $platform/lib/NLDM/$memory_cell.lib
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram_256x128.lef
+read_lef $platform/lef/$memory_cell.lef
 
 # every flop must have a scan twin with the same output, and scan cells
 # are placed by the flow only

@@ -13,7 +13,7 @@ SYNTH_SUMMARY = grep -h "FLOW-040"
 # libraries of the equivalence check: the slow corner and the row memory
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 EQUIV_LIBS = $(foreach vt,LVT RVT SLVT,$(wildcard $(foreach kind,AO INVBUF OA SIMPLE,$(LIB_DIR)/asap7sc7p5t_$(kind)_$(vt)_SS_nldm_*.lib.gz)) \
-	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) $(LIB_DIR)/fakeram_256x128.lib
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) $(LIB_DIR)/$(MEMORY_CELL).lib
 
 # the checker refuses links and inputs in its own folder, so it runs in the
 # real build folder with its inputs one level down; scan_out is compared
