@@ -4,8 +4,8 @@ VARIANT ?= base
 # function at the 1.125 GHz part's clocks with twenty row memories, in an
 # outline of its own; every target of it runs at half-width 10
 DERIVATIVE ?= none
-ifeq ($(filter none hw10,$(DERIVATIVE)),)
-$(error DERIVATIVE must be none or hw10)
+ifeq ($(filter none hw10 m8,$(DERIVATIVE)),)
+$(error DERIVATIVE must be none, hw10 or m8)
 endif
 HW10_HALF_WIDTH = 10
 ifeq ($(DERIVATIVE),hw10)
@@ -19,6 +19,18 @@ RELEASE ?= 1.2
 ifneq ($(RELEASE)/$(VARIANT),1.2/base)
 $(error the hw10 derivative is release 1.2 in one outline: give no RELEASE or VARIANT)
 endif
+endif
+
+# the derivative with eight 256 x 256 row memories (DERIVATIVE=m8) is the
+# low-power build of the 1.25 GHz grade with two rows in each memory word,
+# in both revisions of release 1.1's outlines
+ifeq ($(DERIVATIVE),m8)
+ifneq ($(filter-out 1g25,$(GRADE))$(filter-out 1.2,$(RELEASE))$(filter-out 1,$(LOWPOWER))$(filter-out 0,$(SPARES)),)
+$(error the m8 derivative is the low-power build of the 1g25 grade: give no GRADE, RELEASE, LOWPOWER or SPARES)
+endif
+override GRADE := 1g25
+override RELEASE := 1.2
+override LOWPOWER := 1
 endif
 HALF_WIDTH ?= 8
 THREADS ?= 8
@@ -141,7 +153,7 @@ LP_SYNTH_DIR = $(LP_BUILD)/synth
 # that builds another level would otherwise hand them on
 unexport SPARES LOWPOWER DERIVATIVE
 ifeq ($(LOWPOWER),1)
-ifneq ($(GRADE)/$(RELEASE)/$(SPARES)/$(DERIVATIVE),1g25/1.2/0/none)
+ifeq ($(filter 1g25/1.2/0/none 1g25/1.2/0/m8,$(GRADE)/$(RELEASE)/$(SPARES)/$(DERIVATIVE)),)
 $(error the low-power build is release 1.2 of the 1g25 grade with its own spares: give GRADE=1g25 RELEASE=1.2 and no SPARES or DERIVATIVE)
 endif
 RESULTS = $(LP_BUILD)/$(VARIANT)
@@ -149,6 +161,20 @@ RELEASE_SYNTH = $(LP_SYNTH_DIR)/dea.v
 ROUTED = 6_eco
 FROZEN_SUM = flow/frozen_netlist_1g25_lp.sha256
 GRADE_ENV = $(GRADE_VARS) SPARES=1 LOWPOWER=1
+endif
+M8_BUILD = $(GRADE_BUILD)/m8
+M8_SYNTH_DIR = $(M8_BUILD)/synth
+ifeq ($(DERIVATIVE),m8)
+RESULTS = $(M8_BUILD)/$(VARIANT)
+RELEASE_SYNTH = $(M8_SYNTH_DIR)/dea.v
+FROZEN_SUM = flow/frozen_netlist_1g25_m8.sha256
+GRADE_ENV = $(GRADE_VARS) SPARES=1 LOWPOWER=1 DERIVATIVE=m8
+endif
+
+# the row memory cell, named once in the flow's settings
+MEMORY_CELL := $(shell echo 'source flow/config.tcl; puts $$memory_cell' | DERIVATIVE=$(DERIVATIVE) tclsh)
+ifeq ($(MEMORY_CELL),)
+$(error no memory cell in flow/config.tcl)
 endif
 
 # layouts with spare groups: the grade's spare base, the derivative and the
@@ -374,6 +400,55 @@ lp-patch-broken:
 		echo "the patch check passed a low-power patch that touches the bench" >&2; exit 1; fi
 	grep -h "^FAIL" $(LP_BUILD)/lp_patch_broken.log
 
+# the derivative with eight 256 x 256 row memories: the 1.1, 1.2,
+# low-power and memory patches applied to a copy in order; its description
+# is the low-power build's with the new memory as its macro
+M8_COPY = $(M8_BUILD)/source
+M8_PATCH = eco/dea_1g25_m8.patch
+
+.PHONY: m8-source m8-synth m8-patch-broken
+m8-source: $(M8_BUILD)/design.json
+m8-synth: $(M8_SYNTH_DIR)/dea.v
+
+$(M8_BUILD)/design.json: $(call stamp,$(ECO_PATCH) $(METAL_PATCH) $(LP_PATCH) $(M8_PATCH) $(LP_COPIED) \
+		scripts/eco_design.py scripts/grade_design.py scripts/lp_patch_files.py scripts/m8_patch_files.py \
+		flow/config.tcl flow/config_m8.tcl $(GRADE_MODES))
+	rm -rf $(M8_COPY)
+	mkdir -p $(M8_COPY)
+	python3 scripts/lp_patch_files.py $(LP_PATCH)
+	python3 scripts/m8_patch_files.py $(M8_PATCH)
+	cp -r --parents $(LP_COPIED) $(M8_COPY)/
+	for patch in $(ECO_PATCH) $(METAL_PATCH) $(LP_PATCH) $(M8_PATCH); do \
+		patch -p1 -d $(M8_COPY) --no-backup-if-mismatch --forward --quiet < $$patch || exit 1; done
+	python3 scripts/eco_design.py $(M8_COPY) $(M8_BUILD)/patched.json
+	python3 scripts/grade_design.py $(M8_BUILD)/patched.json $(GRADE_MODES) $@ $(MEMORY_CELL)
+
+$(M8_SYNTH_DIR)/rtl.f: $(call stamp,$(M8_BUILD)/design.json)
+	@mkdir -p $(@D)
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(M8_BUILD)/design.json > $@
+
+M8_RTL_FILES = $(addprefix $(M8_COPY)/,$(RTL_FILES))
+$(M8_RTL_FILES): $(M8_BUILD)/design.json ;
+
+$(M8_SYNTH_DIR)/dea.v: $(call stamp,$(M8_RTL_FILES) $(M8_SYNTH_DIR)/rtl.f tools/synth.tcl constraints/func.sdc) \
+		$(GRADE_SYNTH_DIR)/settings
+	@mkdir -p $(@D)
+	$(GRADE_VARS) DERIVATIVE=m8 PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_DIR=$(M8_SYNTH_DIR) HALF_WIDTH=$(HALF_WIDTH) \
+		THREADS=$(THREADS) RTL_LIST=$(M8_SYNTH_DIR)/rtl.f $(SYNTHESIZE) > $(M8_SYNTH_DIR)/synth.log 2>&1 \
+		|| { tail -20 $(M8_SYNTH_DIR)/synth.log; exit 1; }
+	$(SYNTH_SUMMARY) $(M8_SYNTH_DIR)/synth.log
+
+# the memory patch may change the row memory wrapper, the row buffer and
+# the row memory documents and add the memory's bench model; the check must
+# refuse a patch that touches another bench file
+m8-patch-broken:
+	@mkdir -p $(M8_BUILD)
+	{ cat $(M8_PATCH); printf '%s\n' 'diff -ru a/tb/dea_tb.sv b/tb/dea_tb.sv' '--- a/tb/dea_tb.sv' '+++ b/tb/dea_tb.sv' \
+		'@@ -1,1 +1,1 @@' '-x' '+y'; } > $(M8_BUILD)/bench_patch.patch
+	if python3 scripts/m8_patch_files.py $(M8_BUILD)/bench_patch.patch > $(M8_BUILD)/m8_patch_broken.log 2>&1; then \
+		echo "the patch check passed a memory patch that touches the bench" >&2; exit 1; fi
+	grep -h "^FAIL" $(M8_BUILD)/m8_patch_broken.log
+
 # layout stages, each from the database of the one before
 FLOW_ENV = $(GRADE_ENV) OUTLINE="$(OUTLINE_LAYOUTS)" PLATFORM_DIR=$(PLATFORM_DIR) RESULTS=$(RESULTS) VARIANT=$(VARIANT) THREADS=$(THREADS) \
 	NETLIST=$(RELEASE_SYNTH) ROUTED=$(ROUTED)
@@ -456,14 +531,14 @@ ifneq ($(filter 1.1/1g125 1.2/1g25,$(RELEASE)/$(GRADE)),)
 ECO_LIBRARIES = $(wildcard $(foreach kind,AO INVBUF OA SIMPLE,$(LIB_DIR)/asap7sc7p5t_$(kind)_LVT_SS_nldm_*.lib.gz)) \
 	$(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 ECO_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	$(PLATFORM_DIR)/lef/fakeram_256x128.lef
+	$(PLATFORM_DIR)/lef/$(MEMORY_CELL).lef
 endif
 
 ifeq ($(RELEASE)/$(GRADE),1.1/1g125)
 ECO_LIBRARIES = $(wildcard $(foreach kind,AO INVBUF OA SIMPLE,$(LIB_DIR)/asap7sc7p5t_$(kind)_LVT_SS_nldm_*.lib.gz)) \
 	$(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 ECO_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	$(PLATFORM_DIR)/lef/fakeram_256x128.lef
+	$(PLATFORM_DIR)/lef/$(MEMORY_CELL).lef
 
 .PHONY: eco-patch functional-eco
 eco-patch: $(RESULTS)/patch.tcl
@@ -587,11 +662,11 @@ $(RESULTS)/final.def: $(call stamp,flow/7_final.tcl $(FLOW_COMMON) $(RESULTS)/$(
 	$(call run_stage,7_final)
 
 $(RESULTS)/final.gds: $(call stamp,flow/stream.py $(RESULTS)/final.def)
-	PLATFORM_DIR=$(PLATFORM_DIR) klayout -zz -r flow/stream.py -rd def_file=$(RESULTS)/final.def -rd gds_file=$@ \
+	PLATFORM_DIR=$(PLATFORM_DIR) klayout -zz -r flow/stream.py -rd def_file=$(RESULTS)/final.def -rd gds_file=$@ -rd memory_cell=$(MEMORY_CELL) \
 		> $(RESULTS)/logs/stream.log 2>&1 || { tail -20 $(RESULTS)/logs/stream.log; exit 1; }
 
 $(RESULTS)/routed.png: $(RESULTS)/final.def flow/picture.tcl
-	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT=$(RESULTS)/final.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	PLATFORM_DIR=$(PLATFORM_DIR) DERIVATIVE=$(DERIVATIVE) LAYOUT=$(RESULTS)/final.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 		$(if $(filter 8_metal_eco,$(ROUTED)),METAL_ECO_LOG=$(RESULTS)/logs/8_metal_eco.log) \
 		$(VIEWER) flow/picture.tcl > $(RESULTS)/logs/routed_picture.log 2>&1
 
@@ -723,7 +798,7 @@ else
 POWER_RUN ?= $(BUILD)/signoff/dea-$(VARIANT)
 POWER_DIR = $(BUILD)/power/$(VARIANT)
 endif
-POWER_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS)
+POWER_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) DERIVATIVE=$(DERIVATIVE)
 
 .PHONY: power power-broken
 
@@ -845,7 +920,7 @@ endif
 # the check's refusal of the grade's layout, which has no spares
 SPARE_REACH = 45
 SPARE_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	$(PLATFORM_DIR)/lef/fakeram_256x128.lef
+	$(PLATFORM_DIR)/lef/$(MEMORY_CELL).lef
 
 .PHONY: check-spares check-spares-broken
 check-spares: $(RESULTS)/final.def
@@ -879,11 +954,24 @@ path-classes: $(RESULTS)/4_detail_place.odb $(RESULTS)/$(ROUTED).odb
 		grep -h "^path classes\|^class" $(RESULTS)/logs/path_classes_$$stage.log; \
 	done
 
+# global route of a stage's database and the use of each layer in the row
+# memories' pin channels, alongside the pins and at the mouths toward the
+# strip between the macro rows
+CONGESTION_STAGE ?= 5_clock_tree
+
+.PHONY: channel-congestion
+channel-congestion: $(RESULTS)/$(CONGESTION_STAGE).odb
+	@mkdir -p $(RESULTS)/logs
+	STAGE=$(CONGESTION_STAGE) $(FLOW_ENV) $(ROUTER) scripts/channel_congestion.tcl \
+		> $(RESULTS)/logs/channel_congestion_$(CONGESTION_STAGE).log 2>&1 \
+		|| { tail -20 $(RESULTS)/logs/channel_congestion_$(CONGESTION_STAGE).log; exit 1; }
+	grep -h "^channel congestion" $(RESULTS)/logs/channel_congestion_$(CONGESTION_STAGE).log
+
 # picture of the placed design
 picture: $(RESULTS)/placed.png
 
 $(RESULTS)/placed.png: $(RESULTS)/4_detail_place.odb flow/picture.tcl
-	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT=$(RESULTS)/4_detail_place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	PLATFORM_DIR=$(PLATFORM_DIR) DERIVATIVE=$(DERIVATIVE) LAYOUT=$(RESULTS)/4_detail_place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 		$(VIEWER) flow/picture.tcl > $(RESULTS)/logs/picture.log 2>&1
 
 ci:

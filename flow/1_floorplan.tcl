@@ -1,17 +1,12 @@
 source flow/config.tcl
 source flow/common.tcl
 
-# a derivative's own settings
-if {[info exists ::env(DERIVATIVE)]} {
-    source flow/config_$::env(DERIVATIVE).tcl
-}
-
 read_libraries slow
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram_256x128.lef
+read_lef $platform/lef/$memory_cell.lef
 read_verilog $::env(NETLIST)
 link_design dea
 read_constraints
@@ -147,7 +142,12 @@ set per_bank [expr {[llength $memories] / 2}]
 set macro_master [[lindex $memories 0] getMaster]
 set macro_width [expr {[$macro_master getWidth] / double($dbu)}]
 set macro_height [expr {[$macro_master getHeight] / double($dbu)}]
-set bank_width [expr {$columns * $macro_width + ($columns + 1) / 2 * $channel_width}]
+set spine_facing [expr {[info exists bank_arrangement] && $bank_arrangement eq "spine"}]
+if {$spine_facing} {
+    set bank_width [expr {$columns * ($macro_width + $channel_width)}]
+} else {
+    set bank_width [expr {$columns * $macro_width + ($columns + 1) / 2 * $channel_width}]
+}
 set port_width [expr {($width(base) - 2 * $bank_width - $spine_width) / 2}]
 
 set bank_start(west) [snap_up [expr {$core_left + $port_width}] $macro_grid]
@@ -164,6 +164,24 @@ foreach bank {west east} {
     if {$bank eq "west"} {
         set bank_start(east) [snap_up [expr {$x + $spine_width}] $macro_grid]
     }
+}
+
+# with every column's pins toward the spine, each column has a channel of
+# its own on its spine side, and the east bank starts with a channel
+if {$spine_facing} {
+    set x $bank_start(west)
+    for {set column 0} {$column < $columns} {incr column} {
+        set column_x(west,$column) [snap_up $x $macro_grid]
+        set x [expr {$column_x(west,$column) + $macro_width + $channel_width}]
+    }
+    set bank_end(west) $x
+    set bank_start(east) [snap_up [expr {$x + $spine_width}] $macro_grid]
+    set x $bank_start(east)
+    for {set column 0} {$column < $columns} {incr column} {
+        set column_x(east,$column) [snap_up [expr {$x + $channel_width}] $macro_grid]
+        set x [expr {$column_x(east,$column) + $macro_width}]
+    }
+    set bank_end(east) $x
 }
 set spine_center [expr {($bank_end(west) + $bank_start(east)) / 2}]
 
@@ -201,6 +219,9 @@ foreach inst $memories {
         set column [expr {$position / 2}]
         set row [expr {(($position + 1) / 2) % 2 == 0 ? "north" : "south"}]
         set orientation [expr {$column % 2 == 0 ? "MY" : "R0"}]
+    }
+    if {$spine_facing} {
+        set orientation [expr {$bank eq "west" ? "MY" : "R0"}]
     }
     place_macro -macro_name [$inst getName] -location [list $column_x($bank,$column) $row_y($row)] \
         -orientation $orientation
@@ -449,7 +470,7 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # M5 straps cross the memories' M4 supply rails
-define_pdn_grid -name memories -macro -cells fakeram_256x128 -voltage_domains CORE -halo $macro_halo
+define_pdn_grid -name memories -macro -cells $memory_cell -voltage_domains CORE -halo $macro_halo
 add_pdn_connect -grid memories -layers {M4 M5}
 
 pdngen

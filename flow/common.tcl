@@ -21,7 +21,7 @@ proc read_libraries {corners} {
             }
             read_liberty {*}$option $::platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
         }
-        read_liberty {*}$option $::platform/lib/NLDM/fakeram_256x128.lib
+        read_liberty {*}$option $::platform/lib/NLDM/$::memory_cell.lib
     }
 
     # cells that repair and placement may not use: the smallest drives, which
@@ -34,7 +34,7 @@ proc read_libraries {corners} {
 proc row_memories {} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+        if {[[$inst getMaster] getName] ne $::memory_cell} continue
         if {![regexp {\[(\d+)\\?\]} [$inst getName] -> row]} {
             error "no row index in the name of [$inst getName]"
         }

@@ -5,6 +5,9 @@ set utilization(narrow) 0.48
 set aspect 1.8
 set core_margin 2.16
 
+# row memory cell
+set memory_cell fakeram_256x128
+
 # macro banks and spine
 set spine_width 80.0
 set channel_width 12.0
@@ -74,3 +77,8 @@ set metal_estimate_gap 11
 
 # fill
 set fill_cells {FILLER*_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
+
+# a derivative's own settings
+if {[info exists ::env(DERIVATIVE)] && $::env(DERIVATIVE) ne "none"} {
+    source flow/config_$::env(DERIVATIVE).tcl
+}

@@ -12,7 +12,7 @@ foreach vt {LVT RVT SLVT} {
     }
     read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
 }
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+read_liberty $platform/lib/NLDM/$memory_cell.lib
 read_db $results/$::env(ROUTED).odb
 read_spef $results/views/dea_$corner.spef
 set ::clock_tree_built 1

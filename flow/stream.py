@@ -12,7 +12,7 @@ options = technology.load_layout_options
 lefdef = options.lefdef_config
 lefdef.lef_files = [f"{platform}/lef/asap7_tech_1x_201209.lef"] + [
     f"{platform}/lef/asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("L", "R", "SL")
-] + [f"{platform}/lef/fakeram_256x128.lef"]
+] + [f"{platform}/lef/{memory_cell}.lef"]
 
 layout = db.Layout()
 layout.dbu = lefdef.dbu
@@ -29,7 +29,7 @@ for vt in ("L", "R", "SL"):
 for cell in [cell for cell in layout.top_cells() if cell.cell_index() != top.cell_index()]:
     cell.prune_cell()
 
-missing = [cell.name for cell in layout.each_cell() if cell.is_empty() and cell.name not in (top.name, "fakeram_256x128")]
+missing = [cell.name for cell in layout.each_cell() if cell.is_empty() and cell.name not in (top.name, memory_cell)]
 if missing:
     raise RuntimeError(f"cells without a layout: {', '.join(sorted(missing)[:10])}")
 

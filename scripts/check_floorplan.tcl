@@ -4,12 +4,9 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram_256x128.lef
-read_def $::env(LAYOUT)
 source flow/config.tcl
-if {[info exists ::env(DERIVATIVE)] && $::env(DERIVATIVE) ne "none"} {
-    source flow/config_$::env(DERIVATIVE).tcl
-}
+read_lef $platform/lef/$memory_cell.lef
+read_def $::env(LAYOUT)
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -58,7 +55,7 @@ while {[gets $netlist line] >= 0} {
         set master [[ord::get_db] findMaster $cell]
         if {$master ne "NULL" && ![$master isBlock]} {
             set synthesized [expr {$synthesized + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-        } elseif {$cell eq "fakeram_256x128"} {
+        } elseif {$cell eq $memory_cell} {
             incr synthesized_memories
         }
     }
@@ -124,7 +121,7 @@ if {$variant eq "base"} {
 # to the spine
 set memories {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "fakeram_256x128" && [regexp {\[(\d+)\\?\]} [$inst getName] -> row]} {
+    if {[[$inst getMaster] getName] eq $memory_cell && [regexp {\[(\d+)\\?\]} [$inst getName] -> row]} {
         lappend memories [list $row $inst]
     }
 }

@@ -20,6 +20,10 @@ CHECK_RESULTS = $(CHECK_BUILD)/$(VARIANT)
 ifeq ($(DERIVATIVE),hw10)
 CHECK_BUILD = build/hw10/checks
 CHECK_RTL = $(addprefix build/hw10/source/,$(RTL_FILES))
+else ifeq ($(DERIVATIVE),m8)
+CHECK_BUILD = build/1g25/m8/checks
+CHECK_DESIGN = build/1g25/m8/design.json
+CHECK_RTL = $(if $(wildcard build/1g25/m8/design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("build/1g25/m8/design.json"))["files"]))'))
 else ifeq ($(LOWPOWER),1)
 CHECK_BUILD = build/1g25/lp/checks
 CHECK_DESIGN = build/1g25/lp/design.json
@@ -52,7 +56,7 @@ CELL_MODEL_DIR = $(PLATFORM_DIR)/verilog/stdcell
 KIT_MODELS = $(addprefix $(CELL_MODEL_DIR)/asap7sc7p5t_,AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v \
 	OA_RVT_TT_201020.v SEQ_RVT_TT_220101.v SIMPLE_RVT_TT_201020.v)
 CELL_MODELS = $(KIT_MODELS) $(CHECK_BUILD)/cells/cells_L.v $(CHECK_BUILD)/cells/cells_SL.v
-MEMORY_MODEL = tb/fakeram_256x128.v
+MEMORY_MODEL = $(if $(filter m8,$(DERIVATIVE)),build/1g25/m8/source/tb/fakeram7_256x256.v,tb/fakeram_256x128.v)
 
 $(CHECK_BUILD)/cells/cells_%.v: $(KIT_MODELS)
 	mkdir -p $(@D)

@@ -6,7 +6,8 @@ only the two clocks changed, as period and target. The sign-off command runs
 the bench, gate-level simulation and the power workload at the first clock of
 the description, so these come from the periods of the grade's functional
 mode, which its constraints read too.
-Usage: python3 scripts/grade_design.py PATCHED_DESCRIPTION MODES OUTPUT
+A derivative with another row memory names it as the description's macro.
+Usage: python3 scripts/grade_design.py PATCHED_DESCRIPTION MODES OUTPUT [MACRO]
 """
 import json
 import sys
@@ -18,6 +19,7 @@ PERIODS = {"clk": "CLK_PERIOD_PS", "s_axi_aclk": "AXI_PERIOD_PS"}
 
 def main():
     patched, modes_file, output = sys.argv[1:4]
+    macro = sys.argv[4] if len(sys.argv) > 4 else None
     with open(patched) as handle:
         design = json.load(handle)
     with open(modes_file, "rb") as handle:
@@ -35,6 +37,10 @@ def main():
         period = round(float(variables[variable]) / 1000.0, 6)
         clocks[port]["period_ns"] = period
         clocks[port]["target_ns"] = period
+    if macro:
+        if len(design["macros"]) != 1:
+            sys.exit(f"grade_design: the description has {len(design['macros'])} macros, not one row memory")
+        design["macros"] = [macro]
     with open(output, "w") as handle:
         json.dump(design, handle, indent=2)
         handle.write("\n")

@@ -3,9 +3,9 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram_256x128.lef
-read_def $::env(LAYOUT)
 source flow/config.tcl
+read_lef $platform/lef/$memory_cell.lef
+read_def $::env(LAYOUT)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -6,7 +6,7 @@ set file [open $source]
 set text [read $file]
 close $file
 
-set turned [regsub {(\n\s*-\s+\S+\s+fakeram_256x128\s+\+\s+\w+\s+\(\s*-?\d+\s+-?\d+\s*\)\s+)(F?)N(\s*;)} $text \
+set turned [regsub {(\n\s*-\s+\S+\s+fakeram\w*\s+\+\s+\w+\s+\(\s*-?\d+\s+-?\d+\s*\)\s+)(F?)N(\s*;)} $text \
     {\1\2S\3} text]
 if {!$turned} {
     error "no row memory in $source"
