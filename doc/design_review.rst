@@ -16,9 +16,10 @@ change through the hold budget, the margin, the reset rules, the
 equivalence proofs and the clock tree, and rows H1 to H5 from working the
 half-width 10 derivative through the limits, the synthesis table, the
 latency derivation, the RTL's use of ``HALF_WIDTH``, the bench and the
-makefile, and rows P1 to P4 from working the grade's low-power build
+makefile, rows P1 to P4 from working the grade's low-power build
 through the clock tree stage, the SRAM clock pin, the power estimate and the
-bench.
+bench, and rows W1 to W3 from working the derivative with eight 256 x 256
+row SRAMs through its constraints and views, its power goal and its limits.
 
 Bench runs are named by their ``+test`` plusarg. Checks inside a run are named
 after the review row.
@@ -474,3 +475,43 @@ after the review row.
      - ``make sram-clock`` on both final netlists, and ``make
        sram-clock-broken``, which sees a copy with SRAM 0's gate bypassed
        fail on SRAM 0 alone.
+   * - W1
+     - The constraints derated only ``fakeram_256x128`` by 10%, so the
+       eight ``fakeram7_256x256`` would get the general 5% and the ``sdc``
+       item would fail in both modes, with the SRAM read timed at 229 ps,
+       not 240 ps. The same cell name was fixed in the flow's library and
+       memory queries, the floorplan's LEF read and macro grid, the design
+       description and the shared configuration's macro.
+     - high
+     - One derate query, ``*/fakeram*``, covers every row SRAM in both
+       modes, and every earlier build keeps the same derate. The flow names
+       the memory cell once, in its settings (``memory_cell``, set again by
+       the derivative's own settings), and synthesis, the equivalence
+       libraries, the floorplan, the views and the checks read it there.
+       The derivative's configurations share a part of their own that
+       declares ``fakeram7_256x256``, and its design description names it.
+     - ``signoff run signoff/dea_1g25_m8.toml --early`` on the first placed
+       layout, ``sdc`` 21 of 21 in both modes; the SRAM read arc in the
+       whole runs' path reports; the earlier netlists reproduce their frozen
+       sums and the earlier layouts their recorded sums in ``make signoff``
+       (runs/dea_1g25_m8.rst).
+   * - W2
+     - A goal of 120 mW would certify a saving that the kit's view alone
+       makes: it charges the 256 x 256 the same 1.345 pJ an edge as the
+       256 x 128, so eight SRAMs show half the clock power of sixteen, while
+       a memory of twice the width draws more per access.
+     - medium
+     - The goal stays at the low-power build's 135 mW, which both the kit's
+       view and the clock energy scaled by the bits of an access meet. The
+       power report gives the SRAM group both ways.
+     - Power by group of both revisions against the low-power build, with
+       the estimate written before the RTL changed and the SRAM figure with
+       scaled clock energy beside the kit's (runs/dea_1g25_m8.rst).
+   * - W3
+     - The limits file's comment called ``cells = 100000`` a ceiling, while
+       the size check reads it as the planned size and allows 1.5 times it.
+     - low
+     - The value stays twice the requirements' 50,000, as in every limits
+       file of the grade, and the comment says how the size check reads it.
+     - The ``size`` item of both whole sign-offs and the first synthesis
+       record (41,495 cells).

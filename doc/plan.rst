@@ -515,3 +515,54 @@ Scan keeps the 32 ports and chains of the part: 31 chains of about 720
 ``clk`` flops and one of ``s_axi_aclk``, balanced within 10% in each domain.
 Power on the workload is expected near 176 mW with 3 mW per SRAM, and
 static IR drop near 1%.
+
+Derivative with eight 256 x 256 row memories
+--------------------------------------------
+
+The derivative ``dea_1g25_m8`` is the grade's low-power build with its
+sixteen row SRAMs replaced by eight ``fakeram7_256x256`` (33.25 x 84 um),
+in the release 1.1 outline, pins and pin order of each revision. SRAM ``k``
+holds rows ``2k`` and ``2k + 1`` in the low and high halves of one word, so
+every access carries both rows and the slot schedule, the channel registers
+and the latency of 42 clocks stay as they are. The eight SRAMs take
+22,344 um2 against 22,472 um2. Synthesis gives 41,495 cells with 96 clock
+gates, and one netlist serves both revisions.
+
+The flow names the memory cell once, in its settings, and the derivative's
+settings name the new one. The 10% derate of the typical-only SRAM view
+reaches every row memory through one query in both modes.
+
+Floorplan
+~~~~~~~~~
+
+Each bank holds four SRAMs in two columns and two macro rows, flush with the
+north and south core edges. The outer column is mirrored, so both columns
+face one pin channel of 24 um, and a bank is 90.5 um wide against the part's
+90.9 um. The port regions and the spine keep their sizes. Every pin is
+placed where the slot's release 1.1 layout has it, since the narrower banks
+move the spine's center by 0.16 um.
+
+The other arrangement, every column with a 12 um channel on its spine side,
+was placed and routed globally beside it. Both give the cascade across the
+spine (row 7 into SRAM 4's ``wd_in``) the same +618 ps at placement, because
+its register is placed at SRAM 4's pins, and neither overflows a global
+routing cell. The facing pair was kept because it uses less of M7 over the
+channels (43% against 58%, with a third of M7 reserved), holds M4 and M5 at
+the channel mouths at the low-power build's use (20% and 33%) with pins at
+144 nm, and is the flow's bank arithmetic with a wider channel. The spine
+arrangement's margin on the channel registers into the window (+37 ps) lies
+where more than 300 ps remain. The figures are in runs/.
+
+Clocks and power
+~~~~~~~~~~~~~~~~
+
+Each SRAM clock passes its own gate at the head of an early branch, as in
+the low-power build, with a lead of about 60 ps at SS over its input
+registers. Eight SRAMs lie further apart than sixteen, so the gated branches
+run in stages of 80 um, taken at 44 ps each.
+
+The sign-off power item counts 6 mW for each 256 x 256 SRAM, so the fixed
+SRAM power stays 48 mW. The kit's view charges the wider SRAM the clock
+energy of the narrower one, so the item comes out near 107 mW, while the
+clock energy scaled by the bits of an access gives about 127 mW. The goal
+is the low-power build's 135 mW, which both meet.

@@ -298,6 +298,31 @@ set west_count [expr {int($west_room / $scan_pitch)}]
 place_group [lrange $scan 0 [expr {$west_count - 1}]] M5 north [expr {$core_left + 2.0}] $scan_pitch
 place_group [lrange $scan $west_count end] M5 north [expr {$north_end + 2.0}] $scan_pitch
 
+# a derivative whose banks move the spine's center keeps every pin where
+# its slot's own layout has it
+if {[info exists pins_from_slot] && $pins_from_slot} {
+    set layout [lindex $::env(OUTLINE) [expr {$variant eq "base" ? 0 : 1}]]
+    set file [open $layout]
+    set text [read $file]
+    close $file
+    if {![regexp {\nUNITS DISTANCE MICRONS (\d+) ;} $text -> slot_units] ||
+        ![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> pins_text]} {
+        error "$layout has no units or no pins"
+    }
+    set moved 0
+    foreach {- name layer x0 y0 x1 y1 x y} [regexp -all -inline \
+            {\n\s*- (\S+) \+ NET \S+ \+ DIRECTION \w+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\w+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) N ;} \
+            $pins_text] {
+        set center [list [expr {($x + ($x0 + $x1) / 2.0) / $slot_units}] [expr {($y + ($y0 + $y1) / 2.0) / $slot_units}]]
+        place_pin -pin_name [string map {\\ {}} $name] -layer $layer -location $center -force_to_die_boundary
+        incr moved
+    }
+    if {$moved != [llength [lmap bterm [$block getBTerms] { expr {[$bterm getSigType] eq "SIGNAL" ? 1 : [continue]} }]]} {
+        error "$layout gives $moved signal pins, not every pin of the block"
+    }
+    puts "pins: $moved placed as in $layout"
+}
+
 # bands of the reserved layer for routes of the chip that cross the block;
 # they are laid out over the base outline, so the narrow variant keeps each
 # band where the base has it and loses those past its east edge

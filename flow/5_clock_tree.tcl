@@ -178,9 +178,9 @@ set free_buffers [free_tree clk]
 # gate's delay leaves only the tree's first levels early enough, so the
 # repeaters stand further apart
 if {$low_power} {
-    set memory_gate_delay 55.0
-    set repeater_span 60.0
-    set stage_delay 38.0
+    set memory_gate_delay $memory_gate_allowance
+    set repeater_span $memory_gate_span
+    set stage_delay $memory_gate_stage
     puts [format "clock tree: memory gates taken off the tree, %.1f ps allowed for each" $memory_gate_delay]
 }
 
@@ -189,11 +189,15 @@ if {$low_power} {
 proc early_tap {x y target} {
     set chosen ""
     set chain 0
+    set ::earliest ""
     foreach buffer $::free_buffers {
         lassign [$buffer getLocation] buffer_x buffer_y
         set distance [expr {(abs($buffer_x - $x) + abs($buffer_y - $y)) / double($::dbu)}]
         set stages [expr {max(1, int(ceil($distance / $::repeater_span)))}]
         set estimate [expr {[arrival [$buffer getName]/Y] + $::memory_gate_delay + $stages * $::stage_delay}]
+        if {$::earliest eq "" || $estimate < [lindex $::earliest 0]} {
+            set ::earliest [list $estimate [$buffer getName] $stages]
+        }
         if {$estimate <= $target && ($chosen eq "" || $estimate > $best)} {
             set best $estimate
             set chosen $buffer
@@ -217,8 +221,18 @@ foreach memory [row_memories] {
     set shortfall 0.0
     for {set attempt 0} {$attempt < ($low_power ? 4 : 1)} {incr attempt} {
         lassign [early_tap $x $y [expr {$target - $shortfall}]] chosen chain
+
+        # a memory that no buffer reaches with the 10 ps to spare may use
+        # the spare, since the lead then still comes out at the plan's
+        if {$chosen eq "" && $shortfall == 0.0} {
+            lassign [early_tap $x $y [expr {$target + 10.0}]] chosen chain
+            if {$chosen ne ""} {
+                puts [format "clock tree: %s hung within its 10 ps to spare" $name]
+            }
+        }
         if {$chosen eq ""} {
-            error "no buffer of the free tree is early enough for $name"
+            error [format "no buffer of the free tree is early enough for %s: target %.1f ps, earliest %.1f ps on %s with %d repeaters" \
+                $name [expr {$target - $shortfall}] {*}$::earliest]
         }
 
         lassign [$chosen getLocation] tap_x tap_y

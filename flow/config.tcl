@@ -54,6 +54,12 @@ set clock_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f
     BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_skew 40
 set memory_lead 60
+
+# gated memory branches: the gate's delay allowed ahead of the first
+# repeater, and the span and delay of each repeater stage behind it
+set memory_gate_allowance 55.0
+set memory_gate_span 60.0
+set memory_gate_stage 38.0
 set repeater_span 30.0
 set hold_margin 10
 

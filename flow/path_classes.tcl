@@ -26,9 +26,23 @@ set axi_registers [all_registers -clock s_axi_aclk]
 set window [get_cells -hierarchical {u_window.select_color*}]
 set cost [get_cells -hierarchical {u_cost.*}]
 set channels [get_cells -hierarchical {u_row_buffer.memory*}]
-set outer_rows [list 0 [expr {[llength $memories] - 1}]]
+set last_row 0
+foreach cell $channels {
+    if {[regexp {^u_row_buffer\.memory\[(\d+)\]} [get_full_name $cell] -> row]} {
+        set last_row [expr {max($last_row, $row)}]
+    }
+}
+set outer_rows [list 0 $last_row]
 set outer_channels [get_cells -hierarchical [lmap row $outer_rows { string cat "u_row_buffer.memory\\\[" $row "\\\].*" }]]
 set spine [get_cells -hierarchical {u_window.*}]
+
+# the first memory of the east bank takes its write data from the last row
+# of the west bank, across the spine
+set ordered [row_memories]
+set east_first [get_cells [[lindex $ordered [expr {[llength $ordered] / 2}]] getName]]
+set memory_inputs [get_pins -of_objects $memories -filter "direction == input && name != clk"]
+set west_last [get_cells -hierarchical "u_row_buffer.memory\\\[[expr {($last_row + 1) / 2 - 1}]\\\].inner.cascade_word*"]
+set cross_spine [get_pins -of_objects $east_first -filter "direction == input && name =~ wd_in*"]
 
 # each class: its name and the report_checks options that select it
 set classes [list \
@@ -40,6 +54,8 @@ set classes [list \
     "crossings into clk" [list -from $axi_registers -to [all_registers -clock clk]] \
     "window select into the cost unit" [list -from $window -to $cost] \
     "row memory read data" [list -through $memory_outputs] \
+    "row memory inputs" [list -to $memory_inputs] \
+    "cascade across the spine" [list -from $west_last -to $cross_spine] \
     "channel registers into the window" [list -from $channels -to $spine] \
     "outer channels into the window" [list -from $outer_channels -to $spine] \
     "clock gate enables" [list -to $gate_enables] \

@@ -205,3 +205,113 @@ bits of an access it comes to about 127 mW, 8 mW under the goal, and that is
 the figure to judge the goal by, because a 256 x 256 macro senses and writes
 twice the columns on each access. The 20.15 mW between the two figures is
 SRAM clock energy alone.
+
+Synthesis
+---------
+
+The copy with the memory patch, synthesized at 0.8 ns (``make m8-synth
+DERIVATIVE=m8``), gives 41,495 cells with 16,700 registers and 96 clock gates,
+against the low-power build's 41,424 cells, 16,708 registers and 104 gates.
+The eight ``clock_enable`` copies and eight SRAM gates fewer are the only
+register and gate changes. Standard-cell area is 6,479.0 um2 (28,823.0 with
+the 22,344 um2 of SRAMs), against 6,348.8 um2. The netlist was frozen after
+its first pass (flow/frozen_netlist_1g25_m8.sha256). The locked bench passed
+on the patched RTL before any layout (``signoff run signoff/dea_1g25_m8.toml
+--only lock,design,bench``: lock 3 of 3, design 14 of 14, bench 16 of 16,
+one pixel a clock over 82,036 cycles).
+
+With the row memory cell named in the flow's settings and one derate query
+for every row memory, the earlier netlists were synthesized again and
+reproduce their frozen sums (1.0, the grade, the derivative at half-width 10
+and the low-power build), and release 1.1's and 1.2's syntheses their
+earlier files byte for byte. The low-power build's base layout, rebuilt from
+its frozen netlist with the changed flow in a separate folder, gave a final
+DEF equal to its recorded sum.
+
+Floorplan
+---------
+
+Both arrangements of the plan were placed in the base outline and routed
+globally (``make channel-congestion``, ``make path-classes``):
+
+* Facing pair. Each bank holds two columns, the outer one mirrored, around
+  one pin channel of 24 um, so the four SRAMs of a bank put their pins on
+  the same channel. A bank is 90.5 um wide.
+* Columns toward the spine. Every column has a 12 um channel on its spine
+  side, so SRAMs 3 and 4 face each other over the spine and the outer
+  column's words cross the inner column.
+
+The congestion figures are the global router's use of each layer's capacity
+in the pin channels, beside the pins and in the 4 um at each mouth toward the
+strip between the macro rows, on the placed layouts. The low-power build's
+four 12 um channels are read the same way. No global routing cell overflows
+in any of the three.
+
+.. list-table:: Arrangements on the placed base layout (setup at SS, ideal clocks)
+   :header-rows: 1
+
+   * - Figure
+     - Low-power build
+     - Facing pair, 24 um
+     - Toward the spine, 2 x 12 um
+   * - Cascade across the spine (row 7 into SRAM 4's ``wd_in``)
+     - +612.9 ps
+     - +617.7 ps
+     - +617.7 ps
+   * - Channel registers into the window
+     - +331.8 ps
+     - +333.9 ps
+     - +371.3 ps
+   * - Outer channels into the window
+     - +393.3 ps
+     - +395.4 ps
+     - +393.8 ps
+   * - SRAM inputs
+     - +461.1 ps
+     - +500.9 ps
+     - +548.6 ps
+   * - M4 at the pins, at the mouths
+     - 25.6%, 19.8%
+     - 22.6%, 19.7%
+     - 25.8%, 18.3%
+   * - M5 at the pins, at the mouths
+     - 42.9%, 47.4%
+     - 39.2%, 32.7%
+     - 39.9%, 32.7%
+   * - M7 at the pins, at the mouths
+     - 53.2%, 59.6%
+     - 43.3%, 40.3%
+     - 58.0%, 52.0%
+
+The cascade register that feeds SRAM 4 is placed next to its pins in both
+arrangements, so the cross-spine wire lies on the read side, which has a
+clock to itself, and the two come out equal. The 144 nm pins leave M4 and M5
+at the mouths no busier than the low-power build's 288 nm pins: the wider
+macros carry the same bits on half the channel edges.
+
+The facing pair was chosen. It gives the same cascade margin, and the spine
+arrangement's gain on the channel registers (+37 ps) lies where the margin is
+over 300 ps. In the facing pair every word to the spine crosses the inner
+column on M6, while the spine arrangement lets half of them reach the spine
+directly and sends the other half over a column and a channel. The facing
+pair uses less of M7 over the channels (43% against 58%), which leaves more
+of the tracks that the reserved bands spare, and M4 and M5 at the mouths are
+alike in both. It is also the flow's bank arithmetic with a wider channel,
+where the other needs an orientation rule of its own.
+
+The first clock tree of each arrangement stopped on one SRAM: no buffer of
+the free tree reached it with the gate's delay and 38 ps a 60 um stage
+(sram[6] of the spine arrangement in base, sram[2] and then sram[6] of the
+facing pair in narrow, 2 to 18 ps short of the target). Eight SRAMs lie
+further apart than sixteen, so their branches are longer. The derivative's
+settings give the gated branches 80 um stages with 44 ps each, and a memory
+that no buffer reaches may use the 10 ps that the target keeps in hand, which
+still lands the lead near the plan's. Both arrangements then built their
+trees, with leads of 51 to 66 ps at SS in the spine arrangement.
+
+The narrower banks move the spine's center by 0.16 um, which moved 148 of
+the north and south pins by one 0.144 um track against release 1.1's slot,
+and the sign-off's ``frozen`` item refused the first layout for it. The
+derivative places every pin where its slot's release 1.1 layout has it
+(``pins_from_slot``), and the floorplan log and the ``frozen`` item show the
+226 signal pins unchanged.

@@ -63,6 +63,21 @@ for variant in base narrow; do
     run "lp-floorplan $variant" make check-floorplan VARIANT=$variant $lp
 done
 
+# the derivative with eight 256 x 256 row memories: its copy with the
+# memory patch, the patch check's refusal of a bench change, the locked
+# bench at 0.8 ns with coverage and mutants of its rtl, and its flow through
+# placement in both outlines with the floorplan check and the constraints
+# and taps of the placed layout, which must derate the new memory
+m8="DERIVATIVE=m8"
+run m8-source make m8-source $m8
+run m8-patch-refusal make m8-patch-broken $m8
+run m8-bench signoff run signoff/dea_1g25_m8.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-m8
+for variant in base narrow; do
+    run "m8-placement $variant" make place VARIANT=$variant $m8
+    run "m8-floorplan $variant" make check-floorplan VARIANT=$variant $m8
+    run "m8-early $variant" make early VARIANT=$variant $m8
+done
+
 # synthesis and the flow through placement, which stops on an unconstrained
 # endpoint, a constraint that matches nothing, a misplaced macro or an
 # unconnected supply

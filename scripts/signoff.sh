@@ -5,15 +5,15 @@ export TMPDIR=/tmp
 
 # Every level from a clean checkout: releases 1.0 and 1.1 of the 1.125 GHz
 # part, the 1.25 GHz grade, its spare base and release 1.2, the metal-only
-# ECO on the spare base, both revisions each, and the half-width 10
-# derivative in its one outline, and the grade's low-power build in both
-# outlines. The spare base, release 1.2, the derivative and the low-power
-# build get the whole sign-off. The released layouts (1.0, 1.1 and the grade) are
-# rebuilt and their final layouts compared with the SHA-256 sums recorded at
-# their release (runs/release_layouts.sha256), and their constraints and
-# slack are judged again under the configurations as they stand;
-# SIGNOFF_RELEASES=all gives them whole sign-off runs as well, which takes
-# this past four hours.
+# ECO on the spare base, both revisions each, the half-width 10 derivative
+# in its one outline, the grade's low-power build and its derivative with
+# eight 256 x 256 row memories in both outlines. The eight-memory derivative
+# gets the whole sign-off and the project's own checks. The released layouts
+# (every other level) are rebuilt and their final layouts compared with the
+# SHA-256 sums recorded at their release (runs/release_layouts.sha256), and
+# their constraints and slack are judged again under the configurations as
+# they stand; SIGNOFF_RELEASES=all gives them whole sign-off runs and their
+# own checks as well, which takes this past six hours.
 scope=${SIGNOFF_RELEASES:-grade}
 case $scope in
     grade | all) ;;
@@ -54,6 +54,7 @@ level_args[spare]="RELEASE=1.1 GRADE=1g25 SPARES=1"
 level_args[1.2]="RELEASE=1.2 GRADE=1g25"
 level_args[hw10]="DERIVATIVE=hw10"
 level_args[lp]="RELEASE=1.2 GRADE=1g25 LOWPOWER=1"
+level_args[m8]="DERIVATIVE=m8"
 declare -A level_build
 level_build[1.0]=build
 level_build[1.1]=build/eco
@@ -62,12 +63,18 @@ level_build[spare]=build/1g25/spare
 level_build[1.2]=build/1g25/metal
 level_build[hw10]=build/hw10
 level_build[lp]=build/1g25/lp
+level_build[m8]=build/1g25/m8
 
 # levels signed off in full by every run; the others are released
 variants=(base narrow)
-levels=(1.0 1.1 1g25 spare 1.2 hw10 lp)
-full_levels=(spare 1.2 hw10 lp)
+levels=(1.0 1.1 1g25 spare 1.2 hw10 lp m8)
+full_levels=(m8)
 declare -A built
+
+# whether a level gets the whole sign-off and its own checks in this run
+in_full() {
+    [[ " ${full_levels[*]} " == *" $1 "* ]] || [ "$scope" = all ]
+}
 
 # the derivative has one outline
 level_variants() {
@@ -83,6 +90,8 @@ run "synthesis 1.2" make metal-source metal-synth ${level_args[1.2]}
 run "synthesis hw10" make hw10-source hw10-synth ${level_args[hw10]}
 run "synthesis lp" make lp-source lp-synth ${level_args[lp]}
 run "lp-patch-refusal" make lp-patch-broken ${level_args[lp]}
+run "synthesis m8" make m8-source m8-synth ${level_args[m8]}
+run "m8-patch-refusal" make m8-patch-broken ${level_args[m8]}
 
 # release 1.0 of both revisions from the frozen netlist, release 1.1 of each
 # by the functional ECO on its routed release 1.0 database, the grade and
@@ -97,7 +106,7 @@ for level in "${levels[@]}"; do
         needs=
         if [ "$level" = 1.1 ] && [ "${built[1.0/$variant]}" -eq 0 ]; then
             needs=1.0/$variant
-        elif [ "$level" = 1g25 ] || [ "$level" = spare ] || [ "$level" = lp ]; then
+        elif [ "$level" = 1g25 ] || [ "$level" = spare ] || [ "$level" = lp ] || [ "$level" = m8 ]; then
             if [ "${built[1.1/base]}" -eq 0 ] || [ "${built[1.1/narrow]}" -eq 0 ]; then
                 needs="1.1/base or 1.1/narrow"
             fi
@@ -130,8 +139,8 @@ for level in "${levels[@]}"; do
     unset pids
 done
 
-# releases 1.0 and 1.1 and the grade stand as released: their final
-# layouts are the ones whose sums were recorded at their release
+# the released levels stand as released: their final layouts are the ones
+# whose sums were recorded at their release
 run "release layouts" sha256sum --check runs/release_layouts.sha256
 
 # the sign-off command on each, into its own folder
@@ -149,12 +158,14 @@ config[1.2/narrow]=signoff/dea_1g25_metal_narrow.toml
 config[hw10/base]=signoff/dea_hw10.toml
 config[lp/base]=signoff/dea_1g25_lp.toml
 config[lp/narrow]=signoff/dea_1g25_lp_narrow.toml
+config[m8/base]=signoff/dea_1g25_m8.toml
+config[m8/narrow]=signoff/dea_1g25_m8_narrow.toml
 for level in "${levels[@]}"; do
     for variant in $(level_variants "$level"); do
         key=$level/$variant
         if [ "${built[$key]}" -ne 1 ]; then
             skip "signoff $key" "$key"
-        elif [[ " ${full_levels[*]} " == *" $level "* ]] || [ "$scope" = all ]; then
+        elif in_full "$level"; then
             run "signoff $key" signoff run "${config[$key]}" --record
         else
             run "signoff sdc,slack $key" signoff run "${config[$key]}" --only sdc,slack \
@@ -166,12 +177,10 @@ done
 # the project's own checks on the rtl of each level and on the final
 # netlists and layouts, and the power report of each whole run
 for level in "${levels[@]}"; do
+    in_full "$level" || continue
     run "four-state $level" make four-state ${level_args[$level]}
     for variant in $(level_variants "$level"); do
         key=$level/$variant
-        if [[ " ${full_levels[*]} " != *" $level "* ]] && [ "$scope" != all ]; then
-            continue
-        fi
         if [ "${built[$key]}" -eq 1 ]; then
             run "power $key" make power VARIANT="$variant" ${level_args[$level]}
         else
@@ -179,22 +188,25 @@ for level in "${levels[@]}"; do
         fi
     done
 done
-if [ "${built[spare/base]}" -eq 1 ]; then
-    run power-refusal make power-broken ${level_args[spare]}
+if [ "${built[m8/base]}" -eq 1 ]; then
+    run power-refusal make power-broken ${level_args[m8]}
 else
-    skip power-refusal spare/base
+    skip power-refusal m8/base
 fi
-if [ "${built[1.2/base]}" -eq 1 ]; then
-    run metal-eco-refusal make metal-eco-broken VARIANT=base ${level_args[1.2]}
-else
-    skip metal-eco-refusal 1.2/base
-fi
-if [ "${built[1.1/base]}" -eq 1 ]; then
-    run functional-eco-refusal make functional-eco-broken VARIANT=base RELEASE=1.1
-else
-    skip functional-eco-refusal 1.1/base
+if [ "$scope" = all ]; then
+    if [ "${built[1.2/base]}" -eq 1 ]; then
+        run metal-eco-refusal make metal-eco-broken VARIANT=base ${level_args[1.2]}
+    else
+        skip metal-eco-refusal 1.2/base
+    fi
+    if [ "${built[1.1/base]}" -eq 1 ]; then
+        run functional-eco-refusal make functional-eco-broken VARIANT=base RELEASE=1.1
+    else
+        skip functional-eco-refusal 1.1/base
+    fi
 fi
 for level in "${levels[@]}"; do
+    in_full "$level" || continue
     for variant in $(level_variants "$level"); do
         key=$level/$variant
         netlist=${level_build[$level]}/$variant/final.v
@@ -212,7 +224,8 @@ done
 # spare reach of the layouts with spares and its refusal of the grade's and
 # of the derivative's without its spares, and the changes of release 1.2
 # against its spare base, from the DEFs
-for level in spare 1.2 hw10 lp; do
+for level in spare 1.2 hw10 lp m8; do
+    in_full "$level" || continue
     for variant in $(level_variants "$level"); do
         key=$level/$variant
         if [ "${built[$key]}" -eq 1 ]; then
@@ -223,13 +236,15 @@ for level in spare 1.2 hw10 lp; do
     done
 done
 for variant in "${variants[@]}"; do
-    for level in spare lp; do
+    for level in spare lp m8; do
+        in_full "$level" || continue
         if [ "${built[$level/$variant]}" -eq 1 ] && [ "${built[1g25/$variant]}" -eq 1 ]; then
             run "spares-refusal $level/$variant" make check-spares-broken VARIANT="$variant" ${level_args[$level]}
         else
             skip "spares-refusal $level/$variant" "$level/$variant or 1g25/$variant"
         fi
     done
+    in_full 1.2 || continue
     if [ "${built[1.2/$variant]}" -eq 1 ]; then
         run "metal-changes $variant" make metal-changes VARIANT="$variant" ${level_args[1.2]}
     else
@@ -237,7 +252,9 @@ for variant in "${variants[@]}"; do
     fi
 done
 
-if [ "${built[hw10/base]}" -eq 1 ]; then
+if ! in_full hw10; then
+    :
+elif [ "${built[hw10/base]}" -eq 1 ]; then
     run "spares-refusal hw10" make check-spares-broken ${level_args[hw10]}
     run "half-width-refusal hw10" make check-floorplan-half-width-broken ${level_args[hw10]}
 else
@@ -245,22 +262,27 @@ else
     skip "half-width-refusal hw10" hw10/base
 fi
 
-# the low-power build's row memory clocks: edges against chip enables on
-# the workload and the refusal of a bypassed gate, and the lead, transition
-# and input hold at each corner
-for variant in "${variants[@]}"; do
-    key=lp/$variant
-    for check in sram-clock sram-clock-broken memory-clocks memory-clocks-broken; do
-        if [ "${built[$key]}" -eq 1 ]; then
-            run "$check $key" make "$check" VARIANT="$variant" ${level_args[lp]} CHECK_NETLIST=build/1g25/lp/$variant/final.v
-        else
-            skip "$check $key" "$key"
-        fi
+# the gated row memory clocks: edges against chip enables on the workload
+# and the refusal of a bypassed gate, and the lead, transition and input
+# hold at each corner
+for level in lp m8; do
+    in_full "$level" || continue
+    for variant in "${variants[@]}"; do
+        key=$level/$variant
+        for check in sram-clock sram-clock-broken memory-clocks memory-clocks-broken; do
+            if [ "${built[$key]}" -eq 1 ]; then
+                run "$check $key" make "$check" VARIANT="$variant" ${level_args[$level]} \
+                    CHECK_NETLIST=${level_build[$level]}/$variant/final.v
+            else
+                skip "$check $key" "$key"
+            fi
+        done
     done
 done
 
 # the grade's floorplan check must refuse the other revision's slot
-for level in 1g25 spare 1.2 lp; do
+for level in 1g25 spare 1.2 lp m8; do
+    in_full "$level" || continue
     for variant in "${variants[@]}"; do
         if [ "${built[$level/$variant]}" -eq 1 ]; then
             run "slot-refusal $level/$variant" make check-floorplan-slot-broken VARIANT="$variant" ${level_args[$level]}

@@ -4,3 +4,8 @@ include = ["signoff/dea.shared.toml"]
 
 [[macro]]
 name = "fakeram7_256x256"
+
+# the release 1.1 layout that [frozen] starts from holds the 256 x 128 row
+# memories, whose abstract the check needs to read it
+[[macro]]
+name = "fakeram_256x128"
