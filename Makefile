@@ -735,11 +735,12 @@ memory-clocks: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/dea_$(corner).spef)
 	done
 
 # the low-power check must refuse the spare base of the same revision,
-# whose memories are clocked without gates
+# whose memories are clocked without gates. The spare base has the part's
+# row memory, so the check reads it without a derivative's settings
 .PHONY: memory-clocks-broken
 memory-clocks-broken: $(SPARE_BUILD)/$(VARIANT)/views/dea_fast.spef
 	@mkdir -p $(RESULTS)/logs
-	if CORNER=fast $(FLOW_ENV) RESULTS=$(SPARE_BUILD)/$(VARIANT) LOWPOWER=1 $(ROUTER) flow/memory_clocks.tcl \
+	if CORNER=fast $(FLOW_ENV) RESULTS=$(SPARE_BUILD)/$(VARIANT) LOWPOWER=1 DERIVATIVE=none $(ROUTER) flow/memory_clocks.tcl \
 		> $(RESULTS)/logs/memory_clocks_broken.log 2>&1; then \
 		echo "memory-clocks passed the spare base's ungated memories" >&2; exit 1; fi
 	grep -c "^FAIL  memory clocks: .* is not clocked through .*u_clock_gate.gate" $(RESULTS)/logs/memory_clocks_broken.log
@@ -779,6 +780,9 @@ check-views-broken: views
 ifeq ($(DERIVATIVE),hw10)
 POWER_RUN ?= $(BUILD)/signoff/dea-hw10
 POWER_DIR = $(HW10_BUILD)/power/$(VARIANT)
+else ifeq ($(DERIVATIVE),m8)
+POWER_RUN ?= $(BUILD)/signoff/dea-1g25-m8-$(VARIANT)
+POWER_DIR = $(M8_BUILD)/power/$(VARIANT)
 else ifeq ($(GRADE)/$(RELEASE)/$(LOWPOWER),1g25/1.2/1)
 POWER_RUN ?= $(BUILD)/signoff/dea-1g25-lp-$(VARIANT)
 POWER_DIR = $(LP_BUILD)/power/$(VARIANT)
@@ -798,7 +802,13 @@ else
 POWER_RUN ?= $(BUILD)/signoff/dea-$(VARIANT)
 POWER_DIR = $(BUILD)/power/$(VARIANT)
 endif
-POWER_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) DERIVATIVE=$(DERIVATIVE)
+# fixed power of each row memory in the sign-off limits, which every limits
+# file that names the memory must give alike
+MACRO_MW = $(shell python3 -c 'import glob, sys, tomllib; \
+	values = {tomllib.load(open(path, "rb")).get("power", {}).get("macro_mw", {}).get(sys.argv[1]) \
+		for path in sorted(glob.glob("signoff/*.limits.toml"))} - {None}; \
+	print(*sorted(values))' $(MEMORY_CELL))
+POWER_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) DERIVATIVE=$(DERIVATIVE) MACRO_MW="$(MACRO_MW)"
 
 .PHONY: power power-broken
 
@@ -833,6 +843,8 @@ signoff:
 # constraints and taps of the placed design, by the sign-off command
 ifeq ($(DERIVATIVE),hw10)
 EARLY_CONFIG = signoff/dea_hw10.toml
+else ifeq ($(DERIVATIVE),m8)
+EARLY_CONFIG = $(if $(filter narrow,$(VARIANT)),signoff/dea_1g25_m8_narrow.toml,signoff/dea_1g25_m8.toml)
 else ifeq ($(LOWPOWER),1)
 EARLY_CONFIG = $(if $(filter narrow,$(VARIANT)),signoff/dea_1g25_lp_narrow.toml,signoff/dea_1g25_lp.toml)
 else ifeq ($(GRADE),1g25)
@@ -926,9 +938,9 @@ SPARE_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220
 check-spares: $(RESULTS)/final.def
 	python3 scripts/check_spares.py $(RESULTS)/final.def $(SPARE_REACH) $(SPARE_LEFS)
 
-# the derivative has no layout without spares, so its refusal reads a copy
-# of its own with every spare cell taken out
-ifeq ($(DERIVATIVE),hw10)
+# the derivatives' refusal reads a copy of their own layout with every
+# spare cell taken out
+ifneq ($(filter hw10 m8,$(DERIVATIVE)),)
 SPARELESS_DEF = $(RESULTS)/spareless.def
 $(SPARELESS_DEF): $(RESULTS)/final.def
 	grep -v '^ *- spare[0-9]*_[0-9]*_' $< > $@

@@ -68,10 +68,16 @@ proc mean_arrival {pins} {
     expr {$sum / [llength $pins]}
 }
 
+set memories [row_memories]
+if {![llength $memories]} {
+    fail "no $memory_cell in the layout"
+    error "no row memories to check at the $corner corner"
+}
+
 set leads {}
 set insertions {}
 set worst_hold ""
-foreach memory [row_memories] {
+foreach memory $memories {
     set name [$memory getName]
     set registers [input_registers $memory]
     if {![llength $registers]} {

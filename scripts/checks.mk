@@ -156,9 +156,10 @@ check-vt-broken: $(CHECK_NETLIST)
 		cat $(CHECK_RESULTS)/check_vt_broken.log; echo "check-vt passed a netlist of mostly SLVT cells" >&2; exit 1; fi
 	cat $(CHECK_RESULTS)/check_vt_broken.log
 
-# row memory clocks of the low-power build. The bench's workload runs on the
-# netlist beside a monitor that counts the rising edges at each memory's clk
-# pin against the clocks with its ce_in high
+# row memory clocks of the low-power build and of the derivative with eight
+# memories. The bench's workload runs on the netlist beside a monitor that
+# counts the rising edges at each memory's clk pin against the clocks with
+# its ce_in high
 CHECK_DESIGN ?= design.json
 SRAM_CLOCK_RESULTS = $(CHECK_RESULTS)/sram_clock
 SRAM_CLOCK_BROKEN = $(CHECK_RESULTS)/sram_clock_broken
@@ -173,7 +174,7 @@ SRAM_CLOCK_TEST = +test=workload +seed=1 +period_ns=$(SRAM_CLOCK_PERIOD)
 # runs the workload
 define sram_clock_build
 	mkdir -p $(2)
-	python3 scripts/sram_clock_monitor.py $(1) $(2)/sram_clock_probes.sv
+	python3 scripts/sram_clock_monitor.py --memory-cell $(MEMORY_CELL) $(1) $(2)/sram_clock_probes.sv
 	@[ -n "$(SRAM_CLOCK_PERIOD)" ] || { echo "no bench or clk period in $(CHECK_DESIGN)" >&2; exit 1; }
 	printf '%s\n' $(SRAM_CLOCK_BENCH) tests/sram_clock/sram_clock_monitor.sv $(2)/sram_clock_probes.sv \
 		$(CELL_MODELS) $(MEMORY_MODEL) $(1) > $(2)/files.f
@@ -193,7 +194,8 @@ sram-clock: $(CHECK_NETLIST) $(CELL_MODELS) $(MEMORY_MODEL) tests/sram_clock/sra
 # and on that memory alone
 sram-clock-broken: $(CHECK_NETLIST) $(CELL_MODELS) $(MEMORY_MODEL) tests/sram_clock/sram_clock_monitor.sv
 	mkdir -p $(SRAM_CLOCK_BROKEN)
-	python3 scripts/sram_clock_monitor.py --bypass 0 $(CHECK_NETLIST) $(SRAM_CLOCK_BROKEN)/bypassed.v
+	python3 scripts/sram_clock_monitor.py --memory-cell $(MEMORY_CELL) --bypass 0 $(CHECK_NETLIST) \
+		$(SRAM_CLOCK_BROKEN)/bypassed.v
 	$(call sram_clock_build,$(SRAM_CLOCK_BROKEN)/bypassed.v,$(SRAM_CLOCK_BROKEN))
 	if $(call sram_clock_run,$(SRAM_CLOCK_BROKEN)); then \
 		echo "sram-clock passed a netlist with the clock gate of memory 0 bypassed" >&2; exit 1; fi

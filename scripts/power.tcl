@@ -1,5 +1,7 @@
 package require json
 
+source flow/config.tcl
+
 set run $::env(SIGNOFF_RUN)
 set output $::env(POWER_DIR)
 set platform $::env(PLATFORM_DIR)
@@ -22,8 +24,8 @@ close $design
 
 # the memory's read arc is read as combinational. With its clock arc, and no
 # clock defined, the timer gave the read data nets no switching power.
-set memory_lib $output/fakeram_256x128.lib
-set source [open $platform/lib/NLDM/fakeram_256x128.lib]
+set memory_lib $output/$memory_cell.lib
+set source [open $platform/lib/NLDM/$memory_cell.lib]
 set text [read $source]
 close $source
 if {[regsub -all {timing_type : rising_edge;} $text {timing_type : combinational;} text] == 0} {
@@ -314,6 +316,96 @@ foreach name {window cost rest} {
     puts [format "power: %-7s logic %.3f mW, registers %.3f mW" $name \
         [expr {$sum($name,logic) * 1e3}] [expr {$sum($name,registers) * 1e3}]]
 }
+
+# the kit's SRAM views charge the same clock energy whatever the word width,
+# so a second figure scales each SRAM's clock pin internal power by its word
+# bits over 128. That power is the drop in the SRAM's internal power with
+# its clock pin held still, after which the workload's activity is restored.
+# All clock pins change together, since every change recomputes every cell
+set srams {}
+foreach name [array names kind] {
+    if {$kind($name) eq "macro" && [[[$block findInst $name] getMaster] getName] eq $memory_cell} {
+        lappend srams $name
+    }
+}
+if {[llength $srams] == 0 || [llength $srams] != int($sum(sram,cells))} {
+    error "[llength $srams] $memory_cell instances, not the [expr {int($sum(sram,cells))}] macros of the sram group"
+}
+set word_bits 0
+foreach mterm [[[$block findInst [lindex $srams 0]] getMaster] getMTerms] {
+    if {[$mterm getIoType] eq "OUTPUT"} {
+        incr word_bits
+    }
+}
+set scale [expr {$word_bits / 128.0}]
+
+foreach name $srams {
+    set clock_pin($name) [pin_activity $instance($name) clk]
+    set running($name) [lindex [sta::instance_power $instance($name) typical] 0]
+}
+foreach name $srams {
+    sta::set_power_pin_activity [lindex $clock_pin($name) 0] 0.0 0.0
+}
+set clock_internal 0.0
+foreach name $srams {
+    set held [lindex [sta::instance_power $instance($name) typical] 0]
+    set clock_internal [expr {$clock_internal + $running($name) - $held}]
+}
+foreach name $srams {
+    sta::set_power_pin_activity {*}$clock_pin($name)
+}
+foreach name $srams {
+    set restored [lindex [sta::instance_power $instance($name) typical] 0]
+    if {abs($restored - $running($name)) > 1e-9 * $running($name)} {
+        error "the internal power of $name went from $running($name) to $restored W with its clock activity restored"
+    }
+}
+set clock_internal [expr {$clock_internal * 1e3}]
+set added [expr {$clock_internal * ($scale - 1.0)}]
+set sram_scaled [expr {$sum(sram,total) * 1e3 + $added}]
+set all_scaled [expr {$sum(all,total) * 1e3 + $added}]
+
+# fixed power of each SRAM: the sign-off run's own, its power item less the
+# Liberty sum, which must agree with the limits' value from make
+set fixed_limits [expr {[info exists ::env(MACRO_MW)] ? [string trim $::env(MACRO_MW)] : ""}]
+if {$fixed_limits ne "" && ![string is double -strict $fixed_limits]} {
+    error "MACRO_MW is '$fixed_limits', not one number: the sign-off limits disagree on $memory_cell"
+}
+set fixed ""
+if {[file readable $run/report.json]} {
+    set report [open $run/report.json]
+    set figures [dict get [json::json2dict [read $report]] figures]
+    close $report
+    if {[dict exists $figures power_mw]} {
+        set liberty 0.0
+        foreach key {internal_power_mw switching_power_mw leakage_power_mw} {
+            set liberty [expr {$liberty + [dict get $figures $key]}]
+        }
+        set fixed [expr {([dict get $figures power_mw] - $liberty) / [llength $srams]}]
+        set fixed_source "the sign-off run"
+        if {$fixed_limits ne "" && abs($fixed - $fixed_limits) > 0.001} {
+            error [format "fixed SRAM power: %.4f mW each in the sign-off run, %s mW in the limits" $fixed $fixed_limits]
+        }
+    }
+}
+if {$fixed eq ""} {
+    if {$fixed_limits eq ""} {
+        error "no fixed power of $memory_cell: the sign-off run has no power figure and MACRO_MW is not set"
+    }
+    set fixed $fixed_limits
+    set fixed_source "the limits"
+}
+set item [expr {$all_scaled + [llength $srams] * $fixed}]
+
+set table [open $output/sram_scaled.tsv w]
+puts $table "memory_cell\tsrams\tword_bits\tscale\tclock_internal_mw\tsram_mw\tsram_scaled_mw\tall_mw\tall_scaled_mw\tfixed_mw\tpower_item_mw"
+puts $table [join [list $memory_cell [llength $srams] $word_bits $scale $clock_internal [expr {$sum(sram,total) * 1e3}] \
+    $sram_scaled [expr {$sum(all,total) * 1e3}] $all_scaled $fixed $item] \t]
+close $table
+puts [format "power: sram scaled: clock pins of %d %s take %.3f mW, times %.2f for %d bits a word" \
+    [llength $srams] $memory_cell $clock_internal $scale $word_bits]
+puts [format "power: sram scaled: sram %.3f mW, all %.3f mW, power item %.3f mW with %.3f mW fixed an SRAM from %s" \
+    $sram_scaled $all_scaled $item $fixed $fixed_source]
 
 # share of the root clock's edges that each gate holds back
 set table [open $output/gating.tsv w]
