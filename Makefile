@@ -452,7 +452,9 @@ m8-patch-broken:
 # layout stages, each from the database of the one before
 FLOW_ENV = $(GRADE_ENV) OUTLINE="$(OUTLINE_LAYOUTS)" PLATFORM_DIR=$(PLATFORM_DIR) RESULTS=$(RESULTS) VARIANT=$(VARIANT) THREADS=$(THREADS) \
 	NETLIST=$(RELEASE_SYNTH) ROUTED=$(ROUTED)
-FLOW_COMMON = flow/common.tcl flow/config.tcl constraints/func.sdc
+# a derivative's own settings count as an input of every stage
+DERIVATIVE_CONFIG = $(if $(filter none,$(DERIVATIVE)),,flow/config_$(DERIVATIVE).tcl)
+FLOW_COMMON = flow/common.tcl flow/config.tcl constraints/func.sdc $(DERIVATIVE_CONFIG)
 
 define run_stage
 	@mkdir -p $(RESULTS)/logs

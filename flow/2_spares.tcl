@@ -21,6 +21,31 @@ foreach inst [$block getInsts] {
         puts $cells [format "slave %.3f %.3f" $x $y]
     }
 }
+
+# buffers that repair adds after this stage, such as those of the scan
+# enable's tree along the core edge, can stand where no cell stands yet, so
+# a layout may ask for the whole free core to be covered, on a 4 um grid
+if {[info exists spare_cover_core] && $spare_cover_core} {
+    set core [$block getCoreArea]
+    set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]} }]
+    set points 0
+    for {set x [expr {[$core xMin] / double($dbu) + 2.0}]} {$x < [$core xMax] / double($dbu)} {set x [expr {$x + 4.0}]} {
+        for {set y [expr {[$core yMin] / double($dbu) + 2.0}]} {$y < [$core yMax] / double($dbu)} {set y [expr {$y + 4.0}]} {
+            set free 1
+            foreach box $macros {
+                if {$x * $dbu >= [$box xMin] && $x * $dbu <= [$box xMax] && $y * $dbu >= [$box yMin] && $y * $dbu <= [$box yMax]} {
+                    set free 0
+                    break
+                }
+            }
+            if {$free} {
+                puts $cells [format "cell %.3f %.3f" $x $y]
+                incr points
+            }
+        }
+    }
+    puts "spares: $points points of the free core to cover"
+}
 close $cells
 puts [exec python3 flow/spare_groups.py $results/spare_cells.txt $spare_reach $results/spare_groups.txt]
 

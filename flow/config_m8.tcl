@@ -11,3 +11,8 @@ set pins_from_slot 1
 # from the early buffers run longer, in fewer and longer stages
 set memory_gate_span 80.0
 set memory_gate_stage 44.0
+
+# the spare groups cover the whole free core, since the scan enable's
+# repair buffers stand along the west core edge, where no cell stands at
+# global placement, and came out 45 to 46 um from the nearest group
+set spare_cover_core 1

@@ -37,6 +37,14 @@ set target_balance 10.0
 set target_excess 5.0
 set target_channel 12.0
 
+# the derivative with eight 256 x 256 memories holds two rows in each, and
+# each bank's four memories face one channel of 24 um
+set target_rows_per_memory 1
+if {[info exists ::env(DERIVATIVE)] && $::env(DERIVATIVE) eq "m8"} {
+    set target_rows_per_memory 2
+    set target_channel 24.0
+}
+
 # settings
 result [expr {abs($utilization($variant) * 100 - $target_utilization) < 1e-6}] \
     "flow utilization setting $utilization($variant) for $variant"
@@ -128,8 +136,9 @@ foreach inst [$block getInsts] {
 set memories [lmap pair [lsort -integer -index 0 $memories] { lindex $pair 1 }]
 set count [llength $memories]
 set half_width [expr {[info exists ::env(HALF_WIDTH)] ? $::env(HALF_WIDTH) : 8}]
-result [expr {$count == 2 * $half_width && $synthesized_memories == $count}] \
-    "$count row memories placed, $synthesized_memories in the netlist, [expr {2 * $half_width}] at half-width $half_width"
+set expected_memories [expr {2 * $half_width / $target_rows_per_memory}]
+result [expr {$count == $expected_memories && $synthesized_memories == $count}] \
+    "$count row memories placed, $synthesized_memories in the netlist, $expected_memories at half-width $half_width"
 set per_bank [expr {$count / 2}]
 set mirrored [expr {(($per_bank + 1) / 2) % 2 == 1}]
 set index 0

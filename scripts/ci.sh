@@ -77,6 +77,7 @@ for variant in base narrow; do
     run "m8-floorplan $variant" make check-floorplan VARIANT=$variant $m8
     run "m8-early $variant" make early VARIANT=$variant $m8
 done
+run m8-floorplan-refusal make check-floorplan-test $m8
 
 # synthesis and the flow through placement, which stops on an unconstrained
 # endpoint, a constraint that matches nothing, a misplaced macro or an
