@@ -74,3 +74,6 @@ foreach {name options} $classes {
     puts [format "class %-34s setup %7.1f ps  %s -> %s" $name [get_property $path slack] $start $end]
 }
 report_checks -path_delay max -group_path_count 5 -format end
+
+# the worst read of a row memory in full, with the memory's derated arc
+report_checks -path_delay max -through $memory_outputs -format full -digits 1

@@ -315,3 +315,251 @@ and the sign-off's ``frozen`` item refused the first layout for it. The
 derivative places every pin where its slot's release 1.1 layout has it
 (``pins_from_slot``), and the floorplan log and the ``frozen`` item show the
 226 signal pins unchanged.
+
+Layout and sign-off
+-------------------
+
+Both revisions were laid out from the frozen netlist with the chosen
+floorplan (``make final views DERIVATIVE=m8``) and met timing on their first
+routed layout. The first layouts were changed twice before sign-off, each
+time for a cause that the own checks or the sign-off command named:
+
+* The pins. The ``frozen`` item of the first whole run of base failed on 148
+  pins one track off the slot (see Floorplan). Every pin is now placed where
+  the slot's layout has it.
+* The spare reach. ``make check-spares`` failed on narrow at 46.3 um, and on
+  both revisions at 45.3 um after a shorter reach of the spare cover at
+  global placement (27 um). The cells out of reach were buffers of the scan
+  enable's tree, which repair lays along the west core edge after the spare
+  stage, where no cell stood when the groups were placed. The spare cover now
+  takes the whole free core, on a 4 um grid, besides the cells: 61 (base)
+  and 53 (narrow) groups, 32.7 and 29.0 um to the farthest logic cell.
+
+The power of the first routed layout of each revision was measured before
+these changes (``signoff run ... --only power``, own output folders):
+105.5 mW (base) and 105.74 mW (narrow), against the estimate of 106.7 and
+106.6 mW. The power of the final layouts is in the table below.
+
+The figures are of the whole sign-off runs of the final layouts in the
+workspace (``signoff run signoff/dea_1g25_m8.toml --record`` and
+``signoff/dea_1g25_m8_narrow.toml``), whose DEFs the clean-clone ``make
+signoff`` built byte for byte, the own checks on the same layouts, and the
+flow's timer on the extracted wires for the path classes (``make
+path-classes``).
+
+.. list-table:: Sign-off of the derivative
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Narrow
+   * - Verdict (``--record``)
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 29 checks
+   * - Power item (goal 135 mW)
+     - 106.25 mW
+     - 105.74 mW
+   * - Setup at SS, worst path
+     - +22.5 ps, ``u_input.depth_read[0]`` to ``u_input.depth_weight[7]``
+     - +32.9 ps, ``u_input.color_read[1]`` to ``u_input.depth_tolerance[4]``
+   * - Hold at FF, worst path
+     - +8.1 ps, ``s_axi_aresetn`` to ``u_registers.slave_reset_pin``
+     - +6.6 ps, ``s_axi_awaddr[0]`` to ``u_registers.write_address[0]``
+   * - Cascade across the spine (flow's timer)
+     - +411.2 ps
+     - +437.8 ps
+   * - SRAM read, clock to ``rd_out``, with the 10% derate
+     - 239.8 ps
+     - 239.8 ps
+   * - Cells synthesized, placed
+     - 41,495, 50,695
+     - 41,495, 50,360
+   * - Standard-cell area, utilization
+     - 8,961.8 um2, 43.7%
+     - 8,928.2 um2, 47.6%
+   * - SLVT share
+     - 3.9%
+     - 3.7%
+   * - IR drop, ``VDD`` and ``VSS``
+     - 0.69%, 0.70%
+     - 0.77%, 0.70%
+   * - Coverage, mutants
+     - 99.7% lines, 99.7% branches; 29 of 30 and 20 of 20
+     - the same RTL and bench
+
+The one mutant that survives (32, ``core_reset`` held at 0 for
+``error_event`` in ``dea_input``) differs from the RTL only after a core
+reset shorter than the specified minimum, as the same mutant of the
+derivative at half-width 10 does. The locked bench does not catch it.
+
+Power by group
+~~~~~~~~~~~~~~
+
+``make power DERIVATIVE=m8`` on the whole runs, typical corner, against the
+low-power build of the same revision and the estimate (kit's view):
+
+.. list-table:: Power by group (mW)
+   :header-rows: 1
+
+   * - Group
+     - Low-power, base
+     - Estimate, base
+     - Derivative, base
+     - Low-power, narrow
+     - Estimate, narrow
+     - Derivative, narrow
+   * - Row SRAMs, kit's view
+     - 43.295
+     - 21.98
+     - 21.864
+     - 43.323
+     - 22.01
+     - 21.919
+   * - Row SRAMs, clock energy scaled by the bits
+     - 43.295
+     - 42.13
+     - 42.016
+     - 43.323
+     - 42.16
+     - 42.071
+   * - Clock trees
+     - 11.002
+     - about 10.75
+     - 10.643
+     - 10.982
+     - about 10.75
+     - 10.077
+   * - Window
+     - 20.380
+     - 20.38
+     - 20.223
+     - 20.359
+     - 20.36
+     - 20.236
+   * - Cost unit
+     - 0.153
+     - 0.15
+     - 0.149
+     - 0.144
+     - 0.14
+     - 0.148
+   * - Spares
+     - 0.164
+     - 0.16
+     - 0.201
+     - 0.157
+     - 0.16
+     - 0.173
+   * - Rest
+     - 5.294
+     - about 5.24
+     - 5.167
+     - 5.213
+     - about 5.16
+     - 5.185
+   * - All (Liberty), kit's view
+     - 80.288
+     - 58.68
+     - 58.247
+     - 80.178
+     - 58.59
+     - 57.738
+   * - Power item, kit's view (sign-off)
+     - 128.29
+     - 106.7
+     - 106.25
+     - 128.18
+     - 106.6
+     - 105.74
+   * - Power item, clock energy scaled by the bits
+     - 128.29
+     - 126.8
+     - 126.40
+     - 128.18
+     - 126.7
+     - 125.89
+
+The scaled figure multiplies each SRAM's clock pin power, measured in the
+power run as the drop in its internal power with its clock held still
+(20.152 mW for the eight), by 256 / 128. Both figures meet the goal. The
+clock trees came out 0.36 mW (base) and 0.91 mW (narrow) under the low-power
+build's, more than estimated for the branches alone: the narrow tree has
+919 cells against the low-power build's 1,240. The spares draw more with
+their 134 and 114 flops.
+
+Every SRAM gate is closed on 25.09% of the clocks (enable and ``ce_in``
+high in 74.90%), as in the low-power build. ``make sram-clock`` counts
+61,457 rising edges at each SRAM in 82,036 clocks, equal to its clocks with
+``ce_in`` high, 8 of 8 in both revisions, and ``make sram-clock-broken``
+fails on SRAM 0 alone in a copy with its gate bypassed.
+
+SRAM clocks
+~~~~~~~~~~~
+
+``make memory-clocks DERIVATIVE=m8``, one session a corner on the views'
+parasitics:
+
+.. list-table:: SRAM clock lead over the input registers, and input hold
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Narrow
+   * - Lead at SS, TT, FF
+     - 57.0 to 79.4, 47.4 to 61.1, 40.8 to 50.1 ps
+     - 50.9 to 77.9, 47.3 to 66.2, 42.3 to 59.5 ps
+   * - Worst SRAM input hold at FF
+     - +14.5 ps (SRAM 0, ``wd_in[223]``)
+     - +16.4 ps (SRAM 7, ``wd_in[94]``)
+   * - Worst SRAM clock transition at SS (limit 227 ps)
+     - 75.2 ps
+     - 64.2 ps
+   * - Worst gate enable setup at SS
+     - +274.1 ps
+     - +198.0 ps
+
+``make memory-clocks-broken`` refuses the spare base's ungated SRAMs (16
+``FAIL`` lines in each revision).
+
+Own checks
+~~~~~~~~~~
+
+On both final netlists and layouts, each passing and each refusal seen
+failing: ``frozen-equivalence`` (equivalent, with 134 and 114 unused spare
+flops listed and counted) and its swapped-input refusal (not equivalent);
+``scan-shift`` (32 chains of 127 to 539 flops, 1,080 cycles); ``check-vt``;
+``check-floorplan`` with the slot refusal (``check-floorplan-slot-broken``);
+``check-spares`` and its refusal of a copy without spares; ``sram-clock``
+and ``memory-clocks`` with their refusals; ``four-state`` on the patched RTL.
+``make m8-patch-broken`` refuses a memory patch that changes the bench
+(``FAIL  tb/dea_tb.sv (changed)``).
+
+Channel congestion after the clock tree of the final layouts (``make
+channel-congestion``), against the low-power build's, at the pins and at the
+mouths:
+
+.. list-table:: Layer use in the pin channels at global route
+   :header-rows: 1
+
+   * - Layer
+     - Low-power, base
+     - Derivative, base
+     - Low-power, narrow
+     - Derivative, narrow
+   * - M4
+     - 26.2%, 20.2%
+     - 23.4%, 19.2%
+     - 26.1%, 22.2%
+     - 23.4%, 20.6%
+   * - M5
+     - 43.8%, 48.2%
+     - 40.3%, 34.1%
+     - 43.2%, 47.5%
+     - 40.3%, 34.5%
+   * - M7
+     - 53.5%, 60.1%
+     - 44.0%, 40.1%
+     - 53.4%, 60.2%
+     - 44.6%, 41.4%
+
+No global routing cell overflows on any layer.
