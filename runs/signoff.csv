@@ -41,6 +41,34 @@ dea-1g25-lp-narrow,setup_slack_ns,0.021337
 dea-1g25-lp-narrow,synth_cells,41408
 dea-1g25-lp-narrow,timed_endpoints,71820
 dea-1g25-lp-narrow,wire_length_um,508184
+dea-1g25-m8-base,bench_cycles,82036
+dea-1g25-m8-base,bench_pixels_per_clock,1
+dea-1g25-m8-base,cell_area_um2,8961.77
+dea-1g25-m8-base,core_area_um2,72319.6
+dea-1g25-m8-base,die_area_um2,74754.1
+dea-1g25-m8-base,excepted_endpoints,0
+dea-1g25-m8-base,exceptions,2
+dea-1g25-m8-base,hold_slack_ns,0.008135
+dea-1g25-m8-base,period_ns,0.8
+dea-1g25-m8-base,power_mw,106.247
+dea-1g25-m8-base,setup_slack_ns,0.02252
+dea-1g25-m8-base,synth_cells,41487
+dea-1g25-m8-base,timed_endpoints,71672
+dea-1g25-m8-base,wire_length_um,471584
+dea-1g25-m8-narrow,bench_cycles,82036
+dea-1g25-m8-narrow,bench_pixels_per_clock,1
+dea-1g25-m8-narrow,cell_area_um2,8928.18
+dea-1g25-m8-narrow,core_area_um2,66278.3
+dea-1g25-m8-narrow,die_area_um2,68584.3
+dea-1g25-m8-narrow,excepted_endpoints,0
+dea-1g25-m8-narrow,exceptions,2
+dea-1g25-m8-narrow,hold_slack_ns,0.006556
+dea-1g25-m8-narrow,period_ns,0.8
+dea-1g25-m8-narrow,power_mw,105.738
+dea-1g25-m8-narrow,setup_slack_ns,0.03288
+dea-1g25-m8-narrow,synth_cells,41487
+dea-1g25-m8-narrow,timed_endpoints,71632
+dea-1g25-m8-narrow,wire_length_um,465705
 dea-1g25-metal-base,bench_cycles,82036
 dea-1g25-metal-base,bench_pixels_per_clock,1
 dea-1g25-metal-base,cell_area_um2,9092.95
