@@ -793,3 +793,159 @@ Spare population, for a later metal change:
 Scan: 16,818 (base) and 16,812 (narrow) flops in 32 chains, 31 of the
 ``clk`` domain of 538 or 539 flops and one of ``s_axi_aclk`` (131 and 127),
 with the spare flops among them.
+
+Derivative with eight 256 x 256 row memories
+--------------------------------------------
+
+The derivative ``dea_1g25_m8`` keeps release 1.2's ports, pins, pin order,
+outline, supply pins, bands, port budgets and behaviour in each revision, so
+firmware cannot tell it from release 1.2 or the low-power build. ``make
+final views DERIVATIVE=m8`` writes its views in ``build/1g25/m8/VARIANT/views``
+and checks them against its final DEF and GDS. Figures here are of the
+layouts that its whole sign-off runs judged (runs/dea_1g25_m8.rst).
+
+Its macros are eight ``fakeram7_256x256`` (33.25 x 84 um), four a bank in
+two columns and two macro rows, named
+``u_row_buffer.sram[k].u_row_memory.u_memory`` for k = 0 to 7. SRAM k holds
+the buffer's rows 2k and 2k + 1. A memory test collar or repair register of
+the SoC attaches to these eight instances. Each SRAM clock passes its own gate
+(``u_row_buffer.sram[k].u_row_memory.u_clock_gate``), whose test enable is
+``scan_en``.
+
+Insertion delays at the SRAM clock pins and at the registers of each clock
+(``make memory-clocks`` and ``make insertion-delays`` with ``DERIVATIVE=m8``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Revision
+     - Slow
+     - Typical
+     - Fast
+   * - SRAM clock pins
+     - base
+     - 229.9 to 255.9 ps
+     - 168.3 to 185.6 ps
+     - 131.7 to 146.2 ps
+   * - SRAM clock lead over the SRAM's input registers
+     - base
+     - 57.0 to 79.4 ps
+     - 47.4 to 61.1 ps
+     - 40.8 to 50.1 ps
+   * - ``clk`` registers, mean
+     - base
+     - 280.4 ps
+     - 207.9 ps
+     - 167.2 ps
+   * - ``s_axi_aclk`` registers, mean
+     - base
+     - 291.5 ps
+     - 211.5 ps
+     - 164.4 ps
+   * - SRAM clock pins
+     - narrow
+     - 219.5 to 247.2 ps
+     - 156.2 to 175.7 ps
+     - 121.1 to 134.8 ps
+   * - SRAM clock lead over the SRAM's input registers
+     - narrow
+     - 50.9 to 77.9 ps
+     - 47.3 to 66.2 ps
+     - 42.3 to 59.5 ps
+   * - ``clk`` registers, mean
+     - narrow
+     - 270.1 ps
+     - 201.9 ps
+     - 163.8 ps
+   * - ``s_axi_aclk`` registers, mean
+     - narrow
+     - 270.7 ps
+     - 196.2 ps
+     - 152.6 ps
+
+Every SRAM input meets its 50 ps hold, by +14.5 ps (base) and +16.4 ps
+(narrow) at FF.
+
+Port timing (flow's timer on the extracted wires, worst setup slack of each
+class, ``make path-classes``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Base
+     - Narrow
+   * - Stream inputs
+     - +49.7 ps (``out_tready``)
+     - +38.2 ps (``depth_tvalid``)
+   * - Stream outputs and readys
+     - +209.2 ps
+     - +232.1 ps
+   * - ``s_axi_*``
+     - +512.3 ps
+     - +554.1 ps
+
+Power on the workload bench at the typical corner, by group of the power
+report (``make power``). The sign-off adds 6 mW for each SRAM. The kit's
+view charges each 256 x 256 the clock energy of a 256 x 128, and the second
+SRAM figure doubles it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Base
+     - Narrow
+   * - Row SRAMs, kit's view
+     - 21.86 mW
+     - 21.92 mW
+   * - Row SRAMs, clock energy scaled by the bits of an access
+     - 42.02 mW
+     - 42.07 mW
+   * - Clock trees
+     - 10.64 mW
+     - 10.08 mW
+   * - Window
+     - 20.22 mW
+     - 20.24 mW
+   * - Cost unit, spares, rest
+     - 5.52 mW
+     - 5.51 mW
+   * - Liberty power, kit's view
+     - 58.25 mW
+     - 57.74 mW
+   * - With 6 mW for each SRAM, kit's view
+     - 106.2 mW
+     - 105.7 mW
+   * - With 6 mW for each SRAM, scaled clock energy
+     - 126.4 mW
+     - 125.9 mW
+   * - Static IR drop, ``VDD``, ``VSS``
+     - 0.69%, 0.70%
+     - 0.77%, 0.70%
+
+Spare population, for a later metal change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Narrow
+   * - Groups (with register slave flops in reach)
+     - 61 (6)
+     - 53 (4)
+   * - Spare cells and ties
+     - 1,169 and 140
+     - 989 and 118
+   * - Spare flops
+     - 134
+     - 114
+   * - Farthest logic cell from a spare of each type
+     - 32.7 um
+     - 29.0 um
+
+Scan: 16,834 (base) and 16,814 (narrow) flops in 32 chains, 31 of the
+``clk`` domain of 538 or 539 flops and one of ``s_axi_aclk`` (131 and 127),
+with the spare flops among them.

@@ -1,6 +1,64 @@
 Release notes
 =============
 
+Derivative with eight 256 x 256 row memories
+--------------------------------------------
+
+The derivative ``dea_1g25_m8`` is the low-power build of the 1.25 GHz grade
+with its sixteen ``fakeram_256x128`` row SRAMs replaced by eight
+``fakeram7_256x256``, each holding two rows of the buffer in one word. It
+carries release 1.2's function, ports, pins, pin order, outlines and port
+timing, and ``VERSION`` reads 0x00000102, so firmware cannot tell it from
+release 1.2 or the low-power build. Both revisions are new full-layer layouts
+from one frozen netlist (``make final views DERIVATIVE=m8``), with spare
+groups over the whole free core.
+
+Each bank holds its four SRAMs in two columns that face one 24 um pin
+channel. The SRAMs keep the slot schedule of the row buffer and their clock
+gates, so each gate is closed in 25.1% of the clocks, as before, and each
+SRAM clock keeps its lead over its input registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Narrow
+   * - Sign-off
+     - SIGNOFF PASS, 29 checks (``--record``)
+     - SIGNOFF PASS, 29 checks (``--record``)
+   * - Macros
+     - 8 ``fakeram7_256x256``, 22,344 um2
+     - 8 ``fakeram7_256x256``, 22,344 um2
+   * - Power on the workload, kit's SRAM view (goal 135 mW)
+     - 106.2 mW (low-power build: 128.3 mW)
+     - 105.7 mW (low-power build: 128.2 mW)
+   * - The same with the SRAM clock energy scaled by the bits of an access
+     - 126.4 mW
+     - 125.9 mW
+   * - Setup, hold
+     - +22.5 ps (slow), +8.1 ps (fast)
+     - +32.9 ps (slow), +6.6 ps (fast)
+   * - SRAM clock lead at SS, worst SRAM input hold at FF
+     - 57.0 to 79.4 ps, +14.5 ps
+     - 50.9 to 77.9 ps, +16.4 ps
+   * - Cells synthesized, in the final netlist
+     - 41,495, 50,695
+     - 41,495, 50,360
+   * - Utilization, SLVT share
+     - 43.7%, 3.9%
+     - 47.6%, 3.7%
+   * - IR drop, ``VDD`` and ``VSS``
+     - 0.69%, 0.70%
+     - 0.77%, 0.70%
+
+The kit's SRAM view charges the 256 x 256 the clock energy of the 256 x 128,
+so the sign-off power counts eight SRAM clocks at the old energy. The second
+power figure doubles that energy and is the one to plan a power budget with.
+The integration notes (Derivative with eight 256 x 256 row memories) give
+the SRAM clock insertion delays and the other figures for the SoC, and the
+run record is runs/dea_1g25_m8.rst.
+
 Low-power build of the 1.25 GHz grade
 -------------------------------------
 
