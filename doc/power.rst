@@ -401,6 +401,52 @@ saving of the select register's own gate is not counted here.
 The saving is the power of the cost registers' clock pins and of the six gated
 clock nets. It is 1.1% of the power item's 137.4 mW.
 
+Eight-SRAM derivative
+---------------------
+
+The derivative ``dea_1g25_m8`` has eight ``fakeram7_256x256`` row SRAMs in
+place of sixteen ``fakeram_256x128``, each behind its own clock gate, and
+the power item adds 6 mW for each of them, 48 mW in all as before. The kit's
+Liberty view charges the wider SRAM the same 1.345 pJ on each clock edge as
+the narrower one, so eight SRAMs show half the clock power of sixteen. A
+memory of twice the width senses and writes twice the columns on each
+access, so the report gives the SRAM group a second time with each SRAM's
+clock pin power multiplied by its word bits over 128. That power is measured
+in the run as the drop in the SRAM's internal power with its clock held
+still, and the power item is formed again with it (``sram_scaled.tsv``).
+
+.. list-table:: Power on the workload, TT (mW)
+   :header-rows: 1
+
+   * - Group
+     - Base
+     - Narrow
+   * - Row SRAMs, kit's view
+     - 21.864
+     - 21.919
+   * - Row SRAMs, clock energy scaled by the bits
+     - 42.016
+     - 42.071
+   * - Clock trees
+     - 10.643
+     - 10.077
+   * - Window
+     - 20.223
+     - 20.236
+   * - Cost unit, spares, rest
+     - 5.517
+     - 5.506
+   * - Block, Liberty figure (kit's view)
+     - 58.247
+     - 57.738
+   * - Power item, kit's view, scaled clock energy
+     - 106.25, 126.40
+     - 105.74, 125.89
+
+The goal of 135 mW holds with either figure. The low-power build's figures,
+the estimate written before the RTL changed and the saving by group are in
+runs/.
+
 Making the figures
 ------------------
 
