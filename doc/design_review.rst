@@ -491,10 +491,11 @@ after the review row.
        The derivative's configurations share a part of their own that
        declares ``fakeram7_256x256``, and its design description names it.
      - ``signoff run signoff/dea_1g25_m8.toml --early`` on the first placed
-       layout, ``sdc`` 21 of 21 in both modes; the SRAM read arc in the
-       whole runs' path reports; the earlier netlists reproduce their frozen
-       sums and the earlier layouts their recorded sums in ``make signoff``
-       (runs/dea_1g25_m8.rst).
+       layout, ``sdc`` 21 of 21 in both modes, and the ``sdc`` item of both
+       whole runs; the SRAM read arc at 239.8 ps in the full path of ``make
+       path-classes DERIVATIVE=m8``; the earlier netlists reproduce their
+       frozen sums and the thirteen released layouts their recorded sums in
+       the clean-clone ``make signoff`` (runs/dea_1g25_m8.rst).
    * - W2
      - A goal of 120 mW would certify a saving that the kit's view alone
        makes: it charges the 256 x 256 the same 1.345 pJ an edge as the
