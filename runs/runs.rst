@@ -5,7 +5,7 @@ Every run that decided something, in order. Timing is at the slow corner for
 setup and the worse of the slow and fast corners for hold, in ``func``.
 Records: synthesis_half_width, first_placement, first_route, signoff_base,
 signoff_narrow, mutant_survivors, closure, frozen_netlist, release, eco,
-grade_1g25, release_1_2, dea_hw10.
+grade_1g25, release_1_2, dea_hw10, dea_1g25_lp, dea_1g25_m8.
 
 .. list-table::
    :header-rows: 1
@@ -389,3 +389,57 @@ grade_1g25, release_1_2, dea_hw10.
      - 0, whole run's draw
      - 9,003, 8,961
      - dea_1g25_lp
+   * - Eight-SRAM derivative, synthesis at 0.8 ns
+     - synthesis, frozen
+     -
+     -
+     -
+     -
+     -
+     - 6,479 (41,495 cells)
+     - dea_1g25_m8
+   * - Eight-SRAM derivative, base, facing pair and spine-facing arrangements placed and globally routed
+     - global route
+     - +69.2, +63.4 ps (ideal clocks)
+     - 0
+     -
+     - 0
+     -
+     - 8,900 (placed)
+     - dea_1g25_m8
+   * - Eight-SRAM derivative, base, first routed layout, first whole run
+     - sign-off, ``frozen`` failed on 148 pins off the slot
+     - +29.9 ps
+     - 0
+     - +8.1 ps
+     - 0
+     - 0, whole run's draw
+     -
+     - dea_1g25_m8
+   * - Eight-SRAM derivative, both revisions, spare reach at 27 um
+     - own check ``check-spares`` failed at 45.3 um
+     - +25.0, +26.4 ps (flow)
+     - 0
+     -
+     - 0
+     -
+     -
+     - dea_1g25_m8
+   * - Eight-SRAM derivative, base, sign-off (``--record``)
+     - sign-off, SIGNOFF PASS
+     - +22.5 ps
+     - 0
+     - +8.1 ps
+     - 0
+     - 0, whole run's draw
+     - 8,962
+     - dea_1g25_m8
+   * - Eight-SRAM derivative, narrow, sign-off (``--record``)
+     - sign-off, SIGNOFF PASS
+     - +32.9 ps
+     - 0
+     - +6.6 ps
+     - 0
+     - 0, whole run's draw
+     - 8,928
+     - dea_1g25_m8
