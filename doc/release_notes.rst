@@ -25,8 +25,8 @@ SRAM clock keeps its lead over its input registers.
      - Base
      - Narrow
    * - Sign-off
-     - SIGNOFF PASS, 29 checks (``--record``)
-     - SIGNOFF PASS, 29 checks (``--record``)
+     - SIGNOFF PASS, 29 checks (``--record``), 30 (``--release``)
+     - SIGNOFF PASS, 29 checks (``--record``), 30 (``--release``)
    * - Macros
      - 8 ``fakeram7_256x256``, 22,344 um2
      - 8 ``fakeram7_256x256``, 22,344 um2

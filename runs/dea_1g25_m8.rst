@@ -353,9 +353,9 @@ path-classes``).
    * - Figure
      - Base
      - Narrow
-   * - Verdict (``--record``)
-     - SIGNOFF PASS, 29 checks
-     - SIGNOFF PASS, 29 checks
+   * - Verdict (``--record``, ``--release``)
+     - SIGNOFF PASS, 29 checks; 30 with ``--release``, record 16 of 16
+     - SIGNOFF PASS, 29 checks; 30 with ``--release``, record 16 of 16
    * - Power item (goal 135 mW)
      - 106.25 mW
      - 105.74 mW

@@ -443,3 +443,12 @@ grade_1g25, release_1_2, dea_hw10, dea_1g25_lp, dea_1g25_m8.
      - 0, whole run's draw
      - 8,928
      - dea_1g25_m8
+   * - Eight-SRAM derivative, both revisions, ``--release``
+     - sign-off, SIGNOFF PASS (record 16 of 16)
+     - +22.5, +32.9 ps
+     - 0
+     - +8.1, +6.6 ps
+     - 0
+     - 0, whole run's draw and four more each
+     - 8,962, 8,928
+     - dea_1g25_m8
