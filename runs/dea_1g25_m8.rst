@@ -524,6 +524,11 @@ parasitics:
 Own checks
 ~~~~~~~~~~
 
+DRC: five draws in each revision, the whole runs' draw and seeds 1 to 4
+(``signoff run ... --only drc --seed N``), 0 violations. They cover 317 of
+777 windows (40.8%) of base and 288 of 714 (40.3%) of narrow, listed in
+runs/drc_windows_1g25_m8_base.txt and runs/drc_windows_1g25_m8_narrow.txt.
+
 On both final netlists and layouts, each passing and each refusal seen
 failing: ``frozen-equivalence`` (equivalent, with 134 and 114 unused spare
 flops listed and counted) and its swapped-input refusal (not equivalent);
