@@ -57,7 +57,9 @@ so the sign-off power counts eight SRAM clocks at the old energy. The second
 power figure doubles that energy and is the one to plan a power budget with.
 The integration notes (Derivative with eight 256 x 256 row memories) give
 the SRAM clock insertion delays and the other figures for the SoC, and the
-run record is runs/dea_1g25_m8.rst.
+run record is runs/dea_1g25_m8.rst. The figures are of the sign-off runs at
+commit 45cac92, which ``make signoff`` in a clean clone of that commit gave
+again (68 of 68 steps, 115 min).
 
 Low-power build of the 1.25 GHz grade
 -------------------------------------

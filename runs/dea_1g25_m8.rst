@@ -342,8 +342,8 @@ these changes (``signoff run ... --only power``, own output folders):
 
 The figures are of the whole sign-off runs of the final layouts in the
 workspace (``signoff run signoff/dea_1g25_m8.toml --record`` and
-``signoff/dea_1g25_m8_narrow.toml``), whose DEFs the clean-clone ``make
-signoff`` built byte for byte, the own checks on the same layouts, and the
+``signoff/dea_1g25_m8_narrow.toml``), which the clean-clone ``make
+signoff`` gave again figure for figure, the own checks on the same layouts, and the
 flow's timer on the extracted wires for the path classes (``make
 path-classes``).
 
@@ -391,6 +391,43 @@ The one mutant that survives (32, ``core_reset`` held at 0 for
 ``error_event`` in ``dea_input``) differs from the RTL only after a core
 reset shorter than the specified minimum, as the same mutant of the
 derivative at half-width 10 does. The locked bench does not catch it.
+
+Clean-clone ``make signoff``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff THREADS=8`` in a clean clone of commit 45cac92, with an empty
+build folder and an empty home folder, passed 68 steps, 0 failed, in
+6,928 s (1:55:28 wall clock, 36,307 s of processor time, 13.9 GB at most;
+a CI run shared the machine for its first 32 min). In order:
+
+* synthesis of every level and both patch checks' refusals (1 min);
+* the layouts of every level, 15 in all (22 min), and the thirteen
+  released final DEFs equal to runs/release_layouts.sha256;
+* ``--only sdc,slack`` of each released layout, 13 of 13 with both items
+  passed (57 min);
+* the whole sign-off of ``dea-1g25-m8-base`` and ``dea-1g25-m8-narrow``
+  with ``--record``, SIGNOFF PASS with 29 checks each, which rewrote
+  runs/signoff.csv with its committed figures unchanged (27 min);
+* four-state, power by group in both revisions and the power report's
+  refusal of a workload without the cost unit's gate activity, then in each
+  revision equivalence and its refusal, scan shift, check-vt, the floorplan
+  check, the spare reach and its refusal, the SRAM clock activity and the
+  SRAM clocks with their refusals, and the slot refusal, each with the
+  figures given in this record (8 min).
+
+The final DEFs that it built have these SHA-256 sums:
+
+* ``build/1g25/m8/base/final.def``:
+  751b5aea7ca615381aa2f579a34d4f4589bd9430c9b85e67edcdc214e008e5e0
+* ``build/1g25/m8/narrow/final.def``:
+  0161fdf165b1738fd0378c8b54e2abbe2187838307503210572fef33613d484f
+
+An earlier clean-clone ``make signoff``, of commit 1f9a57c, built both DEFs
+byte for byte as the workspace did and gave the same whole sign-off
+figures. A machine stop ended it before its last own checks, so it stands
+as incomplete and is not counted. The workspace's build folder was lost
+with that machine. The ``--release`` runs and the DRC draws ran on the
+workspace's layouts, whose sign-off figures are the same.
 
 Power by group
 ~~~~~~~~~~~~~~

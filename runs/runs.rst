@@ -452,3 +452,14 @@ grade_1g25, release_1_2, dea_hw10, dea_1g25_lp, dea_1g25_m8.
      - 0, whole run's draw and four more each
      - 8,962, 8,928
      - dea_1g25_m8
+   * - Clean-clone ``make signoff`` of 45cac92, every level with the
+       eight-SRAM derivative (68 of 68 steps, 115 min)
+     - sign-off, SIGNOFF PASS on both revisions of the eight-SRAM
+       derivative, thirteen released layouts equal to their sums
+     - +22.5, +32.9 ps
+     - 0
+     - +8.1, +6.6 ps
+     - 0
+     - 0, whole run's draw
+     - 8,962, 8,928
+     - dea_1g25_m8
