@@ -83,9 +83,9 @@ asserted. ``rst_n`` must stay low for at least 4 ``clk`` cycles and
 Either reset can be asserted alone. A core reset loses the frame in flight and
 keeps the register settings. The unit then discards each input stream up to
 its next start-of-frame pixel. A slave reset returns every register to its
-reset value while the core runs on with the settings of the running frame. The
-next frame then starts with the reset values unless the settings are written
-again before its start. The readys of each domain are low from the first edge
+reset value while the core runs on with the settings of the running frame. It
+counts as a write of the reset values, which reaches a frame as the interface
+specification gives in its section Settings and the frame boundary. The readys of each domain are low from the first edge
 of its reset, as the interface specification gives in its section Resets.
 
 Streams
@@ -93,9 +93,9 @@ Streams
 
 With ``HW`` the search half-width and ``W`` the stripe width, the sources
 must leave a vertical blanking of at least ``2 HW W + 32`` clocks between
-frames (16,416 clocks for a 1,024-pixel stripe at ``HW`` = 8), counted
-from the last pair of a frame to the first cycle in which the next
-start-of-frame pair is offered. With less, the unit still works, but holds the
+frames, with ``W`` the width of the frame that ends (16,416 clocks for a
+1,024-pixel stripe at ``HW`` = 8), counted from the last pair of a frame to
+the first cycle in which the next start-of-frame pair is offered. With less, the unit still works, but holds the
 sources while it flushes. The latency bound of ``2 HW`` lines plus 48 clocks
 holds when the sources pause only between lines and the renderer is ready.
 
@@ -562,8 +562,8 @@ The derivative ``dea_hw10`` has the ports, pin edges and layers, port
 budgets, clocks, resets, scan ports and behaviour of release 1.2 at the
 1.125 GHz part's clocks, with ``HALF_WIDTH`` 10: the ID register's low byte
 reads 10, and the sources must leave a vertical blanking of at least
-``2 HW W + 32`` clocks between frames (20,512 clocks for a 1,024-pixel
-stripe). The latency bound is 20 lines plus 48 clocks. ``make final views
+``2 HW W + 32`` clocks between frames, with ``W`` the width of the frame that
+ends (20,512 clocks for a 1,024-pixel stripe). The latency bound is 20 lines plus 48 clocks. ``make final views
 DERIVATIVE=hw10`` writes the same view files as above in
 ``build/hw10/base/views`` and checks them against its final DEF and GDS.
 Figures here are of the layout that the derivative's whole sign-off run

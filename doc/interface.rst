@@ -185,7 +185,8 @@ Errors
 ~~~~~~
 
 Each error sets a sticky flag in the ``ERROR`` register. The pair that carries
-the fault is handled as listed, and processing goes on. A *fill pixel* is a
+the fault is handled as listed, and processing goes on. A pair is handled by
+the first row that it meets and sets only that row's flag. A *fill pixel* is a
 pixel with every field 0 that the unit inserts itself.
 
 .. list-table::
@@ -216,7 +217,8 @@ pixel with every field 0 that the unit inserts itself.
        to and including the next pair with ``tlast``. If that pair carries
        ``tuser[1]`` on both pixels, the frame ends after the line. A pair in the
        discard that has ``tuser[0]`` or disagreeing markers is handled as in the
-       first two rows, with the line already complete.
+       first two rows, with the line already complete. Such a pair with
+       disagreeing markers sets ``MARKER_MISMATCH`` only and is dropped.
    * - A pixel is discarded while the unit waits for a start of frame
      - ``DISCARD``
      - None further. This includes the discard after reset.
@@ -355,7 +357,8 @@ The slave has one outstanding write and one outstanding read. A write address
 and its data may arrive in either order or together. ``s_axi_bresp`` and
 ``s_axi_rresp`` are OKAY (0) for the addresses below and SLVERR (2) for every
 other address; writes to other addresses and to read-only registers change
-nothing. ``s_axi_wstrb`` selects the bytes written. Reserved bits read as 0.
+nothing. Reads of other addresses return 0. ``s_axi_wstrb`` selects the bytes
+written. Reserved bits read as 0.
 
 .. list-table::
    :header-rows: 1
@@ -375,7 +378,8 @@ nothing. ``s_axi_wstrb`` selects the bytes written. Reserved bits read as 0.
      - RW
      - 1024
      - [10:0] ``W``. Bits [1:0] read as 0. A write whose resulting value is
-       below 64 or above 1,024 leaves the register unchanged.
+       below 64 or above 1,024 leaves the register unchanged. Bits [1:0] and
+       [31:11] of a write are ignored, and the range check applies to the rest.
    * - 0x08
      - ``EDGE_THRESHOLD``
      - RW
@@ -403,7 +407,8 @@ nothing. ``s_axi_wstrb`` selects the bytes written. Reserved bits read as 0.
      - [0] ``FRAME_ACTIVE``: a frame has started and its flush has not ended.
        [1] ``WAIT_SOF``: the unit is discarding or holding pixels until a start
        of frame. [15:8] ``FRAME_COUNT``: frames whose flush has ended, modulo
-       256.
+       256. Outside a core reset, ``WAIT_SOF`` is 1 exactly when
+       ``FRAME_ACTIVE`` is 0.
    * - 0x1C
      - ``ERROR``
      - RW1C
@@ -446,10 +451,13 @@ Settings and the frame boundary
 ``DISTANCE_PENALTY`` and ``DEPTH_WEIGHT`` are copied into the core when a
 frame's start-of-frame pair is at the head of both input buffers, any earlier
 frame has been flushed, and the pair is about to enter. A write whose response
-has been given before both start-of-frame pixels are offered at the pins
-applies to that frame. A write whose address is accepted after both have been
-accepted at the pins applies from the next frame. A write in between may apply
-to either.
+has been given before the later of the two start-of-frame pixels is offered at
+the pins applies to that frame. A write whose address is accepted after both
+have been accepted at the pins, and after the flush of any earlier frame has
+ended (the edge at which ``FRAME_COUNT`` counts it), applies from the next
+frame. A write in between may apply to either. A slave reset counts as a write
+of the reset values whose address is accepted at edge 0 of the reset and whose
+response is given at edge 2.
 
 Resets
 ------
@@ -498,10 +506,12 @@ Timing at the ports
 Throughput. With both sources offering continuously inside a frame and
 ``out_tready`` high, one pixel pair enters every clock, across line
 boundaries. Between frames the sources must leave a vertical blanking of at
-least ``2 HW W + 32`` clocks, from the handshake of the last pair of a frame to
-the first cycle in which the next start-of-frame pair is offered. With that
-blanking, two back-to-back frames run at one pixel per clock over the cycles in
-which both sources offer a pixel.
+least ``2 HW W + 32`` clocks, with ``W`` the width of the frame that ends, from
+the handshake of the last pair of a frame to the first cycle in which the next
+start-of-frame pair is offered. With that blanking, two back-to-back frames run
+at one pixel per clock over the cycles in which both sources offer a pixel. The
+first line of a frame may start up to 3 clocks after its start-of-frame pair is
+offered.
 
 Latency. With ``out_tready`` held high and the sources pausing only between
 lines, the output beat of pixel (``y``, ``x``) is given within 48 clocks of the
