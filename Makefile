@@ -171,6 +171,47 @@ FROZEN_SUM = flow/frozen_netlist_1g25_m8.sha256
 GRADE_ENV = $(GRADE_VARS) SPARES=1 LOWPOWER=1 DERIVATIVE=m8
 endif
 
+# the errata of release 1.2 (ERRATA=1): each candidate's color gradient is
+# taken across the boundary that its own snap makes, and a first line lost
+# from one stream after a normal frame end costs one frame only. The errata
+# patch is applied after a level's own patches, and every level that carries
+# release 1.2's function is synthesized into a frozen netlist of its own and
+# laid out afresh in a folder of its own. The grade's release 1.2 is then a
+# new layout with spare groups, as the spare base, instead of a metal ECO
+ERRATA ?= 0
+unexport ERRATA
+ifeq ($(filter 0 1,$(ERRATA)),)
+$(error ERRATA must be 0 or 1)
+endif
+ifeq ($(ERRATA),1)
+ifneq ($(RELEASE)/$(SPARES),1.2/0)
+$(error the errata are of release 1.2's levels: give RELEASE=1.2 GRADE=1g25, LOWPOWER=1 or a DERIVATIVE, and no SPARES)
+endif
+ERRATA_PATCH = eco/release_1.2_errata.patch
+ERRATA_COPIED = doc/microarchitecture.rst
+METAL_BUILD = $(GRADE_BUILD)/errata
+HW10_BUILD = $(BUILD)/hw10/errata
+LP_BUILD = $(GRADE_BUILD)/lp/errata
+M8_BUILD = $(GRADE_BUILD)/m8/errata
+ifeq ($(DERIVATIVE),hw10)
+FROZEN_SUM = flow/frozen_netlist_hw10_errata.sha256
+else ifeq ($(DERIVATIVE),m8)
+FROZEN_SUM = flow/frozen_netlist_1g25_m8_errata.sha256
+else ifeq ($(LOWPOWER),1)
+FROZEN_SUM = flow/frozen_netlist_1g25_lp_errata.sha256
+else
+FROZEN_SUM = flow/frozen_netlist_1g25_errata.sha256
+ROUTED = 6_eco
+GRADE_ENV = $(GRADE_VARS) SPARES=1
+endif
+else
+ERRATA_PATCH =
+ERRATA_COPIED =
+endif
+
+# the model cases that an errata copy's bench reads are its own
+errata_cases = $(if $(ERRATA_PATCH),sed -i 's|+cases=[^ "]*|+cases=$(1)/tests/cases/model_cases.txt|' $(1)/design.json)
+
 # the row memory cell, named once in the flow's settings
 MEMORY_CELL := $(shell echo 'source flow/config.tcl; puts $$memory_cell' | DERIVATIVE=$(DERIVATIVE) tclsh)
 ifeq ($(MEMORY_CELL),)
@@ -179,7 +220,7 @@ endif
 
 # layouts with spare groups: the grade's spare base, the derivative and the
 # low-power build
-WITH_SPARES = $(if $(filter hw10,$(DERIVATIVE))$(filter 1g25/1,$(GRADE)/$(SPARES))$(filter 1,$(LOWPOWER)),1,0)
+WITH_SPARES = $(if $(filter hw10,$(DERIVATIVE))$(filter 1g25/1,$(GRADE)/$(SPARES))$(filter 1,$(LOWPOWER) $(ERRATA)),1,0)
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
@@ -284,19 +325,20 @@ $(GRADE_SYNTH_DIR)/dea.v: $(call stamp,$(ECO_RTL_FILES) $(ECO_SYNTH_DIR)/rtl.f t
 # the copy's description with the grade's clocks; its synthesis at 0.8 ns
 METAL_COPY = $(METAL_BUILD)/source
 METAL_PATCH = eco/release_1.2.patch
-METAL_COPIED = $(ECO_COPIED) doc/interface.rst
+METAL_COPIED = $(ECO_COPIED) doc/interface.rst $(ERRATA_COPIED)
 
 .PHONY: metal-source metal-synth
 metal-source: $(METAL_BUILD)/design.json
 metal-synth: $(METAL_SYNTH_DIR)/dea.v
 
-$(METAL_BUILD)/design.json: $(call stamp,$(ECO_PATCH) $(METAL_PATCH) $(METAL_COPIED) scripts/eco_design.py \
+$(METAL_BUILD)/design.json: $(call stamp,$(ECO_PATCH) $(METAL_PATCH) $(ERRATA_PATCH) $(METAL_COPIED) scripts/eco_design.py \
 		scripts/grade_design.py $(GRADE_MODES))
 	rm -rf $(METAL_COPY)
 	mkdir -p $(METAL_COPY)
 	cp -r --parents $(METAL_COPIED) $(METAL_COPY)/
-	patch -p1 -d $(METAL_COPY) --no-backup-if-mismatch --forward --quiet < $(ECO_PATCH)
-	patch -p1 -d $(METAL_COPY) --no-backup-if-mismatch --forward --quiet < $(METAL_PATCH)
+	for patch in $(ECO_PATCH) $(METAL_PATCH) $(ERRATA_PATCH); do \
+		patch -p1 -d $(METAL_COPY) --no-backup-if-mismatch --forward --quiet < $$patch || exit 1; done
+	$(call errata_cases,$(METAL_COPY))
 	python3 scripts/eco_design.py $(METAL_COPY) $(METAL_BUILD)/patched.json
 	python3 scripts/grade_design.py $(METAL_BUILD)/patched.json $(GRADE_MODES) $@
 
@@ -320,17 +362,22 @@ $(METAL_SYNTH_DIR)/dea.v: $(call stamp,$(METAL_RTL_FILES) $(METAL_SYNTH_DIR)/rtl
 # the part's clocks
 HW10_COPY = $(HW10_BUILD)/source
 HW10_PATCH = eco/dea_hw10.patch
+# with the errata, the derivative's own changes are carried onto the errata
+# copy and applied after it, with its hand-worked candidate costs worked
+# again under the corrected gradient rule
+HW10_PATCHES = $(if $(ERRATA_PATCH),$(ERRATA_PATCH) eco/dea_hw10_errata.patch,$(HW10_PATCH))
 
 .PHONY: hw10-source hw10-synth
 hw10-source: $(HW10_BUILD)/design.json
 hw10-synth: $(HW10_SYNTH_DIR)/dea.v
 
-$(HW10_BUILD)/design.json: $(call stamp,$(ECO_PATCH) $(METAL_PATCH) $(HW10_PATCH) $(METAL_COPIED) scripts/eco_design.py)
+$(HW10_BUILD)/design.json: $(call stamp,$(ECO_PATCH) $(METAL_PATCH) $(HW10_PATCHES) $(METAL_COPIED) scripts/eco_design.py)
 	rm -rf $(HW10_COPY)
 	mkdir -p $(HW10_COPY)
 	cp -r --parents $(METAL_COPIED) $(HW10_COPY)/
-	for patch in $(ECO_PATCH) $(METAL_PATCH) $(HW10_PATCH); do \
+	for patch in $(ECO_PATCH) $(METAL_PATCH) $(HW10_PATCHES); do \
 		patch -p1 -d $(HW10_COPY) --no-backup-if-mismatch --forward --quiet < $$patch || exit 1; done
+	$(call errata_cases,$(HW10_COPY))
 	python3 scripts/eco_design.py $(HW10_COPY) $@
 
 $(HW10_SYNTH_DIR)/rtl.f: $(call stamp,$(HW10_BUILD)/design.json)
@@ -362,14 +409,15 @@ LP_COPIED = $(METAL_COPIED) doc/microarchitecture.rst doc/plan.rst doc/power.rst
 lp-source: $(LP_BUILD)/design.json
 lp-synth: $(LP_SYNTH_DIR)/dea.v
 
-$(LP_BUILD)/design.json: $(call stamp,$(ECO_PATCH) $(METAL_PATCH) $(LP_PATCH) $(LP_COPIED) scripts/eco_design.py \
-		scripts/grade_design.py scripts/lp_patch_files.py $(GRADE_MODES))
+$(LP_BUILD)/design.json: $(call stamp,$(ECO_PATCH) $(METAL_PATCH) $(LP_PATCH) $(ERRATA_PATCH) $(LP_COPIED) \
+		scripts/eco_design.py scripts/grade_design.py scripts/lp_patch_files.py $(GRADE_MODES))
 	rm -rf $(LP_COPY)
 	mkdir -p $(LP_COPY)
 	python3 scripts/lp_patch_files.py $(LP_PATCH)
 	cp -r --parents $(LP_COPIED) $(LP_COPY)/
-	for patch in $(ECO_PATCH) $(METAL_PATCH) $(LP_PATCH); do \
+	for patch in $(ECO_PATCH) $(METAL_PATCH) $(LP_PATCH) $(ERRATA_PATCH); do \
 		patch -p1 -d $(LP_COPY) --no-backup-if-mismatch --forward --quiet < $$patch || exit 1; done
+	$(call errata_cases,$(LP_COPY))
 	python3 scripts/eco_design.py $(LP_COPY) $(LP_BUILD)/patched.json
 	python3 scripts/grade_design.py $(LP_BUILD)/patched.json $(GRADE_MODES) $@
 
@@ -410,7 +458,7 @@ M8_PATCH = eco/dea_1g25_m8.patch
 m8-source: $(M8_BUILD)/design.json
 m8-synth: $(M8_SYNTH_DIR)/dea.v
 
-$(M8_BUILD)/design.json: $(call stamp,$(ECO_PATCH) $(METAL_PATCH) $(LP_PATCH) $(M8_PATCH) $(LP_COPIED) \
+$(M8_BUILD)/design.json: $(call stamp,$(ECO_PATCH) $(METAL_PATCH) $(LP_PATCH) $(M8_PATCH) $(ERRATA_PATCH) $(LP_COPIED) \
 		scripts/eco_design.py scripts/grade_design.py scripts/lp_patch_files.py scripts/m8_patch_files.py \
 		flow/config.tcl flow/config_m8.tcl $(GRADE_MODES))
 	rm -rf $(M8_COPY)
@@ -418,8 +466,9 @@ $(M8_BUILD)/design.json: $(call stamp,$(ECO_PATCH) $(METAL_PATCH) $(LP_PATCH) $(
 	python3 scripts/lp_patch_files.py $(LP_PATCH)
 	python3 scripts/m8_patch_files.py $(M8_PATCH)
 	cp -r --parents $(LP_COPIED) $(M8_COPY)/
-	for patch in $(ECO_PATCH) $(METAL_PATCH) $(LP_PATCH) $(M8_PATCH); do \
+	for patch in $(ECO_PATCH) $(METAL_PATCH) $(LP_PATCH) $(M8_PATCH) $(ERRATA_PATCH); do \
 		patch -p1 -d $(M8_COPY) --no-backup-if-mismatch --forward --quiet < $$patch || exit 1; done
+	$(call errata_cases,$(M8_COPY))
 	python3 scripts/eco_design.py $(M8_COPY) $(M8_BUILD)/patched.json
 	python3 scripts/grade_design.py $(M8_BUILD)/patched.json $(GRADE_MODES) $@ $(MEMORY_CELL)
 
@@ -779,15 +828,19 @@ check-views-broken: views
 
 # power by group and the saving of the cost stage gates, from the activity
 # and parasitics of a sign-off run
+ERRATA_NAME = $(if $(ERRATA_PATCH),-errata)
 ifeq ($(DERIVATIVE),hw10)
-POWER_RUN ?= $(BUILD)/signoff/dea-hw10
+POWER_RUN ?= $(BUILD)/signoff/dea-hw10$(ERRATA_NAME)
 POWER_DIR = $(HW10_BUILD)/power/$(VARIANT)
 else ifeq ($(DERIVATIVE),m8)
-POWER_RUN ?= $(BUILD)/signoff/dea-1g25-m8-$(VARIANT)
+POWER_RUN ?= $(BUILD)/signoff/dea-1g25-m8$(ERRATA_NAME)-$(VARIANT)
 POWER_DIR = $(M8_BUILD)/power/$(VARIANT)
 else ifeq ($(GRADE)/$(RELEASE)/$(LOWPOWER),1g25/1.2/1)
-POWER_RUN ?= $(BUILD)/signoff/dea-1g25-lp-$(VARIANT)
+POWER_RUN ?= $(BUILD)/signoff/dea-1g25-lp$(ERRATA_NAME)-$(VARIANT)
 POWER_DIR = $(LP_BUILD)/power/$(VARIANT)
+else ifeq ($(GRADE)/$(RELEASE)/$(ERRATA),1g25/1.2/1)
+POWER_RUN ?= $(BUILD)/signoff/dea-1g25-errata-$(VARIANT)
+POWER_DIR = $(METAL_BUILD)/power/$(VARIANT)
 else ifeq ($(GRADE)/$(RELEASE),1g25/1.2)
 POWER_RUN ?= $(BUILD)/signoff/dea-1g25-metal-$(VARIANT)
 POWER_DIR = $(METAL_BUILD)/power/$(VARIANT)
@@ -843,12 +896,15 @@ signoff:
 	bash scripts/signoff.sh
 
 # constraints and taps of the placed design, by the sign-off command
+ERRATA_CONFIG = $(if $(ERRATA_PATCH),_errata)
 ifeq ($(DERIVATIVE),hw10)
-EARLY_CONFIG = signoff/dea_hw10.toml
+EARLY_CONFIG = signoff/dea_hw10$(ERRATA_CONFIG).toml
 else ifeq ($(DERIVATIVE),m8)
-EARLY_CONFIG = $(if $(filter narrow,$(VARIANT)),signoff/dea_1g25_m8_narrow.toml,signoff/dea_1g25_m8.toml)
+EARLY_CONFIG = signoff/dea_1g25_m8$(ERRATA_CONFIG)$(if $(filter narrow,$(VARIANT)),_narrow).toml
 else ifeq ($(LOWPOWER),1)
-EARLY_CONFIG = $(if $(filter narrow,$(VARIANT)),signoff/dea_1g25_lp_narrow.toml,signoff/dea_1g25_lp.toml)
+EARLY_CONFIG = signoff/dea_1g25_lp$(ERRATA_CONFIG)$(if $(filter narrow,$(VARIANT)),_narrow).toml
+else ifeq ($(ERRATA),1)
+EARLY_CONFIG = signoff/dea_1g25_errata$(if $(filter narrow,$(VARIANT)),_narrow).toml
 else ifeq ($(GRADE),1g25)
 EARLY_CONFIG = $(if $(filter narrow,$(VARIANT)),signoff/dea_1g25_narrow.toml,signoff/dea_1g25.toml)
 else

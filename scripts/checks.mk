@@ -17,17 +17,23 @@ CHECK_RESULTS = $(CHECK_BUILD)/$(VARIANT)
 # release 1.1 and the 1.25 GHz grade check the patched rtl and keep their
 # results apart; the patched copy's list is read once it exists (a check
 # that runs before then finds no rtl and fails)
+# the errata levels keep theirs in a folder of their own
+ERRATA_FOLDER = $(if $(filter 1,$(ERRATA)),/errata)
+design_files = $(if $(wildcard $(1)),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)))
 ifeq ($(DERIVATIVE),hw10)
-CHECK_BUILD = build/hw10/checks
-CHECK_RTL = $(addprefix build/hw10/source/,$(RTL_FILES))
+CHECK_BUILD = build/hw10$(ERRATA_FOLDER)/checks
+CHECK_RTL = $(addprefix build/hw10$(ERRATA_FOLDER)/source/,$(RTL_FILES))
 else ifeq ($(DERIVATIVE),m8)
-CHECK_BUILD = build/1g25/m8/checks
-CHECK_DESIGN = build/1g25/m8/design.json
-CHECK_RTL = $(if $(wildcard build/1g25/m8/design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("build/1g25/m8/design.json"))["files"]))'))
+CHECK_BUILD = build/1g25/m8$(ERRATA_FOLDER)/checks
+CHECK_DESIGN = build/1g25/m8$(ERRATA_FOLDER)/design.json
+CHECK_RTL = $(call design_files,$(CHECK_DESIGN))
 else ifeq ($(LOWPOWER),1)
-CHECK_BUILD = build/1g25/lp/checks
-CHECK_DESIGN = build/1g25/lp/design.json
-CHECK_RTL = $(if $(wildcard build/1g25/lp/design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("build/1g25/lp/design.json"))["files"]))'))
+CHECK_BUILD = build/1g25/lp$(ERRATA_FOLDER)/checks
+CHECK_DESIGN = build/1g25/lp$(ERRATA_FOLDER)/design.json
+CHECK_RTL = $(call design_files,$(CHECK_DESIGN))
+else ifeq ($(GRADE)/$(RELEASE)/$(ERRATA),1g25/1.2/1)
+CHECK_BUILD = build/1g25/errata/checks
+CHECK_RTL = $(call design_files,build/1g25/errata/design.json)
 else ifeq ($(GRADE)/$(RELEASE),1g25/1.2)
 CHECK_BUILD = build/1g25/metal/checks
 CHECK_RTL = $(if $(wildcard build/1g25/metal/design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("build/1g25/metal/design.json"))["files"]))'))
@@ -56,7 +62,7 @@ CELL_MODEL_DIR = $(PLATFORM_DIR)/verilog/stdcell
 KIT_MODELS = $(addprefix $(CELL_MODEL_DIR)/asap7sc7p5t_,AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v \
 	OA_RVT_TT_201020.v SEQ_RVT_TT_220101.v SIMPLE_RVT_TT_201020.v)
 CELL_MODELS = $(KIT_MODELS) $(CHECK_BUILD)/cells/cells_L.v $(CHECK_BUILD)/cells/cells_SL.v
-MEMORY_MODEL = $(if $(filter m8,$(DERIVATIVE)),build/1g25/m8/source/tb/fakeram7_256x256.v,tb/fakeram_256x128.v)
+MEMORY_MODEL = $(if $(filter m8,$(DERIVATIVE)),build/1g25/m8$(ERRATA_FOLDER)/source/tb/fakeram7_256x256.v,tb/fakeram_256x128.v)
 
 $(CHECK_BUILD)/cells/cells_%.v: $(KIT_MODELS)
 	mkdir -p $(@D)
@@ -143,6 +149,32 @@ candidates-broken: $(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES) tb/dea_tb_tests.s
 		> $(CANDIDATES_BROKEN)/run.log 2>&1; then \
 		echo "the candidates run passed a model that never chooses the outer candidates" >&2; exit 1; fi
 	grep -h "offsets never chosen" $(CANDIDATES_BROKEN)/run.log
+
+# the errata tests must fail on release 1.2 as released: the errata copy's
+# bench run on the rtl and model of the uncorrected copy. The bench ends a
+# failed run with its verdict line, not always with a failed exit status
+ERRATA_BROKEN = $(CHECK_BUILD)/errata_broken
+UNCORRECTED_COPY = build/1g25/metal/source
+ERRATA_TESTS = "+test=edge_distances +seed=12" "+test=lost_first_line +seed=13"
+
+.PHONY: errata-broken
+errata-broken:
+	@[ "$(ERRATA)/$(GRADE)/$(RELEASE)/$(LOWPOWER)" = 1/1g25/1.2/0 ] || { echo "errata-broken is of GRADE=1g25 RELEASE=1.2 ERRATA=1" >&2; exit 1; }
+	$(MAKE) metal-source GRADE=1g25 RELEASE=1.2 ERRATA=0
+	$(MAKE) metal-source GRADE=1g25 RELEASE=1.2 ERRATA=1
+	rm -rf $(ERRATA_BROKEN)
+	mkdir -p $(ERRATA_BROKEN)
+	printf '%s\n' +incdir+build/1g25/errata/source/tb $(UNCORRECTED_COPY)/model/dea_model_pkg.sv \
+		build/1g25/errata/source/tb/dea_scene_pkg.sv build/1g25/errata/source/tb/dea_tb.sv $(BENCH_MODELS) \
+		$(addprefix $(UNCORRECTED_COPY)/,$(RTL_FILES)) > $(ERRATA_BROKEN)/files.f
+	for test in $(ERRATA_TESTS); do \
+		name=$$(echo $$test | sed 's/+test=\([a-z_]*\).*/\1/'); \
+		$(call simulate,dea_tb,$(ERRATA_BROKEN)) $$test > $(ERRATA_BROKEN)/$$name.log 2>&1; \
+		if grep -q "^BENCH PASS" $(ERRATA_BROKEN)/$$name.log; then \
+			echo "the $$name run passed release 1.2 as released" >&2; exit 1; fi; \
+		grep -h "^check .*failed *[1-9]" $(ERRATA_BROKEN)/$$name.log \
+			|| { echo "the $$name run failed without a failed check" >&2; tail -5 $(ERRATA_BROKEN)/$$name.log; exit 1; }; \
+	done
 
 # share of SLVT cells
 check-vt: $(CHECK_NETLIST)

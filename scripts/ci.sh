@@ -79,6 +79,29 @@ for variant in base narrow; do
 done
 run m8-floorplan-refusal make check-floorplan-test $m8
 
+# release 1.2 with its errata corrected: each level's copy with the errata
+# patch applied last, the bench with the corrected model and the errata
+# tests at the level's clocks, coverage and mutants of the corrected rtl at
+# both half-widths, the errata tests' refusal of release 1.2 as released,
+# and the corrected eight-memory derivative through placement with the
+# constraints and taps of the placed layout
+errata="GRADE=1g25 RELEASE=1.2 ERRATA=1"
+run errata-source make metal-source $errata
+run errata-bench signoff run signoff/dea_1g25_errata.toml --only lock,design,bench,coverage,mutants \
+    --out build/signoff-ci-errata
+run errata-refusal make errata-broken $errata
+run hw10-errata-source make hw10-source DERIVATIVE=hw10 ERRATA=1
+run hw10-errata-bench signoff run signoff/dea_hw10_errata.toml --only lock,design,bench,coverage,mutants \
+    --out build/signoff-ci-hw10-errata
+run lp-errata-source make lp-source $lp ERRATA=1
+run lp-errata-bench signoff run signoff/dea_1g25_lp_errata.toml --only lock,design,bench --out build/signoff-ci-lp-errata
+run m8-errata-source make m8-source $m8 ERRATA=1
+run m8-errata-bench signoff run signoff/dea_1g25_m8_errata.toml --only lock,design,bench --out build/signoff-ci-m8-errata
+for variant in base narrow; do
+    run "m8-errata-placement $variant" make place VARIANT=$variant $m8 ERRATA=1
+    run "m8-errata-early $variant" make early VARIANT=$variant $m8 ERRATA=1
+done
+
 # synthesis and the flow through placement, which stops on an unconstrained
 # endpoint, a constraint that matches nothing, a misplaced macro or an
 # unconnected supply

@@ -7,13 +7,16 @@ export TMPDIR=/tmp
 # part, the 1.25 GHz grade, its spare base and release 1.2, the metal-only
 # ECO on the spare base, both revisions each, the half-width 10 derivative
 # in its one outline, the grade's low-power build and its derivative with
-# eight 256 x 256 row memories in both outlines. The eight-memory derivative
-# gets the whole sign-off and the project's own checks. The released layouts
-# (every other level) are rebuilt and their final layouts compared with the
-# SHA-256 sums recorded at their release (runs/release_layouts.sha256), and
-# their constraints and slack are judged again under the configurations as
-# they stand; SIGNOFF_RELEASES=all gives them whole sign-off runs and their
-# own checks as well, which takes this past six hours.
+# eight 256 x 256 row memories in both outlines, and the four levels of
+# release 1.2's function again with the errata corrected: the grade, the
+# low-power build and the eight-memory derivative in both outlines and the
+# half-width 10 derivative in its own. The errata levels get the whole
+# sign-off and the project's own checks. The released layouts (every other
+# level) are rebuilt and their final layouts compared with the SHA-256 sums
+# recorded at their release (runs/release_layouts.sha256), and their
+# constraints and slack are judged again under the configurations as they
+# stand; SIGNOFF_RELEASES=all gives them whole sign-off runs and their own
+# checks as well, which takes this past eight hours.
 scope=${SIGNOFF_RELEASES:-grade}
 case $scope in
     grade | all) ;;
@@ -55,6 +58,10 @@ level_args[1.2]="RELEASE=1.2 GRADE=1g25"
 level_args[hw10]="DERIVATIVE=hw10"
 level_args[lp]="RELEASE=1.2 GRADE=1g25 LOWPOWER=1"
 level_args[m8]="DERIVATIVE=m8"
+level_args[1.2e]="RELEASE=1.2 GRADE=1g25 ERRATA=1"
+level_args[hw10e]="DERIVATIVE=hw10 ERRATA=1"
+level_args[lpe]="RELEASE=1.2 GRADE=1g25 LOWPOWER=1 ERRATA=1"
+level_args[m8e]="DERIVATIVE=m8 ERRATA=1"
 declare -A level_build
 level_build[1.0]=build
 level_build[1.1]=build/eco
@@ -64,11 +71,15 @@ level_build[1.2]=build/1g25/metal
 level_build[hw10]=build/hw10
 level_build[lp]=build/1g25/lp
 level_build[m8]=build/1g25/m8
+level_build[1.2e]=build/1g25/errata
+level_build[hw10e]=build/hw10/errata
+level_build[lpe]=build/1g25/lp/errata
+level_build[m8e]=build/1g25/m8/errata
 
 # levels signed off in full by every run; the others are released
 variants=(base narrow)
-levels=(1.0 1.1 1g25 spare 1.2 hw10 lp m8)
-full_levels=(m8)
+levels=(1.0 1.1 1g25 spare 1.2 hw10 lp m8 1.2e hw10e lpe m8e)
+full_levels=(1.2e hw10e lpe m8e)
 declare -A built
 
 # whether a level gets the whole sign-off and its own checks in this run
@@ -78,7 +89,7 @@ in_full() {
 
 # the derivative has one outline
 level_variants() {
-    if [ "$1" = hw10 ]; then echo base; else echo "${variants[@]}"; fi
+    if [ "$1" = hw10 ] || [ "$1" = hw10e ]; then echo base; else echo "${variants[@]}"; fi
 }
 
 # the netlists that both revisions of a level share come first, so that the
@@ -92,6 +103,15 @@ run "synthesis lp" make lp-source lp-synth ${level_args[lp]}
 run "lp-patch-refusal" make lp-patch-broken ${level_args[lp]}
 run "synthesis m8" make m8-source m8-synth ${level_args[m8]}
 run "m8-patch-refusal" make m8-patch-broken ${level_args[m8]}
+for level in 1.2e hw10e lpe m8e; do
+    case $level in
+        1.2e) targets="metal-source metal-synth" ;;
+        hw10e) targets="hw10-source hw10-synth" ;;
+        lpe) targets="lp-source lp-synth" ;;
+        m8e) targets="m8-source m8-synth" ;;
+    esac
+    run "synthesis $level" make $targets ${level_args[$level]}
+done
 
 # release 1.0 of both revisions from the frozen netlist, release 1.1 of each
 # by the functional ECO on its routed release 1.0 database, the grade and
@@ -106,7 +126,7 @@ for level in "${levels[@]}"; do
         needs=
         if [ "$level" = 1.1 ] && [ "${built[1.0/$variant]}" -eq 0 ]; then
             needs=1.0/$variant
-        elif [ "$level" = 1g25 ] || [ "$level" = spare ] || [ "$level" = lp ] || [ "$level" = m8 ]; then
+        elif [[ " 1g25 spare lp m8 1.2e lpe m8e " == *" $level "* ]]; then
             if [ "${built[1.1/base]}" -eq 0 ] || [ "${built[1.1/narrow]}" -eq 0 ]; then
                 needs="1.1/base or 1.1/narrow"
             fi
@@ -160,6 +180,13 @@ config[lp/base]=signoff/dea_1g25_lp.toml
 config[lp/narrow]=signoff/dea_1g25_lp_narrow.toml
 config[m8/base]=signoff/dea_1g25_m8.toml
 config[m8/narrow]=signoff/dea_1g25_m8_narrow.toml
+config[1.2e/base]=signoff/dea_1g25_errata.toml
+config[1.2e/narrow]=signoff/dea_1g25_errata_narrow.toml
+config[hw10e/base]=signoff/dea_hw10_errata.toml
+config[lpe/base]=signoff/dea_1g25_lp_errata.toml
+config[lpe/narrow]=signoff/dea_1g25_lp_errata_narrow.toml
+config[m8e/base]=signoff/dea_1g25_m8_errata.toml
+config[m8e/narrow]=signoff/dea_1g25_m8_errata_narrow.toml
 for level in "${levels[@]}"; do
     for variant in $(level_variants "$level"); do
         key=$level/$variant
@@ -188,10 +215,10 @@ for level in "${levels[@]}"; do
         fi
     done
 done
-if [ "${built[m8/base]}" -eq 1 ]; then
-    run power-refusal make power-broken ${level_args[m8]}
+if [ "${built[m8e/base]}" -eq 1 ]; then
+    run power-refusal make power-broken ${level_args[m8e]}
 else
-    skip power-refusal m8/base
+    skip power-refusal m8e/base
 fi
 if [ "$scope" = all ]; then
     if [ "${built[1.2/base]}" -eq 1 ]; then
@@ -224,7 +251,7 @@ done
 # spare reach of the layouts with spares and its refusal of the grade's and
 # of the derivative's without its spares, and the changes of release 1.2
 # against its spare base, from the DEFs
-for level in spare 1.2 hw10 lp m8; do
+for level in spare 1.2 hw10 lp m8 1.2e hw10e lpe m8e; do
     in_full "$level" || continue
     for variant in $(level_variants "$level"); do
         key=$level/$variant
@@ -236,7 +263,7 @@ for level in spare 1.2 hw10 lp m8; do
     done
 done
 for variant in "${variants[@]}"; do
-    for level in spare lp m8; do
+    for level in spare lp m8 1.2e lpe m8e; do
         in_full "$level" || continue
         if [ "${built[$level/$variant]}" -eq 1 ] && [ "${built[1g25/$variant]}" -eq 1 ]; then
             run "spares-refusal $level/$variant" make check-spares-broken VARIANT="$variant" ${level_args[$level]}
@@ -252,20 +279,22 @@ for variant in "${variants[@]}"; do
     fi
 done
 
-if ! in_full hw10; then
-    :
-elif [ "${built[hw10/base]}" -eq 1 ]; then
-    run "spares-refusal hw10" make check-spares-broken ${level_args[hw10]}
-    run "half-width-refusal hw10" make check-floorplan-half-width-broken ${level_args[hw10]}
-else
-    skip "spares-refusal hw10" hw10/base
-    skip "half-width-refusal hw10" hw10/base
-fi
+for level in hw10 hw10e; do
+    if ! in_full $level; then
+        :
+    elif [ "${built[$level/base]}" -eq 1 ]; then
+        run "spares-refusal $level" make check-spares-broken ${level_args[$level]}
+        run "half-width-refusal $level" make check-floorplan-half-width-broken ${level_args[$level]}
+    else
+        skip "spares-refusal $level" $level/base
+        skip "half-width-refusal $level" $level/base
+    fi
+done
 
 # the gated row memory clocks: edges against chip enables on the workload
 # and the refusal of a bypassed gate, and the lead, transition and input
 # hold at each corner
-for level in lp m8; do
+for level in lp m8 lpe m8e; do
     in_full "$level" || continue
     for variant in "${variants[@]}"; do
         key=$level/$variant
@@ -281,7 +310,7 @@ for level in lp m8; do
 done
 
 # the grade's floorplan check must refuse the other revision's slot
-for level in 1g25 spare 1.2 lp m8; do
+for level in 1g25 spare 1.2 lp m8 1.2e lpe m8e; do
     in_full "$level" || continue
     for variant in "${variants[@]}"; do
         if [ "${built[$level/$variant]}" -eq 1 ]; then
