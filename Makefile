@@ -199,6 +199,10 @@ else ifeq ($(DERIVATIVE),m8)
 FROZEN_SUM = flow/frozen_netlist_1g25_m8_errata.sha256
 else ifeq ($(LOWPOWER),1)
 FROZEN_SUM = flow/frozen_netlist_1g25_lp_errata.sha256
+# a slew repair buffer of the scan enable on the west core edge of the base
+# revision came out 48 um from the nearest spare group, so the spare groups
+# cover the whole free core, as in the eight-SRAM derivative
+GRADE_ENV += SPARE_COVER_CORE=1
 else
 FROZEN_SUM = flow/frozen_netlist_1g25_errata.sha256
 ROUTED = 6_eco
@@ -596,7 +600,7 @@ eco-patch: $(RESULTS)/patch.tcl
 functional-eco: $(RESULTS)/8_functional_eco.odb
 
 $(FIRST_RESULTS)/final.def $(FIRST_RESULTS)/6_eco.odb:
-	$(MAKE) final VARIANT=$(VARIANT) RELEASE=1.0
+	$(MAKE) final VARIANT=$(VARIANT) RELEASE=1.0 ERRATA=0
 
 $(RESULTS)/patch.tcl: $(call stamp,scripts/eco_diff.py $(SYNTH_DIR)/dea.v $(ECO_SYNTH_DIR)/dea.v) \
 		$(FIRST_RESULTS)/final.def
@@ -646,7 +650,7 @@ metal-patch: $(RESULTS)/patch.tcl
 metal-eco: $(RESULTS)/8_metal_eco.odb
 
 $(SPARE_RESULTS)/final.def $(SPARE_RESULTS)/6_eco.odb:
-	$(MAKE) final VARIANT=$(VARIANT) RELEASE=1.1 GRADE=1g25 SPARES=1
+	$(MAKE) final VARIANT=$(VARIANT) RELEASE=1.1 GRADE=1g25 SPARES=1 ERRATA=0
 
 # of several nets with one function the difference takes the first it
 # meets, and its search walks sets, so the hash seed is fixed for the same
@@ -704,7 +708,7 @@ endif
 # sub-make would otherwise take from the command line
 ifeq ($(GRADE),1g25)
 $(OUTLINE_LAYOUTS):
-	$(MAKE) final VARIANT=$(notdir $(@D)) RELEASE=1.1 GRADE=1g125 LOWPOWER=0
+	$(MAKE) final VARIANT=$(notdir $(@D)) RELEASE=1.1 GRADE=1g125 LOWPOWER=0 ERRATA=0
 endif
 
 # hand-off views: netlist and DEF by the router, the GDS by KLayout from the
@@ -936,7 +940,7 @@ check-floorplan-test: $(RESULTS)/4_detail_place.odb
 .PHONY: check-floorplan-half-width-broken
 check-floorplan-half-width-broken: $(RESULTS)/4_detail_place.odb
 	@mkdir -p $(RESULTS)/logs
-	$(MAKE) synth DERIVATIVE=none
+	$(MAKE) synth DERIVATIVE=none ERRATA=0
 	if $(CHECK_ENV) NETLIST=$(SYNTH_DIR)/dea.v LAYOUT=$(RESULTS)/4_detail_place.def $(VIEWER) scripts/check_floorplan.tcl \
 		> $(RESULTS)/logs/check_half_width.log 2>&1; then \
 		echo "check-floorplan passed a netlist of the wrong half-width" >&2; exit 1; fi

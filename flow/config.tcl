@@ -84,6 +84,12 @@ set metal_estimate_gap 11
 # fill
 set fill_cells {FILLER*_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
 
+# spare groups over the whole free core for a layout whose repair buffers
+# along the core edge came out beyond the spare reach
+if {[info exists ::env(SPARE_COVER_CORE)]} {
+    set spare_cover_core 1
+}
+
 # a derivative's own settings
 if {[info exists ::env(DERIVATIVE)] && $::env(DERIVATIVE) ne "none"} {
     source flow/config_$::env(DERIVATIVE).tcl
