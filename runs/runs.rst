@@ -5,7 +5,7 @@ Every run that decided something, in order. Timing is at the slow corner for
 setup and the worse of the slow and fast corners for hold, in ``func``.
 Records: synthesis_half_width, first_placement, first_route, signoff_base,
 signoff_narrow, mutant_survivors, closure, frozen_netlist, release, eco,
-grade_1g25, release_1_2, dea_hw10, dea_1g25_lp, dea_1g25_m8.
+grade_1g25, release_1_2, dea_hw10, dea_1g25_lp, dea_1g25_m8, errata.
 
 .. list-table::
    :header-rows: 1
@@ -463,3 +463,84 @@ grade_1g25, release_1_2, dea_hw10, dea_1g25_lp, dea_1g25_m8.
      - 0, whole run's draw
      - 8,962, 8,928
      - dea_1g25_m8
+   * - Errata levels, first layouts, flow's timer on extracted wires
+     - routed, hold ECO
+     - +10.5 to +27.5 ps
+     - 0
+     - +6.8 to +8.8 ps
+     - 0
+     - 
+     - 
+     - errata
+   * - Errata, low-power build, spare cover over the whole core
+     - routed, ``check-spares`` 33.5 and 33.8 um (first base layout 48.0 um)
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - errata
+   * - Errata, grade's release 1.2, base, sign-off (``--record``)
+     - sign-off, SIGNOFF PASS
+     - +31.2 ps
+     - 0
+     - +7.7 ps
+     - 0
+     - 0, whole run's draw
+     - 9,116
+     - errata
+   * - Errata, grade's release 1.2, narrow, sign-off (``--record``)
+     - sign-off, SIGNOFF PASS
+     - +21.6 ps
+     - 0
+     - +8.2 ps
+     - 0
+     - 0, whole run's draw
+     - 9,092
+     - errata
+   * - Errata, low-power build, base, sign-off (``--record``)
+     - sign-off, SIGNOFF PASS
+     - +32.3 ps
+     - 0
+     - +6.0 ps
+     - 0
+     - 0, whole run's draw
+     - 9,060
+     - errata
+   * - Errata, low-power build, narrow, sign-off (``--record``)
+     - sign-off, SIGNOFF PASS
+     - +30.5 ps
+     - 0
+     - +7.1 ps
+     - 0
+     - 0, whole run's draw
+     - 9,058
+     - errata
+   * - Errata, eight-SRAM derivative, base, sign-off (``--record``)
+     - sign-off, SIGNOFF PASS
+     - +18.9 ps
+     - 0
+     - +7.9 ps
+     - 0
+     - 0, whole run's draw
+     - 8,968
+     - errata
+   * - Errata, eight-SRAM derivative, narrow, sign-off (``--record``)
+     - sign-off, SIGNOFF PASS
+     - +26.1 ps
+     - 0
+     - +7.0 ps
+     - 0
+     - 0, whole run's draw
+     - 8,927
+     - errata
+   * - Errata, derivative at half-width 10, sign-off (``--record``)
+     - sign-off, SIGNOFF PASS
+     - +33.2 ps
+     - 0
+     - +6.0 ps
+     - 0
+     - 0, whole run's draw
+     - 11,995
+     - errata
