@@ -949,3 +949,50 @@ Spare population, for a later metal change:
 Scan: 16,834 (base) and 16,814 (narrow) flops in 32 chains, 31 of the
 ``clk`` domain of 538 or 539 flops and one of ``s_axi_aclk`` (131 and 127),
 with the spare flops among them.
+
+Errata of release 1.2
+---------------------
+
+Release 1.2's function has two errata, corrected in every level that
+carries it: the grade's release 1.2, the low-power build and the eight-SRAM
+derivative in both revisions, and the derivative at half-width 10. A depth
+boundary near a sharp color edge ended one pixel short of it, and a first
+line lost from one input stream left the two streams a frame apart for
+every later frame. The corrected levels keep their ports, pins, pin order,
+outlines, supply pins, bands, port budgets and ``VERSION`` (0x00000102),
+so firmware and the SoC's netlist see no change but the function. Each is a
+new layout from a frozen netlist of its own, with spare groups.
+
+``make final views ERRATA=1`` with the level's switches writes the views in
+the level's errata folder and checks them against its final DEF and GDS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Switches
+     - Views
+   * - Grade, release 1.2
+     - ``GRADE=1g25 RELEASE=1.2 ERRATA=1``
+     - ``build/1g25/errata/VARIANT/views``
+   * - Low-power build
+     - ``GRADE=1g25 RELEASE=1.2 LOWPOWER=1 ERRATA=1``
+     - ``build/1g25/lp/errata/VARIANT/views``
+   * - Eight-SRAM derivative
+     - ``DERIVATIVE=m8 ERRATA=1``
+     - ``build/1g25/m8/errata/VARIANT/views``
+   * - Derivative at half-width 10
+     - ``DERIVATIVE=hw10 ERRATA=1``
+     - ``build/hw10/errata/base/views``
+
+The grade's release 1.2 was a metal-only ECO on the spare base. With the
+errata it is a full-layer layout, since the corrected gradient changes every
+adder of the cost unit's first stage, which the spare cells cannot carry.
+
+Sources of the input streams see one change. After a frame that ends with
+``tuser[1]`` on both pixels of its last pair, a stream whose next frame
+arrives without its first line makes the unit drop the other stream's next
+frame too, so only that frame is lost. A stream that loses the first lines
+of two frames before the other stream's drop is followed only once, and a
+first line sent twice is an early start of frame, as the interface
+specification gives in its section Frames and streams.

@@ -1,6 +1,71 @@
 Release notes
 =============
 
+Errata of release 1.2
+---------------------
+
+Release 1.2's function has two errata, found at the ports of release 1.2
+and of the derivative at half-width 10, and corrected in every level that
+carries it: the grade's release 1.2, the low-power build and the eight-SRAM
+derivative in both revisions, and the derivative at half-width 10. Each is
+a new layout from a frozen netlist of its own (``ERRATA=1``). Ports, pins,
+pin order, outlines, port timing and ``VERSION`` (0x00000102) are kept, and
+the released layouts stand as they were.
+
+* A depth boundary near a sharp color edge ended one pixel short of it for
+  every distance but 0 and ``+-(HW - 1)``. Each candidate's color gradient
+  is now taken across the boundary that its own snap makes: luma over that
+  one step, doubled and held at 1023, with chroma over two steps, and the
+  central difference for ``k = 0``. The bench sees the boundary land on
+  the edge at every distance on the horizontal and the vertical normal.
+* A first line lost from one stream paired every later frame of that stream
+  with the other stream's next one. After a frame that ends normally, the
+  unit now drops the other stream's partner frame, so only the frame that
+  lost its line is lost. A first line sent twice stays an early start of
+  frame.
+
+The grade's release 1.2 was a metal-only ECO on the spare base; its errata
+level is a full-layer layout with spare groups, because the gradient change
+reworks every adder of the cost unit's first stage. The run record is
+runs/errata.rst, and the interface specification that the errata patch
+gives states both rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Sign-off (``--record``)
+     - Setup (slow), hold (fast)
+     - Power on the workload
+   * - Grade, release 1.2, base
+     - SIGNOFF PASS, 29 checks
+     - +31.2 ps, +7.7 ps
+     - 147.7 mW (as released: 147.0 mW)
+   * - Grade, release 1.2, narrow
+     - SIGNOFF PASS, 29 checks
+     - +21.6 ps, +8.2 ps
+     - 147.2 mW (as released: 147.8 mW)
+   * - Low-power build, base
+     - SIGNOFF PASS, 29 checks
+     - +32.3 ps, +6.0 ps
+     - 128.6 mW (as released: 128.3 mW)
+   * - Low-power build, narrow
+     - SIGNOFF PASS, 29 checks
+     - +30.5 ps, +7.1 ps
+     - 128.5 mW (as released: 128.2 mW)
+   * - Eight-SRAM derivative, base
+     - SIGNOFF PASS, 29 checks
+     - +18.9 ps, +7.9 ps
+     - 106.2 mW (as released: 106.2 mW)
+   * - Eight-SRAM derivative, narrow
+     - SIGNOFF PASS, 29 checks
+     - +26.1 ps, +7.0 ps
+     - 105.9 mW (as released: 105.7 mW)
+   * - Derivative at half-width 10
+     - SIGNOFF PASS, 28 checks
+     - +33.2 ps, +6.0 ps
+     - 176.6 mW (as released: 176.0 mW)
+
 Derivative with eight 256 x 256 row memories
 --------------------------------------------
 
