@@ -173,11 +173,13 @@ endif
 
 # the errata of release 1.2 (ERRATA=1): each candidate's color gradient is
 # taken across the boundary that its own snap makes, and a first line lost
-# from one stream after a normal frame end costs one frame only. The errata
-# patch is applied after a level's own patches, and every level that carries
-# release 1.2's function is synthesized into a frozen netlist of its own and
-# laid out afresh in a folder of its own. The grade's release 1.2 is then a
-# new layout with spare groups, as the spare base, instead of a metal ECO
+# from one stream after a normal frame end costs one frame only, while a last
+# line sent twice or stray pixels between frames cost none. The errata patch
+# and then the pairing patch are applied after a level's own patches, and
+# every level that carries release 1.2's function is synthesized into a
+# frozen netlist of its own and laid out afresh in a folder of its own. The
+# grade's release 1.2 is then a new layout with spare groups, as the spare
+# base, instead of a metal ECO
 ERRATA ?= 0
 unexport ERRATA
 ifeq ($(filter 0 1,$(ERRATA)),)
@@ -187,7 +189,7 @@ ifeq ($(ERRATA),1)
 ifneq ($(RELEASE)/$(SPARES),1.2/0)
 $(error the errata are of release 1.2's levels: give RELEASE=1.2 GRADE=1g25, LOWPOWER=1 or a DERIVATIVE, and no SPARES)
 endif
-ERRATA_PATCH = eco/release_1.2_errata.patch
+ERRATA_PATCH = eco/release_1.2_errata.patch eco/release_1.2_errata_pairing.patch
 ERRATA_COPIED = doc/microarchitecture.rst
 METAL_BUILD = $(GRADE_BUILD)/errata
 HW10_BUILD = $(BUILD)/hw10/errata

@@ -176,6 +176,37 @@ errata-broken:
 			|| { echo "the $$name run failed without a failed check" >&2; tail -5 $(ERRATA_BROKEN)/$$name.log; exit 1; }; \
 	done
 
+# the pairing tests must fail on the errata without the pairing patch: the
+# errata copy's bench run on the rtl and model of a copy of release 1.2 with
+# the errata patch alone. The model run reads the errata copy's model cases
+PAIRING_BROKEN = $(CHECK_BUILD)/pairing_broken
+PAIRING_TESTS = "+test=extra_frame_ends +seed=14" "+test=lost_first_line +seed=13" \
+	"+test=model +cases=build/1g25/errata/source/tests/cases/model_cases.txt"
+
+.PHONY: pairing-broken
+pairing-broken:
+	@[ "$(ERRATA)/$(GRADE)/$(RELEASE)/$(LOWPOWER)" = 1/1g25/1.2/0 ] || { echo "pairing-broken is of GRADE=1g25 RELEASE=1.2 ERRATA=1" >&2; exit 1; }
+	$(MAKE) metal-source GRADE=1g25 RELEASE=1.2 ERRATA=0
+	$(MAKE) metal-source GRADE=1g25 RELEASE=1.2 ERRATA=1
+	rm -rf $(PAIRING_BROKEN)
+	mkdir -p $(PAIRING_BROKEN)
+	cp -r $(UNCORRECTED_COPY) $(PAIRING_BROKEN)/source
+	cp doc/microarchitecture.rst $(PAIRING_BROKEN)/source/doc/
+	patch -p1 -d $(PAIRING_BROKEN)/source --no-backup-if-mismatch --forward --quiet < eco/release_1.2_errata.patch
+	if cmp -s $(PAIRING_BROKEN)/source/rtl/dea_input.v build/1g25/errata/source/rtl/dea_input.v; then \
+		echo "pairing-broken: the input unit without the pairing patch is the errata copy's" >&2; exit 1; fi
+	printf '%s\n' +incdir+build/1g25/errata/source/tb $(PAIRING_BROKEN)/source/model/dea_model_pkg.sv \
+		build/1g25/errata/source/tb/dea_scene_pkg.sv build/1g25/errata/source/tb/dea_tb.sv $(BENCH_MODELS) \
+		$(addprefix $(PAIRING_BROKEN)/source/,$(RTL_FILES)) > $(PAIRING_BROKEN)/files.f
+	for test in $(PAIRING_TESTS); do \
+		name=$$(echo $$test | sed 's/+test=\([a-z_]*\).*/\1/'); \
+		$(call simulate,dea_tb,$(PAIRING_BROKEN)) $$test > $(PAIRING_BROKEN)/$$name.log 2>&1; \
+		if grep -q "^BENCH PASS" $(PAIRING_BROKEN)/$$name.log; then \
+			echo "the $$name run passed the errata without the pairing patch" >&2; exit 1; fi; \
+		grep -h "^check .*failed *[1-9]" $(PAIRING_BROKEN)/$$name.log \
+			|| { echo "the $$name run failed without a failed check" >&2; tail -5 $(PAIRING_BROKEN)/$$name.log; exit 1; }; \
+	done
+
 # share of SLVT cells
 check-vt: $(CHECK_NETLIST)
 	tclsh scripts/check_vt.tcl $(CHECK_NETLIST) $(SLVT_LIMIT)

@@ -80,9 +80,10 @@ done
 run m8-floorplan-refusal make check-floorplan-test $m8
 
 # release 1.2 with its errata corrected: each level's copy with the errata
-# patch applied last, the bench with the corrected model and the errata
+# patches applied last, the bench with the corrected model and the errata
 # tests at the level's clocks, coverage and mutants of the corrected rtl at
 # both half-widths, the errata tests' refusal of release 1.2 as released,
+# the pairing tests' refusal of the errata without the pairing patch,
 # and the corrected eight-memory derivative through placement with the
 # constraints and taps of the placed layout
 errata="GRADE=1g25 RELEASE=1.2 ERRATA=1"
@@ -90,6 +91,7 @@ run errata-source make metal-source $errata
 run errata-bench signoff run signoff/dea_1g25_errata.toml --only lock,design,bench,coverage,mutants \
     --out build/signoff-ci-errata
 run errata-refusal make errata-broken $errata
+run pairing-refusal make pairing-broken $errata
 run hw10-errata-source make hw10-source DERIVATIVE=hw10 ERRATA=1
 run hw10-errata-bench signoff run signoff/dea_hw10_errata.toml --only lock,design,bench,coverage,mutants \
     --out build/signoff-ci-hw10-errata
