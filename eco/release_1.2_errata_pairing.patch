@@ -1,5 +1,5 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 8996163..b558330 100644
+index 8996163..e7498ad 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -188,18 +188,29 @@ Normal operation
@@ -43,7 +43,7 @@ index 8996163..b558330 100644
  
  Output lines leave in order. A pixel's output beat carries its depth, its final
  label after row propagation, ``tlast`` at column ``W - 1``, ``tuser[0]`` at
-@@ -251,9 +262,11 @@ A frame that ends through ``EARLY_SOF`` or ``MARKER_MISMATCH`` is flushed and
+@@ -251,9 +262,12 @@ A frame that ends through ``EARLY_SOF`` or ``MARKER_MISMATCH`` is flushed and
  output like any other, with ``tuser[1]`` on the last pixel of its last line. A
  discard to the next start of frame re-pairs the streams at their start-of-frame
  pixels, so a lost line, or an extra line other than the first, affects one
@@ -51,10 +51,11 @@ index 8996163..b558330 100644
 -line is handled by the drop of the partner frame in step 6 of
 -`Normal operation`_.
 +frame only. A first line sent twice is an early start of frame. A last line
-+sent twice, and stray pixels between frames, are discarded and affect no frame.
-+A lost first line is handled by the drop of the partner frame in step 6 of
-+`Normal operation`_, except in a frame of two lines, where it cannot be told
-+from a last line sent twice.
++sent twice is discarded and affects no frame, and so are stray pixels between
++frames unless one of them carries ``tlast`` without ``tuser[1]`` ahead of one
++with ``tuser[1]``. A lost first line is handled by the drop of the partner
++frame in step 6 of `Normal operation`_, except in a frame of two lines, where
++it cannot be told from a last line sent twice.
  
  Unmatched depth
  ~~~~~~~~~~~~~~~
