@@ -992,7 +992,15 @@ adder of the cost unit's first stage, which the spare cells cannot carry.
 Sources of the input streams see one change. After a frame that ends with
 ``tuser[1]`` on both pixels of its last pair, a stream whose next frame
 arrives without its first line makes the unit drop the other stream's next
-frame too, so only that frame is lost. A stream that loses the first lines
-of two frames before the other stream's drop is followed only once, and a
-first line sent twice is an early start of frame, as the interface
-specification gives in its section Frames and streams.
+frame too, so only that frame is lost. The unit takes a run of discarded
+pixels up to a ``tuser[1]`` for such a frame only when the run holds a line
+end or a start of frame before its end. A last line sent twice, and stray
+pixels between frames that each carry ``tuser[1]``, are discarded and drop
+nothing, whatever the relative timing of the two streams. A stream that has lost a
+first line is held, and its ``tready`` may fall, until the other stream has
+dropped its frame, so the first lines of several frames in a row are each
+followed. In a frame of two lines a lost first line cannot be told from a
+last line sent twice and is taken as one, so the streams then pair a frame
+apart; sources that may lose a first line should send frames of three lines
+or more. A first line sent twice is an early start of frame, as the
+interface specification gives in its section Frames and streams.

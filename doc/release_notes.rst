@@ -21,8 +21,15 @@ the released layouts stand as they were.
 * A first line lost from one stream paired every later frame of that stream
   with the other stream's next one. After a frame that ends normally, the
   unit now drops the other stream's partner frame, so only the frame that
-  lost its line is lost. A first line sent twice stays an early start of
-  frame.
+  lost its line is lost. It takes a discarded run up to a ``tuser[1]`` for
+  such a frame only when the run holds a line end or a start of frame, so a
+  last line sent twice and stray pixels between frames that each carry
+  ``tuser[1]`` are discarded and drop nothing, whatever the relative timing
+  of the streams.
+  The stream that lost the line is held until the other has dropped its
+  frame, so losses in several frames in a row are each followed. In a frame
+  of two lines a lost first line is taken as a last line sent twice. A first
+  line sent twice stays an early start of frame.
 
 The grade's release 1.2 was a metal-only ECO on the spare base; its errata
 level is a full-layer layout with spare groups, because the gradient change
@@ -39,32 +46,32 @@ gives states both rules.
      - Power on the workload
    * - Grade, release 1.2, base
      - SIGNOFF PASS, 29 checks
-     - +31.2 ps, +7.7 ps
-     - 147.7 mW (as released: 147.0 mW)
+     - +30.3 ps, +7.3 ps
+     - 147.2 mW (as released: 147.0 mW)
    * - Grade, release 1.2, narrow
      - SIGNOFF PASS, 29 checks
-     - +21.6 ps, +8.2 ps
-     - 147.2 mW (as released: 147.8 mW)
+     - +27.2 ps, +8.3 ps
+     - 146.7 mW (as released: 147.8 mW)
    * - Low-power build, base
      - SIGNOFF PASS, 29 checks
-     - +32.3 ps, +6.0 ps
-     - 128.6 mW (as released: 128.3 mW)
+     - +32.5 ps, +6.2 ps
+     - 128.5 mW (as released: 128.3 mW)
    * - Low-power build, narrow
      - SIGNOFF PASS, 29 checks
-     - +30.5 ps, +7.1 ps
-     - 128.5 mW (as released: 128.2 mW)
+     - +32.6 ps, +6.1 ps
+     - 128.3 mW (as released: 128.2 mW)
    * - Eight-SRAM derivative, base
      - SIGNOFF PASS, 29 checks
-     - +18.9 ps, +7.9 ps
-     - 106.2 mW (as released: 106.2 mW)
+     - +30.8 ps, +7.6 ps
+     - 106.1 mW (as released: 106.2 mW)
    * - Eight-SRAM derivative, narrow
      - SIGNOFF PASS, 29 checks
-     - +26.1 ps, +7.0 ps
-     - 105.9 mW (as released: 105.7 mW)
+     - +21.0 ps, +7.0 ps
+     - 106.1 mW (as released: 105.7 mW)
    * - Derivative at half-width 10
      - SIGNOFF PASS, 28 checks
-     - +33.2 ps, +6.0 ps
-     - 176.6 mW (as released: 176.0 mW)
+     - +31.7 ps, +5.8 ps
+     - 176.3 mW (as released: 176.0 mW)
 
 Derivative with eight 256 x 256 row memories
 --------------------------------------------

@@ -4,11 +4,17 @@ Errata of release 1.2
 Two faults of release 1.2's function were found at the ports of release 1.2
 at half-width 8 and of the derivative at half-width 10. Both are corrected
 in one patch (``eco/release_1.2_errata.patch``), applied after each level's
-own patches, and every level that carries release 1.2's function was
-synthesized again and laid out afresh with it (``ERRATA=1``): the grade's
-release 1.2, the low-power build and the eight-SRAM derivative in both
-revisions, and the derivative at half-width 10 in its outline. The released
-layouts stand as they were and still rebuild byte for byte.
+own patches. The errata's own rule for a lost first line then took a last
+line sent twice, and stray pixels with ``tuser[1]`` between frames, for lost
+first lines; a second patch (``eco/release_1.2_errata_pairing.patch``),
+applied after the first, corrects that. Every level that carries release
+1.2's function was synthesized again and laid out afresh with both
+(``ERRATA=1``): the grade's release 1.2, the low-power build and the
+eight-SRAM derivative in both revisions, and the derivative at half-width 10
+in its outline. The released layouts stand as they were and still rebuild
+byte for byte. The figures below are of the layouts with both patches; the
+earlier errata layouts, with the first patch alone, are those of commit
+e1fa0a9, and their record is in that commit's history of this file.
 
 Faults
 ------
@@ -32,6 +38,19 @@ the unit discarded depth's lines 1 to 5, then paired color's start of frame
 with depth ``n + 1``. A start-of-frame pixel was always paired with the
 other stream's next one, whatever that stream had discarded.
 
+Frame ends taken for lost starts. With the first patch alone, after a clean
+frame end every discarded pixel with ``tuser[1]`` counted as the end of a
+frame that had lost its first line, and each stream remembered one such loss.
+With the depth stream sending line 5 of frame 1 twice, the copy counted as a
+loss: color's frame 2 was dropped and every later frame paired color ``n +
+1`` with depth ``n``. With two stray pixels with ``tlast`` and ``tuser[1]``
+in both streams after frame 1's flush, one stream 20 clocks after the other,
+the earlier stream's second stray was not counted and the later stream's
+second left the earlier stream owing a frame, with the same lasting offset;
+the same strays reaching both streams in the same clocks dropped nothing, so
+the outcome hung on the streams' relative timing. A stream that lost the first
+lines of two frames before the other had dropped one was followed once only.
+
 Correction
 ----------
 
@@ -42,18 +61,30 @@ keeps the central difference. The cost unit's first stage registers one
 11-bit gradient per candidate, 187 bits as before, and the hold selects one
 of two finished sums, so the stage is no deeper than the end pair was.
 
-After a frame whose last pair carries ``tuser[1]`` on both pixels, a stream
-that discards a pixel with ``tuser[1]`` while the unit waits for a start of
-frame has lost that frame's start. The other stream then drops its next
-frame, start-of-frame pixel included, and the streams pair again once both
-have passed an end of frame. Three registers in the input unit hold the
-known boundary and one lost start per stream, so one owed frame is
-remembered per stream.
+After a frame whose last pair carries ``tuser[1]`` on both pixels, each
+stream's discards while the unit waits for a start of frame are taken as runs
+that end with a pixel with ``tuser[1]``. A run that holds a pixel with
+``tlast`` and without ``tuser[1]``, or a start-of-frame pixel, before its end
+is the rest of a frame, and its stream has lost that frame's start. The other
+stream then drops its next frame, start-of-frame pixel included, and the
+streams pair again once both have passed an end of frame. A shorter run, a
+last line sent twice or a stray pixel with ``tuser[1]``, is only discarded. The stream that lost
+a start holds its next pixel until the other has dropped its frame, so
+neither is ever more than one frame end ahead, losses in frames in a row are
+each followed, and the outcome depends only on the two streams' pixels. A
+frame of two lines that lost its first line arrives as one line up to
+``tuser[1]``, like a last line sent twice, and is taken as one. Five
+registers in the input unit hold the known boundary, one run flag per stream
+and one lost start per stream.
 
-The patch also carries the interface specification (Candidates, step 6 of
-Normal operation, the paragraph after the error table), the
+The first patch also carries the interface specification (Candidates, step 6
+of Normal operation, the paragraph after the error table), the
 microarchitecture of both units, the reference model, the hand-worked model
-cases (seven worked again, four added) and the bench.
+cases (seven worked again, four added) and the bench. The pairing patch
+changes step 6 and the same paragraph again, the input unit's
+microarchitecture, the reference model, the model cases (the two lost first
+line cases worked again with frames of three lines, three added: two lost
+first lines, a last line sent twice, stray frame ends) and the bench.
 
 Bench
 -----
@@ -124,10 +155,88 @@ keeps the bench at 12 runs, the most that the sign-off command takes.
      - 2 / 0
 
 The released columns are runs of the corrected bench on the released RTL
-and model, each test in a run of its own. ``make errata-broken GRADE=1g25
+and model, each test in a run of its own (with both patches, the
+``lost_first_line`` test also sends two lost first lines, which release
+1.2 as released fails as well). ``make errata-broken GRADE=1g25
 RELEASE=1.2 ERRATA=1`` makes those at half-width 8 and must see both tests
 fail. It does, with the counts above, and CI runs it. The columns at 10 ran
 the same way on the derivative's released copy, by hand.
+
+The pairing patch adds ``extra_frame_ends``, which the errors run calls
+after ``lost_first_line``. It sends the six frames of ``lost_first_line``
+intact with line 5 of frame 1 sent twice in one stream, the copy right
+behind the first, in each stream in turn; then with two stray pixels with
+``tlast`` and ``tuser[1]`` in both streams 2,000 clocks after frame 1's last
+pixel, when its flush has ended, one stream's 20 clocks after the other's,
+each order in turn. Each case must give all six frames, each with its own
+depth and the labels of its own color, and ``DISCARD``. ``lost_first_line``
+now also sends frames 1 and 2 of one stream short of their line 0, where
+frames 0, 3, 4 and 5 must leave.
+
+.. list-table:: The pairing tests on the errata with the first patch alone
+   and with both patches (passed / failed checks)
+   :header-rows: 1
+
+   * - Check
+     - First patch, 8
+     - First patch, 10
+     - Both, 8
+     - Both, 10
+   * - Last line twice on color, on depth: frames 0 to 5 out
+     - 0 / 2
+     - 0 / 2
+     - 2 / 0
+     - 2 / 0
+   * - Last line twice: the depth of each frame its own; labels of color
+       ``n`` on depth ``n``; nothing paired across frames
+     - 0 / 6
+     - 0 / 6
+     - 6 / 0
+     - 6 / 0
+   * - Stray frame ends, color later, depth later: frames 0 to 5 out
+     - 0 / 2
+     - 0 / 2
+     - 2 / 0
+     - 2 / 0
+   * - Stray frame ends: the depth of each frame its own; labels of color
+       ``n`` on depth ``n``; nothing paired across frames
+     - 0 / 6
+     - 0 / 6
+     - 6 / 0
+     - 6 / 0
+   * - Lost first line on color, on depth (frames out, depth, labels,
+       nothing paired)
+     - 8 / 0
+     - 8 / 0
+     - 8 / 0
+     - 8 / 0
+   * - Two lost first lines on color, on depth (frames out, depth, labels,
+       nothing paired)
+     - 4 / 4
+     - 4 / 4
+     - 8 / 0
+     - 8 / 0
+   * - ``DISCARD`` set, in every case above
+     - 8 / 0
+     - 8 / 0
+     - 8 / 0
+     - 8 / 0
+   * - Model cases
+     - 27 / 3
+     - 27 / 3
+     - 30 / 0
+     - 30 / 0
+
+With the first patch alone, the last line sent twice on depth gave the
+pairs (color, depth) (0, 0), (1, 1), (3, 2), (4, 3), (5, 4) and on color
+(0, 0), (1, 1), (2, 3), (3, 4), (4, 5); the stray frame ends gave the same
+two lists with depth later and with color later. ``make pairing-broken
+GRADE=1g25 RELEASE=1.2 ERRATA=1`` runs ``extra_frame_ends``,
+``lost_first_line`` and the model cases on the RTL and model of release
+1.2 with the first patch alone and must see each fail. It does, with the
+counts of the first column, and CI runs it. The column at 10 ran the same
+way on the derivative's copy, by hand. The errors run, with all three tests
+inside it, passes with both patches at 8 and 10.
 
 The three earlier tests that rested on the old rules were worked again. The
 errors case of a missing depth start deleted the third color frame, which
@@ -144,11 +253,10 @@ model's choices.
 Synthesis
 ---------
 
-Each level's errata copy was synthesized with the level's own settings
-(``make metal-synth``, ``hw10-synth``, ``lp-synth`` or ``m8-synth`` with
-``ERRATA=1``) and frozen after its first pass
-(``flow/frozen_netlist_*_errata.sha256``). Every later change of the patch
-touched the bench only, and each netlist still matches its sum.
+Each level's copy with both patches was synthesized with the level's own
+settings (``make metal-synth``, ``hw10-synth``, ``lp-synth`` or ``m8-synth``
+with ``ERRATA=1``) and frozen after that pass
+(``flow/frozen_netlist_*_errata.sha256``).
 
 .. list-table:: Synthesis, by the synthesis summary
    :header-rows: 1
@@ -158,36 +266,46 @@ touched the bench only, and each netlist still matches its sum.
      - Registers
      - Clock gates
      - Estimated slack
+     - With the first patch alone
      - Released netlist
    * - Grade, release 1.2
-     - 44,136
-     - 16,663
+     - 44,323
+     - 16,665
      - 72
-     - +1 ps at 800 ps
+     - +4 ps at 800 ps
+     - 44,136 cells, 16,663 registers
      - 43,674 cells (release 1.2's synthesis)
    * - Low-power build
-     - 41,995
-     - 16,711
+     - 41,896
+     - 16,713
      - 104
-     - +7 ps at 800 ps
+     - +0 ps at 800 ps
+     - 41,995 cells, 16,711 registers
      - 41,424 cells, 16,708 registers
    * - Eight-SRAM derivative
-     - 41,803
-     - 16,703
+     - 41,852
+     - 16,705
      - 96
      - +0 ps at 800 ps
+     - 41,803 cells, 16,703 registers
      - 41,495 cells, 16,700 registers
    * - Half-width 10
-     - 57,523
-     - 22,436
+     - 57,304
+     - 22,438
      - 88
-     - +13 ps at 889 ps
+     - +4 ps at 889 ps
+     - 57,523 cells, 22,436 registers
      - 56,942 cells
 
-The latest path of every netlist now runs from ``u_window.select_color``
-into ``u_cost.gradient``, the first stage of the cost unit, as it did in
-the released netlists. The errata add three registers (the input unit's
-boundary and lost-start flags), and the netlists grew by 0.7 to 1.4%.
+The latest path of the grade's, the low-power build's and the derivative at
+half-width 10's netlists runs from ``u_window.select_color`` into
+``u_cost.gradient``, the first stage of the cost unit, and that of the
+eight-SRAM derivative from ``u_window.center_column`` into
+``u_edge_detector.sum_down``. The first patch adds three registers to the
+released netlists (the input unit's boundary and lost-start flags), and the
+pairing patch two more (the run flags). The cell counts move by up to
+0.5% between the two patches, more than the few gates of the pairing logic,
+since each synthesis maps the whole design afresh.
 
 Layouts
 -------
@@ -195,12 +313,13 @@ Layouts
 The seven layouts were built with ``make final views`` and the level's
 switches, from the flow and floorplans of their released levels. The grade's
 release 1.2 takes the spare base's arrangement with spare groups, in release
-1.1's outlines. Every layout met setup after routing and needed at most 8
-hold buffers in its hold ECO, but for the low-power build's first base
-layout (56).
+1.1's outlines. With both patches, every layout met setup after its
+recovery stage by the flow's own timing (+16.4 to +28.9 ps) and needed 1 to
+8 hold buffers in its hold ECO, but for the low-power build's narrow
+revision, which needed 80 (its recovery stage had left hold at -1.0 ps).
 
-``make check-spares`` failed on that first base layout of the low-power
-build: one slew repair buffer of the scan enable, on the west core edge at
+With the first patch alone, ``make check-spares`` failed on the first base
+layout of the low-power build: one slew repair buffer of the scan enable, on the west core edge at
 (22.6, 156.1) um, lay 48.0 um from the nearest XOR2, XNOR2, AO22, HB4 and
 SDFH spares, over the reach of 45 um. Every other logic cell lay within
 32.7 um. Repair places the scan enable's buffers after the spare stage, where
@@ -211,8 +330,9 @@ of its revisions were laid out again: 59 and 55 groups, farthest logic cell
 33.5 and 33.8 um.
 
 The derivative at half-width 10 sizes its own outline from the netlist, so
-its die grew with the errata netlist to 94,756 um2 (94,695 as released,
-limit 98,000). The other levels keep the outlines of release 1.1.
+its die follows the errata netlist: 94,719 um2 with both patches (94,756
+with the first alone, 94,695 as released, limit 98,000). The other levels
+keep the outlines of release 1.1.
 
 Adding that switch to the flow's settings made every stage of the other
 five layouts stale by content. They were built again and came out byte for
@@ -221,10 +341,13 @@ byte as before, DEF, GDS and netlist.
 Sign-off
 --------
 
-Each layout had one whole sign-off run in the workspace with ``--record``
-(``signoff run signoff/dea_*_errata*.toml --record``), one at a time, on the
-final patch and layouts. Timing is at the slow corner for setup and the
-worse of the corners for hold, in ``func``.
+Each layout with both patches had one whole sign-off run in the workspace
+with ``--record`` (``signoff run signoff/dea_*_errata*.toml --record``), one
+at a time, on commit 04b8216, and then one with ``--release`` on the final
+patch, whose interface specification words one sentence of the Errors
+paragraph differently; the RTL, bench, model cases and layouts are the
+same, byte for byte. Timing is at the slow corner for setup and the worse of
+the corners for hold, in ``func``.
 
 .. list-table:: Whole sign-off runs of the errata layouts (``--record``)
    :header-rows: 1
@@ -239,98 +362,105 @@ worse of the corners for hold, in ``func``.
      - Cell area, utilization
      - Coverage, mutants caught
    * - Grade 1.2, base
-     - SIGNOFF PASS, 29 checks; 30 with ``--release``, record 16 of 16
-     - +31.2 ps, ``u_window.select_color[181] to u_cost.gradient[108]``
-     - +7.7 ps, ``s_axi_awaddr[2] to u_registers.write_address[2]``
-     - 147.70 mW
-     - 0.83%
-     - 44,120, 53,340
-     - 9,115.7 um2, 44.1%
+     - SIGNOFF PASS, 29 checks
+     - +30.3 ps, ``u_window.select_color[100] to u_cost.gradient[64]``
+     - +7.3 ps, ``s_axi_awaddr[4] to u_registers.write_address[4]``
+     - 147.17 mW
+     - 0.82%
+     - 44,307, 53,846
+     - 9,101.1 um2, 44.1%
      - 99.7% lines, 99.7% branches; 100.0%
    * - Grade 1.2, narrow
-     - SIGNOFF PASS, 29 checks; 30 with ``--release``, record 16 of 16
-     - +21.6 ps, ``u_input.depth_weight[2] to u_cost.cost[14].key[12]``
-     - +8.2 ps, ``u_window.window_row[3].label_register.labels[32] to u_window.window_row[3].label_register.labels[41]``
-     - 147.16 mW
-     - 0.81%
-     - 44,120, 53,555
-     - 9,091.9 um2, 48.1%
+     - SIGNOFF PASS, 29 checks
+     - +27.2 ps, ``u_input.distance_penalty[1] to u_cost.cost[5].base[10]``
+     - +8.3 ps, ``spare37_16_SDFHx1/QN to u_row_buffer.memory[3].inner.window_word[125]``
+     - 146.70 mW
+     - 0.91%
+     - 44,307, 53,245
+     - 9,052.0 um2, 48.1%
      - 99.7% lines, 99.7% branches; 100.0%
    * - Low-power, base
-     - SIGNOFF PASS, 29 checks; 30 with ``--release``, record 16 of 16
-     - +32.3 ps, ``u_cost.cost[9].key[1] to u_cost.tree_level[2].tree_node[0].held.key[8]``
-     - +6.0 ps, ``scan_in[17] to u_registers.write_error``
-     - 128.58 mW
-     - 0.79%
-     - 41,979, 52,119
-     - 9,060.2 um2, 44.1%
+     - SIGNOFF PASS, 29 checks
+     - +32.5 ps, ``u_input.depth_read[1] to u_input.edge_threshold[8]``
+     - +6.2 ps, ``s_axi_awaddr[7] to u_registers.write_address[7]``
+     - 128.50 mW
+     - 0.89%
+     - 41,880, 51,788
+     - 9,026.9 um2, 44.0%
      - 99.7% lines, 99.7% branches; 100.0%
    * - Low-power, narrow
-     - SIGNOFF PASS, 29 checks; 30 with ``--release``, record 16 of 16
-     - +30.5 ps, ``u_input.depth_weight[2] to u_cost.cost[13].key[12]``
-     - +7.1 ps, ``u_window.window_row[12].label_register.labels[64] to u_window.window_row[11].label_register.labels[65]``
-     - 128.48 mW
-     - 0.76%
-     - 41,979, 51,993
-     - 9,057.7 um2, 48.1%
+     - SIGNOFF PASS, 29 checks
+     - +32.6 ps, ``u_input.color_read[0] to u_input.edge_threshold[0]``
+     - +6.1 ps, ``u_row_buffer.memory[7].inner.cascade_word[86] to u_row_buffer.memory[8].u_row_memory.u_memory/wd_in[90]``
+     - 128.29 mW
+     - 0.88%
+     - 41,880, 51,933
+     - 9,023.0 um2, 48.0%
      - 99.7% lines, 99.7% branches; 100.0%
    * - Eight-SRAM, base
-     - SIGNOFF PASS, 29 checks; 30 with ``--release``, record 16 of 16
-     - +18.9 ps, ``u_window.select_color[141] to u_cost.gradient[76]``
-     - +7.9 ps, ``u_row_buffer.memory[9].inner.window_word[44] to u_row_buffer.memory[9].inner.window_word[75]``
-     - 106.17 mW
+     - SIGNOFF PASS, 29 checks
+     - +30.8 ps, ``u_input.color_read[0] to u_input.depth_weight[4]``
+     - +7.6 ps, ``u_window.window_row[2].pixels[164] to u_window.window_row[7].pixels[229]``
+     - 106.13 mW
      - 0.72%
-     - 41,795, 51,310
-     - 8,968.3 um2, 43.7%
-     - 99.7% lines, 99.7% branches; 96.7%
+     - 41,844, 50,784
+     - 8,942.3 um2, 43.6%
+     - 99.7% lines, 99.7% branches; 100.0%
    * - Eight-SRAM, narrow
-     - SIGNOFF PASS, 29 checks; 30 with ``--release``, record 16 of 16
-     - +26.1 ps, ``out_tready to u_output.staged_frame_start``
-     - +7.0 ps, ``spare24_16_SDFHx1 to u_row_buffer.memory[9].inner.hold_pixel[11]``
-     - 105.85 mW
-     - 0.72%
-     - 41,795, 50,812
-     - 8,927.0 um2, 47.6%
-     - 99.7% lines, 99.7% branches; 96.7%
+     - SIGNOFF PASS, 29 checks
+     - +21.0 ps, ``u_input.depth_weight[2] to u_cost.cost[16].key[11]``
+     - +7.0 ps, ``scan_in[18] to u_registers.write_address[6]``
+     - 106.13 mW
+     - 0.81%
+     - 41,844, 51,277
+     - 8,986.0 um2, 47.6%
+     - 99.7% lines, 99.7% branches; 100.0%
    * - Half-width 10
      - SIGNOFF PASS, 28 checks
-     - +33.2 ps, ``u_window.select_color[220] to u_cost.gradient[131]``
-     - +6.0 ps, ``u_window.window_row[0].pixels[854] to u_window.window_row[7].label_register.labels[65]``
-     - 176.57 mW
-     - 0.90%
-     - 57,503, 69,575
-     - 11,994.7 um2, 44.0%
+     - +31.7 ps, ``u_window.select_color[80] to u_cost.gradient[42]``
+     - +5.8 ps, ``spare55_16_SDFHx1/QN to u_window.window_row[8].pixels[315]``
+     - 176.29 mW
+     - 0.85%
+     - 57,284, 68,407
+     - 11,840.5 um2, 43.8%
      - 99.7% lines, 99.7% branches; 100.0%
 
-The worst setup paths of the grade's and the eight-SRAM derivative's base
-revisions and of the derivative at half-width 10 run into
-``u_cost.gradient``, the corrected first stage of the
-cost unit. The power items hold every row SRAM at its fixed figure (3 mW for
+The worst setup paths of the grade's base revision and of the derivative
+at half-width 10 run into ``u_cost.gradient``, the corrected first stage of
+the cost unit; those of the low-power build and of the eight-SRAM base
+revision run inside the input unit, from its buffer read pointers to the
+settings copied at a frame start, with 30.8 to 32.6 ps to spare. The power items hold every row SRAM at its fixed figure (3 mW for
 ``fakeram_256x128``, 6 mW for ``fakeram7_256x256``) beside Liberty power, as
 for the released levels.
 
-Mutant 32 (``core_reset`` held at 0 for ``error_event`` in ``dea_input``)
-survives in the eight-SRAM derivative's draw, as in its released level: it
-differs from the RTL only after a core reset shorter than the specified
-minimum. In a first run of the eight-SRAM derivative's base revision, before
-the diagonal frames were added, mutant 10 (the depth select of the diagonal
-axis falling to the anti-diagonal) survived the sign-off command's draw too,
-although the simulator's full runs of the workload, borders, backpressure,
-registers and stalls tests catch it; the diagonal frames of
-``edge_distances`` now catch it in the candidates run, and no later run
-lists it among its survivors.
+Every draw of the seven runs was caught in full (30 of 30). The sign-off
+command draws its mutants afresh from the RTL, so the draws differ from those
+of the layouts with the first patch alone. There, mutant 32 (``core_reset``
+held at 0 for ``error_event`` in ``dea_input``) survived in the eight-SRAM
+derivative's draw, as in its released level; it differs from the RTL only
+after a core reset shorter than the specified minimum, and the present draws
+hold no such mutant (each draw's one other mutant holds ``core_reset`` at 0
+for ``frame_ending``, and the sign-off command proved it equivalent). Each draw of the present runs holds mutant 5,
+which inverts the hold of a stream that lost a first line
+(``~depth_lost_start`` in the depth discard), and the release 1.2 run
+catches it. In a first run of the eight-SRAM derivative's base revision with
+the first patch, before the diagonal frames were added, mutant 10 (the depth
+select of the diagonal axis falling to the anti-diagonal) survived the
+sign-off command's draw too; the diagonal frames of ``edge_distances`` catch
+it in the candidates run.
 
 Own checks
 ----------
 
-Every own check of make signoff ran on the final layouts and passed:
+Every own check of make signoff ran on the layouts with both patches
+(the workspace's own-check script, one make target at a time) and passed:
 equivalence of each final netlist to its synthesis (with its refusal of two
 swapped inputs), scan shift through all 32 chains, the SLVT share, the
 floorplan check with its slot refusal, the spare reach with its refusal,
 the four-state run of each level's RTL, the half-width refusal of the
-derivative at 10, and for the low-power build and the eight-SRAM derivative
-the SRAM clock activity and the SRAM clocks at every corner with their
-refusals.
+derivative at 10, the refusals of the errata and pairing tests, and for the
+low-power build and the eight-SRAM derivative the SRAM clock activity and the
+SRAM clocks at every corner with their refusals.
 
 .. list-table:: Own checks
    :header-rows: 1
@@ -340,32 +470,32 @@ refusals.
      - Spare cells, groups, share, farthest logic cell
      - SRAM clock lead at SS, worst SRAM input hold at FF
    * - Grade 1.2, base
-     - 2.6%
-     - 887, 47, 1.67%, 38.4 um
+     - 3.3%
+     - 916, 50, 1.70%, 33.7 um
      - (ungated SRAM clocks, as the spare base)
    * - Grade 1.2, narrow
-     - 2.9%
-     - 870, 46, 1.63%, 41.0 um
+     - 3.4%
+     - 882, 48, 1.66%, 34.6 um
      - (ungated SRAM clocks, as the spare base)
    * - Low-power, base
-     - 5.3%
-     - 1,135, 59, 2.18%, 33.5 um
-     - 52.3 to 74.3 ps, +10.2 ps
+     - 3.8%
+     - 1,130, 60, 2.19%, 33.2 um
+     - 40.5 to 76.6 ps, +8.5 ps
    * - Low-power, narrow
-     - 5.4%
-     - 1,089, 55, 2.10%, 33.8 um
-     - 52.5 to 71.4 ps, +12.1 ps
-   * - Eight-SRAM, base
-     - 3.9%
-     - 1,079, 57, 2.11%, 32.1 um
-     - 52.7 to 67.9 ps, +15.7 ps
-   * - Eight-SRAM, narrow
      - 3.2%
-     - 1,011, 53, 1.99%, 29.4 um
-     - 48.8 to 74.9 ps, +16.1 ps
+     - 1,028, 54, 1.98%, 31.9 um
+     - 35.9 to 69.7 ps, +7.9 ps
+   * - Eight-SRAM, base
+     - 4.6%
+     - 1,169, 61, 2.31%, 31.3 um
+     - 44.2 to 71.0 ps, +10.6 ps
+   * - Eight-SRAM, narrow
+     - 3.6%
+     - 994, 52, 1.94%, 29.5 um
+     - 50.7 to 67.2 ps, +11.7 ps
    * - Half-width 10
-     - 1.7%
-     - 1,081, 61, 1.56%, 41.8 um
+     - 1.9%
+     - 1,169, 61, 1.71%, 42.2 um
      - (ungated SRAM clocks)
 
 Each SRAM gate of the low-power build and the eight-SRAM derivative is
@@ -384,61 +514,61 @@ clocks, every SRAM), as in the released levels.
      - Rest
      - Power item
    * - Grade 1.2, base
-     - 59.011
-     - 11.934
+     - 58.681
+     - 11.706
      - 20.323
-     - 0.148
-     - 0.154
-     - 8.127
-     - 147.70
-   * - Grade 1.2, narrow
-     - 58.543
-     - 11.838
-     - 20.416
-     - 0.155
-     - 0.151
-     - 8.058
-     - 147.16
-   * - Low-power, base
-     - 43.201
-     - 11.207
-     - 20.418
-     - 0.163
-     - 0.195
-     - 5.396
-     - 128.58
-   * - Low-power, narrow
-     - 43.198
-     - 11.234
-     - 20.371
+     - 0.156
      - 0.162
-     - 0.184
+     - 8.138
+     - 147.17
+   * - Grade 1.2, narrow
+     - 58.396
+     - 11.642
+     - 20.260
+     - 0.160
+     - 0.155
+     - 8.090
+     - 146.70
+   * - Low-power, base
+     - 43.179
+     - 11.368
+     - 20.272
+     - 0.153
+     - 0.196
      - 5.335
-     - 128.48
+     - 128.50
+   * - Low-power, narrow
+     - 43.139
+     - 11.144
+     - 20.336
+     - 0.159
+     - 0.178
+     - 5.336
+     - 128.29
    * - Eight-SRAM, base
-     - 21.894 (42.046 scaled)
-     - 10.501
-     - 20.262
-     - 0.150
-     - 0.187
-     - 5.174
-     - 106.17 (126.32 scaled)
+     - 21.968 (42.120 scaled)
+     - 10.480
+     - 20.171
+     - 0.154
+     - 0.201
+     - 5.159
+     - 106.13 (126.28 scaled)
    * - Eight-SRAM, narrow
-     - 21.963 (42.115 scaled)
-     - 10.241
-     - 20.214
-     - 0.148
-     - 0.174
-     - 5.112
-     - 105.85 (126.00 scaled)
+     - 21.951 (42.103 scaled)
+     - 10.532
+     - 20.163
+     - 0.153
+     - 0.171
+     - 5.156
+     - 106.13 (126.28 scaled)
    * - Half-width 10
-     - 67.849
-     - 14.356
-     - 25.579
-     - 0.141
-     - 0.175
-     - 8.473
-     - 176.57
+     - 67.899
+     - 14.231
+     - 25.426
+     - 0.138
+     - 0.181
+     - 8.411
+     - 176.29
 
 Not run, and open
 -----------------

@@ -544,3 +544,66 @@ grade_1g25, release_1_2, dea_hw10, dea_1g25_lp, dea_1g25_m8, errata.
      - 0, whole run's draw
      - 11,995
      - errata
+   * - Errata with the pairing patch, grade release 1.2, base, sign-off (``--record``)
+     - sign-off, SIGNOFF PASS
+     - +30.3 ps
+     - 0
+     - +7.3 ps
+     - 0
+     - 0, whole run's draw
+     - 9,101
+     - errata
+   * - Errata with the pairing patch, grade release 1.2, narrow, sign-off (``--record``)
+     - sign-off, SIGNOFF PASS
+     - +27.2 ps
+     - 0
+     - +8.3 ps
+     - 0
+     - 0, whole run's draw
+     - 9,052
+     - errata
+   * - Errata with the pairing patch, low-power build, base, sign-off (``--record``)
+     - sign-off, SIGNOFF PASS
+     - +32.5 ps
+     - 0
+     - +6.2 ps
+     - 0
+     - 0, whole run's draw
+     - 9,027
+     - errata
+   * - Errata with the pairing patch, low-power build, narrow, sign-off (``--record``)
+     - sign-off, SIGNOFF PASS
+     - +32.6 ps
+     - 0
+     - +6.1 ps
+     - 0
+     - 0, whole run's draw
+     - 9,023
+     - errata
+   * - Errata with the pairing patch, eight-SRAM derivative, base, sign-off (``--record``)
+     - sign-off, SIGNOFF PASS
+     - +30.8 ps
+     - 0
+     - +7.6 ps
+     - 0
+     - 0, whole run's draw
+     - 8,942
+     - errata
+   * - Errata with the pairing patch, eight-SRAM derivative, narrow, sign-off (``--record``)
+     - sign-off, SIGNOFF PASS
+     - +21.0 ps
+     - 0
+     - +7.0 ps
+     - 0
+     - 0, whole run's draw
+     - 8,986
+     - errata
+   * - Errata with the pairing patch, derivative at half-width 10, sign-off (``--record``)
+     - sign-off, SIGNOFF PASS
+     - +31.7 ps
+     - 0
+     - +5.8 ps
+     - 0
+     - 0, whole run's draw
+     - 11,841
+     - errata

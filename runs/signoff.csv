@@ -15,32 +15,32 @@ dea-1g25-base,timed_endpoints,71344
 dea-1g25-base,wire_length_um,502176
 dea-1g25-errata-base,bench_cycles,82036
 dea-1g25-errata-base,bench_pixels_per_clock,1
-dea-1g25-errata-base,cell_area_um2,9115.71
+dea-1g25-errata-base,cell_area_um2,9101.11
 dea-1g25-errata-base,core_area_um2,72319.6
 dea-1g25-errata-base,die_area_um2,74754.1
 dea-1g25-errata-base,excepted_endpoints,0
 dea-1g25-errata-base,exceptions,2
-dea-1g25-errata-base,hold_slack_ns,0.007676
+dea-1g25-errata-base,hold_slack_ns,0.00729
 dea-1g25-errata-base,period_ns,0.8
-dea-1g25-errata-base,power_mw,147.698
-dea-1g25-errata-base,setup_slack_ns,0.031155
-dea-1g25-errata-base,synth_cells,44120
-dea-1g25-errata-base,timed_endpoints,71572
-dea-1g25-errata-base,wire_length_um,511122
+dea-1g25-errata-base,power_mw,147.166
+dea-1g25-errata-base,setup_slack_ns,0.030265
+dea-1g25-errata-base,synth_cells,44307
+dea-1g25-errata-base,timed_endpoints,71588
+dea-1g25-errata-base,wire_length_um,512418
 dea-1g25-errata-narrow,bench_cycles,82036
 dea-1g25-errata-narrow,bench_pixels_per_clock,1
-dea-1g25-errata-narrow,cell_area_um2,9091.85
+dea-1g25-errata-narrow,cell_area_um2,9051.98
 dea-1g25-errata-narrow,core_area_um2,66278.3
 dea-1g25-errata-narrow,die_area_um2,68584.3
 dea-1g25-errata-narrow,excepted_endpoints,0
 dea-1g25-errata-narrow,exceptions,2
-dea-1g25-errata-narrow,hold_slack_ns,0.008178
+dea-1g25-errata-narrow,hold_slack_ns,0.008284
 dea-1g25-errata-narrow,period_ns,0.8
-dea-1g25-errata-narrow,power_mw,147.16
-dea-1g25-errata-narrow,setup_slack_ns,0.021565
-dea-1g25-errata-narrow,synth_cells,44120
-dea-1g25-errata-narrow,timed_endpoints,71568
-dea-1g25-errata-narrow,wire_length_um,502418
+dea-1g25-errata-narrow,power_mw,146.704
+dea-1g25-errata-narrow,setup_slack_ns,0.027218
+dea-1g25-errata-narrow,synth_cells,44307
+dea-1g25-errata-narrow,timed_endpoints,71580
+dea-1g25-errata-narrow,wire_length_um,502683
 dea-1g25-lp-base,bench_cycles,82036
 dea-1g25-lp-base,bench_pixels_per_clock,1
 dea-1g25-lp-base,cell_area_um2,9002.55
@@ -57,32 +57,32 @@ dea-1g25-lp-base,timed_endpoints,71832
 dea-1g25-lp-base,wire_length_um,507136
 dea-1g25-lp-errata-base,bench_cycles,82036
 dea-1g25-lp-errata-base,bench_pixels_per_clock,1
-dea-1g25-lp-errata-base,cell_area_um2,9060.22
+dea-1g25-lp-errata-base,cell_area_um2,9026.94
 dea-1g25-lp-errata-base,core_area_um2,72319.6
 dea-1g25-lp-errata-base,die_area_um2,74754.1
 dea-1g25-lp-errata-base,excepted_endpoints,0
 dea-1g25-lp-errata-base,exceptions,2
-dea-1g25-lp-errata-base,hold_slack_ns,0.006046
+dea-1g25-lp-errata-base,hold_slack_ns,0.006227
 dea-1g25-lp-errata-base,period_ns,0.8
-dea-1g25-lp-errata-base,power_mw,128.58
-dea-1g25-lp-errata-base,setup_slack_ns,0.032341
-dea-1g25-lp-errata-base,synth_cells,41979
-dea-1g25-lp-errata-base,timed_endpoints,71884
-dea-1g25-lp-errata-base,wire_length_um,517173
+dea-1g25-lp-errata-base,power_mw,128.503
+dea-1g25-lp-errata-base,setup_slack_ns,0.032523
+dea-1g25-lp-errata-base,synth_cells,41880
+dea-1g25-lp-errata-base,timed_endpoints,71892
+dea-1g25-lp-errata-base,wire_length_um,512587
 dea-1g25-lp-errata-narrow,bench_cycles,82036
 dea-1g25-lp-errata-narrow,bench_pixels_per_clock,1
-dea-1g25-lp-errata-narrow,cell_area_um2,9057.69
+dea-1g25-lp-errata-narrow,cell_area_um2,9023.01
 dea-1g25-lp-errata-narrow,core_area_um2,66278.3
 dea-1g25-lp-errata-narrow,die_area_um2,68584.3
 dea-1g25-lp-errata-narrow,excepted_endpoints,0
 dea-1g25-lp-errata-narrow,exceptions,2
-dea-1g25-lp-errata-narrow,hold_slack_ns,0.007092
+dea-1g25-lp-errata-narrow,hold_slack_ns,0.006097
 dea-1g25-lp-errata-narrow,period_ns,0.8
-dea-1g25-lp-errata-narrow,power_mw,128.484
-dea-1g25-lp-errata-narrow,setup_slack_ns,0.030479
-dea-1g25-lp-errata-narrow,synth_cells,41979
-dea-1g25-lp-errata-narrow,timed_endpoints,71872
-dea-1g25-lp-errata-narrow,wire_length_um,508228
+dea-1g25-lp-errata-narrow,power_mw,128.292
+dea-1g25-lp-errata-narrow,setup_slack_ns,0.032592
+dea-1g25-lp-errata-narrow,synth_cells,41880
+dea-1g25-lp-errata-narrow,timed_endpoints,71868
+dea-1g25-lp-errata-narrow,wire_length_um,512131
 dea-1g25-lp-narrow,bench_cycles,82036
 dea-1g25-lp-narrow,bench_pixels_per_clock,1
 dea-1g25-lp-narrow,cell_area_um2,8961.33
@@ -113,32 +113,32 @@ dea-1g25-m8-base,timed_endpoints,71672
 dea-1g25-m8-base,wire_length_um,471584
 dea-1g25-m8-errata-base,bench_cycles,82036
 dea-1g25-m8-errata-base,bench_pixels_per_clock,1
-dea-1g25-m8-errata-base,cell_area_um2,8968.3
+dea-1g25-m8-errata-base,cell_area_um2,8942.29
 dea-1g25-m8-errata-base,core_area_um2,72319.6
 dea-1g25-m8-errata-base,die_area_um2,74754.1
 dea-1g25-m8-errata-base,excepted_endpoints,0
 dea-1g25-m8-errata-base,exceptions,2
-dea-1g25-m8-errata-base,hold_slack_ns,0.007857
+dea-1g25-m8-errata-base,hold_slack_ns,0.007558
 dea-1g25-m8-errata-base,period_ns,0.8
-dea-1g25-m8-errata-base,power_mw,106.168
-dea-1g25-m8-errata-base,setup_slack_ns,0.018918
-dea-1g25-m8-errata-base,synth_cells,41795
-dea-1g25-m8-errata-base,timed_endpoints,71664
-dea-1g25-m8-errata-base,wire_length_um,475196
+dea-1g25-m8-errata-base,power_mw,106.133
+dea-1g25-m8-errata-base,setup_slack_ns,0.030805
+dea-1g25-m8-errata-base,synth_cells,41844
+dea-1g25-m8-errata-base,timed_endpoints,71692
+dea-1g25-m8-errata-base,wire_length_um,468627
 dea-1g25-m8-errata-narrow,bench_cycles,82036
 dea-1g25-m8-errata-narrow,bench_pixels_per_clock,1
-dea-1g25-m8-errata-narrow,cell_area_um2,8926.98
+dea-1g25-m8-errata-narrow,cell_area_um2,8986.05
 dea-1g25-m8-errata-narrow,core_area_um2,66278.3
 dea-1g25-m8-errata-narrow,die_area_um2,68584.3
 dea-1g25-m8-errata-narrow,excepted_endpoints,0
 dea-1g25-m8-errata-narrow,exceptions,2
-dea-1g25-m8-errata-narrow,hold_slack_ns,0.007017
+dea-1g25-m8-errata-narrow,hold_slack_ns,0.007049
 dea-1g25-m8-errata-narrow,period_ns,0.8
-dea-1g25-m8-errata-narrow,power_mw,105.852
-dea-1g25-m8-errata-narrow,setup_slack_ns,0.026101
-dea-1g25-m8-errata-narrow,synth_cells,41795
-dea-1g25-m8-errata-narrow,timed_endpoints,71648
-dea-1g25-m8-errata-narrow,wire_length_um,466677
+dea-1g25-m8-errata-narrow,power_mw,106.127
+dea-1g25-m8-errata-narrow,setup_slack_ns,0.021001
+dea-1g25-m8-errata-narrow,synth_cells,41844
+dea-1g25-m8-errata-narrow,timed_endpoints,71652
+dea-1g25-m8-errata-narrow,wire_length_um,470629
 dea-1g25-m8-narrow,bench_cycles,82036
 dea-1g25-m8-narrow,bench_pixels_per_clock,1
 dea-1g25-m8-narrow,cell_area_um2,8928.18
@@ -281,18 +281,18 @@ dea-hw10,timed_endpoints,95836
 dea-hw10,wire_length_um,658993
 dea-hw10-errata,bench_cycles,90232
 dea-hw10-errata,bench_pixels_per_clock,1
-dea-hw10-errata,cell_area_um2,11994.7
-dea-hw10-errata,core_area_um2,91998.2
-dea-hw10-errata,die_area_um2,94756.5
+dea-hw10-errata,cell_area_um2,11840.5
+dea-hw10-errata,core_area_um2,91961.8
+dea-hw10-errata,die_area_um2,94719.4
 dea-hw10-errata,excepted_endpoints,0
 dea-hw10-errata,exceptions,2
-dea-hw10-errata,hold_slack_ns,0.005968
+dea-hw10-errata,hold_slack_ns,0.005756
 dea-hw10-errata,period_ns,0.88889
-dea-hw10-errata,power_mw,176.573
-dea-hw10-errata,setup_slack_ns,0.033194
-dea-hw10-errata,synth_cells,57503
-dea-hw10-errata,timed_endpoints,95848
-dea-hw10-errata,wire_length_um,658174
+dea-hw10-errata,power_mw,176.286
+dea-hw10-errata,setup_slack_ns,0.031658
+dea-hw10-errata,synth_cells,57284
+dea-hw10-errata,timed_endpoints,95872
+dea-hw10-errata,wire_length_um,661272
 dea-narrow,bench_cycles,82036
 dea-narrow,bench_pixels_per_clock,1
 dea-narrow,cell_area_um2,8961.84
