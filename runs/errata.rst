@@ -362,7 +362,7 @@ the corners for hold, in ``func``.
      - Cell area, utilization
      - Coverage, mutants caught
    * - Grade 1.2, base
-     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 29 checks; 30 with ``--release``, record 16 of 16
      - +30.3 ps, ``u_window.select_color[100] to u_cost.gradient[64]``
      - +7.3 ps, ``s_axi_awaddr[4] to u_registers.write_address[4]``
      - 147.17 mW
@@ -371,7 +371,7 @@ the corners for hold, in ``func``.
      - 9,101.1 um2, 44.1%
      - 99.7% lines, 99.7% branches; 100.0%
    * - Grade 1.2, narrow
-     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 29 checks; 30 with ``--release``, record 16 of 16
      - +27.2 ps, ``u_input.distance_penalty[1] to u_cost.cost[5].base[10]``
      - +8.3 ps, ``spare37_16_SDFHx1/QN to u_row_buffer.memory[3].inner.window_word[125]``
      - 146.70 mW
@@ -380,7 +380,7 @@ the corners for hold, in ``func``.
      - 9,052.0 um2, 48.1%
      - 99.7% lines, 99.7% branches; 100.0%
    * - Low-power, base
-     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 29 checks; 30 with ``--release``, record 16 of 16
      - +32.5 ps, ``u_input.depth_read[1] to u_input.edge_threshold[8]``
      - +6.2 ps, ``s_axi_awaddr[7] to u_registers.write_address[7]``
      - 128.50 mW
@@ -389,7 +389,7 @@ the corners for hold, in ``func``.
      - 9,026.9 um2, 44.0%
      - 99.7% lines, 99.7% branches; 100.0%
    * - Low-power, narrow
-     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 29 checks; 30 with ``--release``, record 16 of 16
      - +32.6 ps, ``u_input.color_read[0] to u_input.edge_threshold[0]``
      - +6.1 ps, ``u_row_buffer.memory[7].inner.cascade_word[86] to u_row_buffer.memory[8].u_row_memory.u_memory/wd_in[90]``
      - 128.29 mW
@@ -398,7 +398,7 @@ the corners for hold, in ``func``.
      - 9,023.0 um2, 48.0%
      - 99.7% lines, 99.7% branches; 100.0%
    * - Eight-SRAM, base
-     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 29 checks; 30 with ``--release``, record 16 of 16
      - +30.8 ps, ``u_input.color_read[0] to u_input.depth_weight[4]``
      - +7.6 ps, ``u_window.window_row[2].pixels[164] to u_window.window_row[7].pixels[229]``
      - 106.13 mW
@@ -407,7 +407,7 @@ the corners for hold, in ``func``.
      - 8,942.3 um2, 43.6%
      - 99.7% lines, 99.7% branches; 100.0%
    * - Eight-SRAM, narrow
-     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 29 checks; 30 with ``--release``, record 16 of 16
      - +21.0 ps, ``u_input.depth_weight[2] to u_cost.cost[16].key[11]``
      - +7.0 ps, ``scan_in[18] to u_registers.write_address[6]``
      - 106.13 mW
@@ -416,7 +416,7 @@ the corners for hold, in ``func``.
      - 8,986.0 um2, 47.6%
      - 99.7% lines, 99.7% branches; 100.0%
    * - Half-width 10
-     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 28 checks; 29 with ``--release``, record 16 of 16
      - +31.7 ps, ``u_window.select_color[80] to u_cost.gradient[42]``
      - +5.8 ps, ``spare55_16_SDFHx1/QN to u_window.window_row[8].pixels[315]``
      - 176.29 mW
@@ -573,30 +573,33 @@ clocks, every SRAM), as in the released levels.
 Not run, and open
 -----------------
 
-* Both revisions of the grade's release 1.2, the low-power build and the
-  eight-SRAM derivative also gave SIGNOFF PASS with ``--release`` (record 16
-  of 16 equal). The derivative at half-width 10 had no ``--release`` run, for
-  time; its ``--record`` run stands.
+* All seven layouts with both patches also gave SIGNOFF PASS with
+  ``--release`` on the final patch (record 16 of 16 equal): 30 checks each, and 29 for the derivative at
+  half-width 10, one more than each ``--record`` run, which leaves the record
+  check out.
 * DRC covers the windows of each whole run's draw only; no further draws
   were made for the errata layouts.
 * No clean-clone ``make signoff`` ran on these commits. The errata layouts
-  were built in the workspace from the committed files, and five of them were
-  built twice with identical DEF, GDS and netlist. All fifteen released
-  layouts were rebuilt in the same workspace from the committed files, equal
-  to their recorded sums (``sha256sum --check runs/release_layouts.sha256``),
-  but their ``sdc`` and ``slack`` items were not judged again.
-* The rule for a lost first line remembers one owed frame per stream, so a
-  stream that loses the first lines of two frames before the other stream has
-  dropped one is followed once only. The bench does not send that case.
+  were built in the workspace from the committed files. The released levels'
+  inputs are unchanged by the pairing patch, which make applies only with
+  ``ERRATA=1``; their layouts were not rebuilt again.
+* A frame of two lines that lost its first line is taken as a last line sent
+  twice, as the interface specification of the errata states, and the
+  streams then pair a frame apart. The bench sends frames of six lines only.
+* The stream that lost a first line holds its next pixel until the other has
+  dropped its frame, so its ``tready`` may fall for up to a frame.
 * The corrected gradient is checked at every distance on the horizontal and
   vertical normals, and at two distances on each diagonal normal, where the
   depth term decides.
-* Hold stays thin, +6.0 to +8.2 ps at the fast corner in the seven
-  layouts, and none has been timed flat inside a top.
-* The spare share of the low-power build and of the eight-SRAM derivative's
-  base revision is over 2%, because their groups cover the whole free core.
+* Hold stays thin, +5.8 to +8.3 ps at the fast corner in the seven layouts,
+  and none has been timed flat inside a top. The worst SRAM input hold at FF
+  is +7.9 ps (low-power build, narrow), against at least +10.2 ps in the
+  layouts with the first patch alone.
+* The spare share of the low-power build's base revision (2.19%) and of the
+  eight-SRAM derivative's base revision (2.31%) is over 2%, because their
+  groups cover the whole free core.
 * The releases' own interface specifications, of release 1.1 and of release
   1.2 as released, keep the promise that a lost or extra line affects one
   frame only, which their designs do not keep for a first line lost or sent
   twice. The locked release 1.2 patch takes that sentence as context, so it
-  is corrected in the errata patch only.
+  is corrected in the errata patches only.
